@@ -1,0 +1,265 @@
+Ravello-ZEL specification
+=========================
+
+Ravello-ZEL locates step edges to a fraction of a pixel in a 2,048 x 1,536
+pixel stream. It sits between the sensor interface and the frame store of a
+gauging vision processor in IHP SG13G2. Pixels arrive two per ``clk_pix``
+cycle at 112 MHz. Each edge candidate is measured with Zernike moments over a
+7 x 7 window, corrected through a calibration grid, linked to the contour of
+the row above, and written as a 64-bit record into a dual-clock FIFO that the
+fabric drains on ``clk_fab`` (75 MHz). A 145-bit frame-store write bus crosses
+the block with exactly two register stages.
+
+The ports, registers, packets and resets are specified in the interface
+notes (:doc:`interface`). This document fixes the data path, every width and
+rounding point, the record format and the physical plan. The Python model in
+``model/`` implements this text bit for bit, and the RTL matches the model.
+
+Data path
+---------
+
+Everything but the record port's read side runs on ``clk_pix``. The units
+follow the data:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - unit (module)
+     - function
+     - memories
+   * - input (``zel_input``)
+     - frames the pixel stream, parses configuration packets, keeps shadow
+       registers that switch at frame start
+     -
+   * - line store (``zel_line_store``)
+     - seven 1024 x 32 single-port SRAMs in rotation, one written with the
+       incoming pair and six read at the same address
+     - LS0 to LS6
+   * - window (``zel_window``)
+     - 7-row shift register of pixel pairs, giving the detect window of slot
+       k and, ``LAT_GRADIENT`` cycles later, its measure windows
+     -
+   * - gradient (``zel_gradient``)
+     - 3 x 3 gradient, threshold, non-maximum suppression, region of interest
+     -
+   * - moment lane (``zel_moment_lane``, ``MOMENT_LANES`` copies)
+     - first-order complex and second-order radial Zernike sums
+     -
+   * - edge solver (``zel_edge_solver``, one per lane)
+     - angle and magnitude by CORDIC, edge distance by division, step height,
+       sub-pixel offset
+     -
+   * - correction (``zel_correction``, one per lane) and grid window
+       (``zel_grid``)
+     - bilinear interpolation from the 33 x 25 offset grid
+     - GRID
+   * - contour writer (``zel_contour``)
+     - numbers, links and queues records, writes row and frame markers
+     - LINK0, LINK1
+   * - record FIFO (``zel_record_fifo``)
+     - dual-clock FIFO of 512 x 64 bits and the record port
+     - FIFO0, FIFO1
+   * - pass-through (``zel_pass_through``)
+     - two register stages on the frame-store write bus
+     -
+   * - BIST access (``zel_bist``)
+     - connects the BIST port to port A of all twelve macros
+     -
+
+Slots and tags
+~~~~~~~~~~~~~~
+
+Pixel pair j of a row holds pixels 2j (``pix_data[11:0]``) and 2j+1
+(``pix_data[23:12]``). Slot k of centre row y is the pair of candidate
+positions (2k, y) and (2k+1, y). A position is a candidate only if its whole
+7 x 7 window lies inside the image, so centres run from x = 3 to 2044 and from
+y = 3 to 1532. The window unit presents the slots k = 1 to 1022 of each centre
+row y = 3 to 1532 on consecutive ``clk_pix`` cycles, while row y + 3 streams
+in.
+
+Every presented slot carries a tag, which travels through one delay line in
+the top (``zel_delay``) beside the lanes, so that the contour writer sees the
+tag and the lanes' results of a slot in the same cycle. The lanes carry only
+their valid bits.
+
+.. list-table:: Slot tag
+   :header-rows: 1
+
+   * - field
+     - bits
+     - meaning
+   * - ``slot``
+     - 1
+     - a slot is presented
+   * - ``k``
+     - 10
+     - pair index of the slot
+   * - ``y``
+     - 11
+     - centre row of the slot
+   * - ``row_first``, ``row_last``
+     - 1 each
+     - first (k = 1) and last (k = 1022) slot of the centre row
+   * - ``frame_start``
+     - 1
+     - a frame has started; comes before its first slot, with ``slot`` low
+   * - ``frame_end``
+     - 1
+     - the frame has ended; comes after its last slot, with ``slot`` low
+   * - ``frame_short``
+     - 1
+     - with ``frame_end``: the frame ended before its 1,536th row
+
+Latencies are whole cycles and fixed. ``zel_pkg`` holds them
+(``LAT_GRADIENT``, ``LAT_MOMENT``, ``LAT_SOLVER``, ``LAT_CORRECTION``), and
+the tag delay is their sum.
+
+Number formats
+~~~~~~~~~~~~~~
+
+A format Qm.f is a two's-complement number of m integer bits (sign
+included) and f fraction bits. Unsigned formats are written Um.f. Every
+rounding step rounds to nearest with ties away from zero, and every
+saturation clamps to the format's range, unless a unit's section says
+otherwise.
+
+.. list-table:: Values that cross unit boundaries
+   :header-rows: 1
+
+   * - value
+     - format
+     - from, to
+   * - pixel
+     - U12.0
+     - window to gradient and lanes
+   * - mask coefficient
+     - Q2.14 (16 bits)
+     - constant in the lane
+   * - moment sums ``z11_re``, ``z11_im``, ``z20``
+     - Q16.4 (20 bits), full integer growth
+     - lane to solver
+   * - angle
+     - U12.0, full circle, 4,096 codes
+     - solver to record
+   * - step height
+     - U10.0, in units of 4 grey levels
+     - solver to record
+   * - sub-pixel offset ``dx``, ``dy``
+     - Q4.10 (14 bits), within +-3.5 pixels
+     - solver to correction
+   * - grid node offset
+     - Q6.10 (16 bits) for x and for y
+     - grid table to correction
+   * - corrected position x, y
+     - U12.5 (17 bits) in a record, saturated to [0, 2047 31/32] and
+       [0, 1535 31/32]
+     - correction to contour writer
+
+Unit chapters
+-------------
+
+.. toctree::
+   :maxdepth: 1
+
+   spec/front
+   spec/moments
+   spec/solver
+   spec/correction
+   spec/contour
+   spec/fifo
+
+Record format
+-------------
+
+Records are 64 bits. Bit 63 is bit 16 of the x field, which no saturated
+position sets, so it marks the two kinds of marker.
+
+.. list-table:: Candidate record
+   :header-rows: 1
+
+   * - bits
+     - field
+     - format
+   * - 63:47
+     - x, corrected
+     - U12.5, bit 63 is 0
+   * - 46:30
+     - y, corrected
+     - U12.5
+   * - 29:18
+     - angle
+     - U12.0
+   * - 17:8
+     - step height
+     - U10.0
+   * - 7:0
+     - link, the previous row's candidate number, 255 for none
+     - U8.0
+
+.. list-table:: Row marker (bit 63 = 1, bit 62 = 0)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 61:51
+     - centre row y
+   * - 50:42
+     - records of the row delivered, n (0 to 255); they are numbers 0 to n-1
+   * - 41:33
+     - candidates numbered in the row (0 to 255)
+   * - 32:17
+     - dropped records since the last marker that carried drops (sticky,
+       saturates at 65,535)
+   * - 16
+     - cut: a record of the row was refused by the full FIFO
+   * - 15:0
+     - zero
+
+.. list-table:: Frame-end marker (bit 63 = 1, bit 62 = 1)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 61:51
+     - centre row of the frame's last slot
+   * - 50:31
+     - records delivered in the frame
+   * - 30:11
+     - records dropped in the frame, markers' own drops included
+   * - 10
+     - interrupted: records of the frame were lost to a reset
+   * - 9
+     - short: the frame ended before its 1,536th row
+   * - 8
+     - lost marker: a row marker of the frame was refused
+   * - 7:0
+     - zero
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - use
+   * - LS0 to LS6
+     - ``RM_IHPSG13_1P_1024x32_c2_bm_bist``
+     - line store, word j holds pair j of a row as ``{8'b0, pixel 2j+1, pixel 2j}``
+   * - GRID
+     - ``RM_IHPSG13_1P_1024x32_c2_bm_bist``
+     - 33 x 25 offset grid, node (i, j) at address 33 j + i, ``{y offset, x offset}``
+   * - LINK0, LINK1
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - previous and current row lists, in ping-pong
+   * - FIFO0, FIFO1
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - record FIFO, low and high words; port A writes on ``clk_pix``, port B
+       reads on ``clk_fab``
+
+Every macro sits behind a wrapper (``zel_sram_1p1024``, ``zel_sram_1p256``,
+``zel_sram_2p512``) whose read data goes straight into a register. A_DLY and
+B_DLY are tied to 1 and the bit masks to all ones. The macros' clocks are not
+gated: the memory enable stops an idle macro. A_BIST_CLK joins A_CLK.

@@ -1,0 +1,1 @@
+"""Bit-exact model of the Ravello-ZEL edge locator."""

@@ -21,8 +21,8 @@ package zel_pkg;
 
   // LATENCIES
   // Cycles from a lane's input window to its solver outputs, and through the correction.
-  localparam int LAT_LANE = 64;
-  localparam int LAT_CORRECTION = 6;
+  localparam int LAT_LANE = 24;
+  localparam int LAT_CORRECTION = 8;
 
   // SLOT TAG
   typedef struct packed {

@@ -38,7 +38,7 @@ follow the data:
      - LS0 to LS6
    * - window (``zel_window``)
      - 7-row shift register of pixel pairs, giving the detect window of slot
-       k and, ``LAT_GRADIENT`` cycles later, its measure windows
+       k and, once the gradient has decided, the same slot's measure window
      -
    * - gradient (``zel_gradient``)
      - 3 x 3 gradient, threshold, non-maximum suppression, region of interest
@@ -111,9 +111,12 @@ their valid bits.
      - 1
      - with ``frame_end``: the frame ended before its 1,536th row
 
-Latencies are whole cycles and fixed. ``zel_pkg`` holds them
-(``LAT_GRADIENT``, ``LAT_MOMENT``, ``LAT_SOLVER``, ``LAT_CORRECTION``), and
-the tag delay is their sum.
+Latencies are whole cycles and fixed. The front presents a slot's tag,
+candidate flags and measure window in one cycle, 10 cycles after the port
+word of pair k + 1 of row y + 3. A lane takes 24 cycles (``LAT_LANE``: 3 in
+the moment sums and 21 in the solver) and the correction 8
+(``LAT_CORRECTION``). ``zel_pkg`` holds both, and the top's tag delay lines
+use them.
 
 Number formats
 ~~~~~~~~~~~~~~

@@ -52,6 +52,12 @@ ignored. So after a reset of ``clk_pix`` in mid-frame the block waits for the
 next frame start, and the rows in between, which carry ``pix_row_start``
 alone, are neither pixels nor packets.
 
+The port takes no word while the pixel domain is in reset. The reset
+synchronizer releases on the second rising edge of ``clk_pix`` after
+``rst_pix_n`` rises, so the first word that is taken is the one sampled on
+the third edge. A word presented earlier is ignored like a word during
+reset, and a packet whose header is ignored is ignored whole.
+
 Configuration packets
 ~~~~~~~~~~~~~~~~~~~~~
 

@@ -1,0 +1,119 @@
+"""Top level of the model: a pixel stream in, the words of the record FIFO out."""
+
+from . import contour, correction, front, lane
+
+FIRST_CENTRE_ROW = 3
+LAST_CENTRE_ROW = front.HEIGHT - 4
+
+
+def last_centre_row(frame):
+    """Centre row of the frame's last presented slot, or None when it presented none."""
+    rows = len(frame['rows'])
+    last = rows - 4
+    if frame['partial'] is not None and frame.get('cut_pairs', 0) > 3 and rows >= 6:
+        last = rows - 3
+    last = min(last, LAST_CENTRE_ROW)
+    if last < FIRST_CENTRE_ROW:
+        return None
+    return last
+
+
+def slot_candidates(frame, lanes):
+    """Candidate positions of a frame as {y: [x, ...]} in raster order.
+
+    With one lane a slot keeps only its stronger position, the even one on a tie.
+    """
+    found = front.detect(frame)
+    rows = {}
+    for y, x, magnitude in found:
+        rows.setdefault(y, []).append((x, magnitude))
+    if lanes == 2:
+        return {y: [x for x, _ in row] for y, row in rows.items()}
+    picked = {}
+    for y, row in rows.items():
+        best = {}
+        for x, magnitude in row:
+            k = x >> 1
+            if k not in best or magnitude > best[k][1]:
+                best[k] = (x, magnitude)
+        picked[y] = [best[k][0] for k in sorted(best)]
+    return picked
+
+
+def measure(frame, x, y):
+    """Candidate (x, corrected x, corrected y, angle, step) of the pixel (x, y)."""
+    angle, step, dx, dy = lane.lane(front.window7(frame, x, y))
+    cx, cy = correction.correct(x, y, dx, dy, frame['grid'])
+    return contour.Candidate(x, cx, cy, angle, step)
+
+
+def frame_rows(frame, lanes=2):
+    """Measured candidates of a frame as {y: [Candidate, ...]}, ascending in y."""
+    positions = slot_candidates(frame, lanes)
+    return {y: [measure(frame, x, y) for x in positions[y]] for y in sorted(positions)}
+
+
+def frames(words, lanes=2):
+    """Frames of a stream that starts after reset, each as a dict.
+
+    A frame holds its rows of measured candidates ('rows'), whether it ended
+    ('ended'), its 'short' flag and the centre row of its last slot
+    ('last_y', 0 when it presented no slot).
+    """
+    result = []
+    for frame in front.parse_stream(words):
+        last = last_centre_row(frame)
+        result.append({
+            'rows': frame_rows(frame, lanes),
+            'ended': frame['ended'],
+            'short': frame['short'],
+            'last_y': 0 if last is None else last,
+        })
+    return result
+
+
+def frame_words(writer, frame):
+    """Words of one frame from a ContourWriter; an unended frame has no frame-end marker."""
+    return writer.frame(frame['rows'], short=frame['short'], last_y=frame['last_y'],
+                        frame_end_lost=not frame['ended'])
+
+
+def run(words, lanes=2):
+    """Expected FIFO words of a stream that starts after reset, with no FIFO pressure.
+
+    words: one (valid, frame_start, row_start, data) tuple per clk_pix cycle.
+    """
+    writer = contour.ContourWriter(lanes)
+    result = []
+    for frame in frames(words, lanes):
+        result.extend(frame_words(writer, frame))
+    return result
+
+
+def run_frames(words, lanes=2):
+    """Expected FIFO words of the stream split by frame, each with its rows.
+
+    Each entry holds 'words' (the frame's words with no FIFO pressure) and
+    'rows', a list of (y, records, numbered, cap_dropped) per row that had
+    candidates, where records are the row's candidate records in number
+    order. A row cut by a full FIFO delivers a prefix of its records.
+    """
+    writer = contour.ContourWriter(lanes)
+    result = []
+    for frame in frames(words, lanes):
+        rows = []
+        previous_y = None
+        previous = {}
+        for y, candidates in frame['rows'].items():
+            numbered, cap_dropped = contour.number_row(candidates)
+            if previous_y != y - 1:
+                previous = {}
+            links, previous = contour.link_row(numbered, previous)
+            previous_y = y
+            records = [contour.record_word(value.cx, value.cy, value.angle, value.step, link)
+                       for value, link in zip(numbered, links)]
+            rows.append((y, records, len(numbered), cap_dropped))
+        result.append({'words': frame_words(writer, frame), 'rows': rows,
+                       'short': frame['short'], 'last_y': frame['last_y'],
+                       'ended': frame['ended']})
+    return result

@@ -1,0 +1,34 @@
+include = "signoff/zel.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/zel/synth/zel_synth.v"
+def = "build/zel/final/zel_final.def"
+gds = "build/zel/final/zel_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/zel_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/zel_shift.sdc"]
+
+[[inserted]]
+hold = { scan_enable = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after the first global placement"
+
+[decks]
+extra_rules = false

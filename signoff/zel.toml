@@ -3,9 +3,9 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/zel/synth/zel_synth.v"
-def = "build/zel/final/zel_final.def"
-gds = "build/zel/final/zel_final.gds"
+synth = "build/synth/zel_synth.v"
+def = "build/zel/final/zel.def"
+gds = "build/zel/final/zel.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"

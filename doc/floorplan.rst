@@ -1,0 +1,298 @@
+Floorplan, power grid and scan
+==============================
+
+The block is one flat level with twelve SRAM macros. The line store stands in two rows along
+the south and north edges, with every pin edge facing the core. The correction, contour and FIFO
+memories form a column on the east side. The pass-through bus runs in its own corridor below the
+south row. The standard cells fill the middle, where the data flows from the pixel pins on the
+west edge to the record pins on the east edge.
+
+.. code-block:: text
+
+   north   LS4 R0 | LS5 R0 |  clk rst scan test bist pins  | LS6 R0
+                                                          GRID R0
+   west    pix_ pins      window  gradient  lanes  solver  LINK1 R0 / LINK0 MX
+                                           correction     FIFO1 R0 / FIFO0 MX   rec_ pins (east)
+   south   LS0 MX | LS1 MX |  opening  | LS2 MX | LS3 MX
+           corridor: pass_in_ pins, stage 1 ............ stage 2, pass_out_ pins
+
+The scripts find every macro by its master and the end of its instance path, so the figures
+below follow from the settings and the netlist. They were taken from the first full synthesis.
+
+Outline
+-------
+
+The die is 1.5 times as tall as it is wide. The utilization counts the standard-cell area at the
+floorplan, with every flop already counted as a scan flop, against the core area less the macros
+with their 10 um halos and less the pass-through corridor. The floorplan script bisects the core
+width until that ratio reaches 63%, then snaps the width to the site grid and the height to whole
+rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - cells of the synthesized netlist
+     - 1,984,542 um2
+   * - scan flops over plain flops (22,302 flops)
+     - 323,718 um2
+   * - cell area at the floorplan
+     - 2,308,260 um2
+   * - core
+     - 1,905.12 x 2,865.24 um
+   * - die (7.68 um and 7.56 um margins)
+     - 1,920.48 x 2,880.36 um, height/width 1.4998
+   * - macros and halos inside the core
+     - 1,671,399 um2
+   * - corridor (17 rows)
+     - 122,423 um2
+   * - free area by geometry
+     - 3,664,804 um2, utilization 0.630
+   * - free area in rows after cutting
+     - 3,649,876 um2, utilization 0.632
+
+The plan's figure of 2.1 mm2 of cells was exceeded by 10%, so the core grew from the planned
+1,845 x 2,770 um. The RTL was still changing, and these figures move with every netlist. The row figure is slightly lower than the geometric one because the halos are
+rounded to whole rows.
+
+Macros
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - orientation
+     - lower left (um, die)
+     - placement rule
+   * - LS0, LS1
+     - MX
+     - (7.68, 83.16), (444.48, 83.16)
+     - south row, west group, pins up
+   * - LS2, LS3
+     - MX
+     - (1,059.36, 83.16), (1,496.16, 83.16)
+     - south row, east group, LS3 flush with the east edge
+   * - LS4, LS5
+     - R0
+     - (7.68, 2,532.60), (444.48, 2,532.60)
+     - north row, pins down
+   * - LS6
+     - R0
+     - (1,496.16, 2,532.60)
+     - north row, flush with the east edge
+   * - GRID
+     - R0
+     - (1,496.16, 2,075.22)
+     - top of the east column
+   * - LINK1, LINK0
+     - R0, MX
+     - (1,496.16, 1,632.96), (1,496.16, 1,391.04)
+     - facing pair, 123 um shared channel
+   * - FIFO1, FIFO0
+     - R0, MX
+     - (1,226.88, 880.74), (1,226.88, 540.54)
+     - facing pair, 120 um shared channel, record pins at its mouth
+
+- Every macro's lower edge lies a whole number of rows from the core edge and its x on the site
+  grid, so no row piece shorter than 14 um is left beside a macro. The rows are cut 10 um around
+  every macro, and a hard placement blockage covers each macro with its halo.
+- Macros side by side are 20 um apart, so their halos meet and no row piece is left between them.
+- A pin channel is at least 60 um deep. A facing pair shares a channel of 120 um, since both
+  macros' pins enter it and it opens on one side only. A soft placement blockage keeps the
+  global placer's logic out of the shared channels, and the repairs may still use them. With
+  60 um and no blockage the LINK channel's mouth reached 139% of the router's capacity at the
+  first placement.
+- The east column stands at least 60 um clear of the channels of the south and north rows, so
+  the nets of LS3 and LS6 can leave their channels along the whole row.
+- The south row keeps an opening of 198 um between LS1 and LS2. The clock, scan and tie
+  nets of the pass-through stages reach the corridor through it, since Metal1 to Metal4 are
+  blocked over the macros.
+- The north row keeps its gap between LS5 and LS6 for the clock, reset, scan, test and BIST pins.
+
+Pass-through corridor
+---------------------
+
+The corridor is 17 rows (64.26 um) along the south core edge, under an exclusive region. Only
+the group of the pass-through is placed in it. Stage 1 (145 registers) is packed in bit order of
+its pins 40 um from the west core edge, and stage 2 the same distance from the east edge. Both
+are held in place. The repeaters and tie cells that the repairs put on the bus join the
+corridor's group before each legalization, so they stay inside. The bus then never crosses the
+SRAM floor. Its pins lie on Metal3 at the corridor's height (up to the south row's lower edge).
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - span
+   * - ``pix_*``
+     - west
+     - 120 um centred on mid-height
+   * - ``pass_in_*``
+     - west
+     - from the corner to the south row's lower edge
+   * - ``pass_out_*``
+     - east
+     - from the corner to the south row's lower edge
+   * - ``rec_*``
+     - east
+     - the FIFO pair's channel
+   * - ``clk_*``, ``rst_*``, ``scan_*``, ``test_mode``, ``bist_*``
+     - north
+     - the gap between LS5 and LS6
+
+Signal pins are on Metal3 on the west and east edges and on Metal2 on the north edge. The tracks
+of Metal1 to Metal5 are laid on the cells' grid, 0.48 um in x and 0.42 um in y.
+
+Power grid
+----------
+
+The grid has Metal1 rails (0.44 um) on every row, TopMetal1 straps running north to south, and
+Metal5 straps over the macros. The rails reach the TopMetal1 straps through via stacks at every
+crossing. The Metal5 straps cross each macro's Metal4 supply pins (VDD!, VDDARRAY!, VSS!), which
+join the block's VDD and VSS, and meet the TopMetal1 straps above the macro. The block's supply
+pins are its TopMetal1 straps, and TopMetal2 is left to the chip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - width
+     - pitch of each net
+     - where
+   * - Metal1
+     - 0.44 um
+     - 7.56 um
+     - rows
+   * - Metal5
+     - 2.6 um
+     - 25.2 um
+     - over the macros
+   * - TopMetal1
+     - 3.2 um
+     - 75.6 um
+     - whole block
+
+Metal5 carries no core straps. They would run parallel to the rails, and where a strap of one
+net covered a rail of the other, that rail lost its via stack to TopMetal1.
+
+The plan gives no power yet, so we estimate it at the typical corner (1.2 V, 112 MHz):
+
+- line store, seven 1024x32 reads per active cycle at 59 pJ each (the macro's Liberty), 84% of
+  cycles active: 39 mW, and GRID 6 mW
+- LINK and FIFO macros, taken at 30 pJ and 40 pJ an access: 16 mW
+- 22,302 flops at 8 fF switched each cycle, clock pin and local wire, with no clock gating: 29 mW
+- 90,600 other cells at 5 fF and an activity of 0.15: 11 mW
+- clock tree, 30% of the flops' share: 9 mW
+
+That is about 110 mW, or 92 mA. Spread over the core it is 17 mA/mm2, and we design for three
+times that (50 mA/mm2) in the densest logic. The limit is 3% of 1.2 V, 36 mV on each rail,
+measured from the chip's feed. We assume that the chip's TopMetal2 straps land on our TopMetal1
+straps every 150 um along each strap. The integration notes must state that pitch, and
+sign-off takes those landing points as its sources.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the path
+     - current
+     - drop
+   * - TopMetal1 strap between landing points (0.021 ohm/sq, fed at both ends)
+     - 0.56 mA a landing point
+     - 0.07 mV
+   * - Metal1 rail between straps (0.135 ohm/sq)
+     - 28 uA a crossing
+     - 0.08 mV
+   * - via stack from Metal1 to TopMetal1 (about 5 ohm)
+     - 28 uA
+     - 0.14 mV
+   * - Metal5 strap over a 1024x32 macro (5.5 mA over 13 straps, 38 um to TopMetal1)
+     - 0.41 mA a strap
+     - 0.6 mV
+
+The block's own static drop is then about 1 mV, far inside 36 mV. The widths are set by the
+current limits and by what the chip's share of the drop can use, not by our own drop. A
+TopMetal1 strap carries at most about 1 mA against 48 mA allowed (15 mA/um), and a Metal5 strap
+0.4 mA against 5.2 mA. The straps take 8.5% of TopMetal1 and, over the macros only, 21% of
+Metal5. These figures rest on the estimate above and on a hand calculation. The sign-off IR run
+with the landing points as sources has not been made.
+
+Scan
+----
+
+Every flop is rebuilt as the scan flop of its reset kind after the floorplan and before the grid
+(sg13g2_dfrbpq to sg13g2_sdfrbpq, sg13g2_dfrbp to sg13g2_sdfrbp, at both drive strengths). Flops
+without a reset were synthesized with RESET_B tied high, so they take the same masters.
+
+The chains are stitched by location after the first global placement. Each flop's clock is
+followed back through clock gates and buffers to its port. The clk_pix flops are cut into 15
+stripes of equal count from south to north, one per chain, and each stripe is walked in bands
+of 37.8 um, east and west in turn. Chain 15 holds the clk_fab flops, so no chain crosses clocks.
+Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. A chain that would end on the first stage of
+a synchronizer (``zel_sync`` or ``zel_reset_sync``) ends on the flop before it. The scan enable
+pins of all flops hang on ``scan_enable``, which the design repair buffers as a tree of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops each
+   * - 0 to 13
+     - clk_pix
+     - 1,462
+   * - 14
+     - clk_pix
+     - 1,456
+   * - 15
+     - clk_fab
+     - 378
+
+Placement
+---------
+
+Global placement is timing-driven at a target density of 0.72. Tie cells are spread after
+stitching. The design repair and the setup repair then run at the slow corner with the
+functional constraints (5% derates, 3% setup uncertainty), each followed by detailed placement.
+The clocks are still ideal. A global route at the end gives the congestion.
+
+.. list-table::
+   :header-rows: 1
+
+   * - result after placement (slow corner, ideal clocks)
+     - value
+   * - clk_pix worst slack, TNS
+     - +0.665 ns, 0
+   * - clk_fab worst slack, TNS
+     - +3.76 ns, 0
+   * - link loop (paths into the link window registers)
+     - +2.44 ns
+   * - SRAM read, 1024x32 macros to their read data registers
+     - +0.665 to +0.689 ns
+   * - SRAM read, LINK macros
+     - +2.20 ns
+   * - FIFO port A to its BIST read register, port B to its read data register
+     - +0.70 ns, +4.64 ns
+   * - utilization after repair (report_design_area)
+     - 72%
+   * - global route, overflow
+     - 17 tracks, worst gcell 105%, 0.3% of the die above 100%
+
+From the netlist through placement the flow takes about 30 s on four threads, and synthesis
+adds about 45 s.
+
+What is not checked yet:
+
+- The clock tree is not built, so skew, the SRAM clock latency and hold are not judged. The SRAM
+  read paths keep only 0.7 ns, which the tree must not spend.
+- The overflow changes from one netlist to the next. With 60 um channels it was 1,428 tracks.
+  With 120 um channels another netlist gave 448 tracks, and the soft blockages took that same
+  netlist to 417, clearing the LINK channel's mouth while the east end of the corridor, next to
+  stage 2, rose to 117%. The netlist of the table above gave 17 tracks. The corridor's ends stay
+  the place to watch, since 145 pins on Metal3 leave few horizontal tracks there.
+- The scan chains are checked by structure only. No shift simulation has been run.

@@ -75,9 +75,10 @@ check-floorplan: $(LAYOUT_DIR)/place/zel.odb
 # The flow ends at placement for now, so the early sign-off reads the placed design.
 ci:
 	python3 -m pytest tests
-	signoff run signoff/zel.toml --only lock,design,bench
+	signoff run signoff/zel.toml --only lock,design,bench,mutants
 	$(MAKE) place check-floorplan
 	signoff run signoff/zel.toml --early $(LAYOUT_DIR)/place/zel.def
+	$(MAKE) eqcheck-layout LAYOUT_NETLIST=$(LAYOUT_DIR)/place/zel.v
 
 clean:
 	rm -rf $(LAYOUT_DIR) $(SYNTH_DIR)

@@ -25,10 +25,10 @@ name = "shift"
 sdc = ["constraints/zel_shift.sdc"]
 
 [[inserted]]
-hold = { scan_enable = 0 }
+hold = { scan_enable = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched by location after the first global placement"
+reason = "scan chains are stitched by location after the first global placement; scan_enable and test_mode are 0 in functional operation"
 
 [decks]
 extra_rules = false

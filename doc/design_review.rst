@@ -1,0 +1,152 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it. A second review of the plan found five
+more cases. Each row gives the case that fails, its severity, the fix now in
+the specification, and the test or run that covers it. Rows marked *open*
+are not covered yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The record queue (8,192 scan flops and their multiplexers, 0.6 to
+       0.8 mm2) does not fit the first estimate of 1.8 mm2 of cells; a core
+       drawn for that estimate starts near 80% utilization.
+     - serious
+     - Cell area counted bottom-up at the first synthesis, the outline set
+       from it at 63% utilization.
+     - First synthesis area report by unit; floorplan utilization figure
+       (runs record of the trial netlist).
+   * - R2
+     - A 7 x 8 window loaded in whole pairs cannot hold columns 2k-3 to 2k+4
+       for both pixels of pair k.
+     - serious
+     - A 7 x 10 window; slot k is the pair (2k, 2k+1); one extra shift after
+       each row.
+     - Front unit test; bench run ``borders`` (candidates on both pixels of
+       a pair, at x = 3 and x = 2044).
+   * - R3
+     - A fabric reset alone with 50 records waiting zeroes the read pointer,
+       hands the fabric 300 entries again, and makes four Gray bits jump on
+       the write side.
+     - serious
+     - The FIFO resets as one unit from either reset; records resume at the
+       next frame start.
+     - FIFO unit test (each reset alone at several pointer phases); bench
+       run ``resets``.
+   * - R4
+     - With the fabric stalled for three rows the FIFO refuses records in
+       mid-row, which shifts the numbers of later candidates and breaks the
+       next row's links silently.
+     - serious
+     - Marker entries kept free, the rest of a row dropped once one record
+       is refused, the marker says where the row was cut, sticky drop
+       counts.
+     - Contour unit test; bench run ``stall``.
+   * - R5
+     - A candidate at x = 3.20 with a -3.23 pixel grid offset gives -1/32,
+       which wraps onto the marker code, and its cell index reads the
+       previous grid row.
+     - serious
+     - Grid cell clamped, corrected x and y saturated to the image, markers
+       marked by x bit 16.
+     - Correction model and unit tests; bench run ``borders``.
+   * - R6
+     - A pixel reset drops frame-store writes, and its asynchronous
+       assertion can drop ``pass_out_valid`` inside the neighbour's setup
+       window.
+     - serious
+     - Pass-through stages without reset or clock gate.
+     - Every bench run checks the two-cycle latency, run ``resets`` with
+       reset pulses during writes, on RTL and netlists.
+   * - R7
+     - A link pointer that moves only on candidates is still at word 0 of
+       the previous row at slot 500, so a candidate at x = 1000 gets no link
+       where the model gives 200.
+     - serious
+     - The head of the link window drops in every slot.
+     - Contour model and unit tests; bench run ``links``.
+   * - R8
+     - Angles rounded to 10 bits bend the 22.5 degree rule: 12-bit angles 0
+       and 257 link, 1 and 258 do not.
+     - minor
+     - The rule is stated on 10-bit codes with its tolerance of 0.35 degree.
+     - Contour model tests at the rounding boundary.
+   * - R9
+     - BIST can break the macros' rule on enable changes, and port B of the
+       FIFO macros has no timed BIST route.
+     - minor
+     - BIST only with both resets asserted, the enable switched through a
+       register with idle cycles, port B covered by functional reads of all
+       512 addresses.
+     - BIST unit test; bench run ``bist``.
+   * - R10
+     - The east column turns the pin channels of LS3 and LS6 into dead ends,
+       leaving about 195 nets one 60 um mouth.
+     - minor
+     - The east column stands 60 um clear of both rows' channels.
+     - Floorplan check; global-route congestion map of the first placement.
+   * - R11
+     - IR drop fed from every strap reads under 1% and tests nothing.
+     - minor
+     - Sign-off is fed at the chip's TopMetal2 landing points stated in the
+       integration notes.
+     - *open*: the sign-off IR run with those sources.
+   * - R12
+     - The pass-through corridor counted as free area either fills with
+       data-path cells or, blocked, pushes the rest above 63%.
+     - minor
+     - A 60 um corridor under a placement blockage, left out of the free
+       area.
+     - Floorplan check; layout picture.
+   * - S1
+     - Steering records to the two 64-entry queues by lane overflows lane
+       0's queue within the 255-candidate cap: 85 slots with both
+       candidates, then 85 with only the even one, need 85 entries.
+     - serious
+     - Records are steered to the banks by the low bit of the candidate
+       number, so a pair always uses both banks and neither exceeds 64.
+     - Contour model and unit tests with that row.
+   * - S2
+     - Carrying one domain's reset into the running other domain with an
+       asynchronous assertion clears ``rec_valid`` and the read pointer
+       inside the fabric's setup window, or the write pointer while the
+       contour writer uses it.
+     - serious
+     - Each reset reaches the other domain through a synchronizer; both
+       sides stop on their own clocks before the pointers clear; the
+       minimum reset length includes the sequence.
+     - FIFO unit test (resets at every phase); bench run ``resets``.
+   * - S3
+     - With the fabric stalled to the end of a frame, row markers take the
+       two reserved entries and the frame-end marker is lost, so software
+       waiting for it hangs or merges two frames.
+     - serious
+     - Row markers enter only with two or more entries free, which keeps
+       the last for the frame-end marker; a refused row marker's drops go
+       into the frame totals.
+     - Contour model and unit tests; bench run ``stall``.
+   * - S4
+     - With previous-row candidates at pairs 10 to 13, a candidate at pixel
+       25 should link to pixel 26, but the three-word window still lacks pair
+       13 in slot 12.
+     - serious
+     - The head drops at the end of slot k when its index is below k, and
+       prefetched words behind the window refill it every cycle.
+     - Contour model and unit tests with that case; bench run ``links``.
+   * - S5
+     - After a pixel reset in mid-frame, rows without a frame start cannot
+       be told from configuration packets.
+     - serious
+     - A packet's first word carries ``pix_frame_start`` without
+       ``pix_row_start``, which no pixel row uses; packets are accepted
+       only on that mark.
+     - Front model and unit tests; bench run ``resets``.

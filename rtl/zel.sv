@@ -88,6 +88,7 @@ module zel #(
     .clk         (clk_pix),
     .rst_pix_n   (rst_pix_n),
     .rst_fab_n   (rst_fab_n),
+    .test_mode   (test_mode),
     .bist_enable (bist_enable),
     .bist_select (bist_select),
     .bist_addr   (bist_addr),

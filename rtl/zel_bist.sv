@@ -3,6 +3,7 @@ module zel_bist (
   input  logic clk,
   input  logic rst_pix_n,
   input  logic rst_fab_n,
+  input  logic test_mode,
   input  logic bist_enable,
   input  logic [3:0] bist_select,
   input  logic [9:0] bist_addr,
@@ -17,20 +18,18 @@ module zel_bist (
   localparam int MACROS = 12;
 
   // BIST RESET
-  // The unit is held in reset whenever either pin is released. Its release is raw, so every
-  // register that has it loads only values gated by the synchronized both_held.
-  logic bist_rst_n;
+  // The unit is held in reset whenever either pin is released, and leaves it through its own
+  // synchronizer once both pins are held, so the raw pins reach only that synchronizer.
   logic both_held;
+  logic bist_rst_n;
 
-  assign bist_rst_n = !(rst_pix_n || rst_fab_n);
+  assign both_held = !(rst_pix_n || rst_fab_n);
 
-  zel_sync #(
-    .WIDTH(1)
-  ) u_held (
-    .clk  (clk),
-    .rst_n(bist_rst_n),
-    .d    (1'b1),
-    .q    (both_held)
+  zel_reset_sync u_held (
+    .clk      (clk),
+    .rst_in_n (both_held),
+    .test_mode(test_mode),
+    .rst_out_n(bist_rst_n)
   );
 
   // PORT REGISTERS
@@ -49,10 +48,10 @@ module zel_bist (
       port_write <= 1'b0;
       port_read <= 1'b0;
     end else begin
-      port_enable <= bist_enable && both_held;
+      port_enable <= bist_enable;
       port_enable_last <= port_enable;
-      port_write <= bist_write && both_held;
-      port_read <= bist_read && both_held;
+      port_write <= bist_write;
+      port_read <= bist_read;
     end
   end
 

@@ -32,3 +32,14 @@ reason = "scan chains are stitched by location after the first global placement;
 
 [decks]
 extra_rules = false
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.u_read.read_gray", "u_fifo.u_write.write_gray", "u_fifo.u_read.u_phase.phase", "u_fifo.u_write.u_phase.phase"]
+reason = "Gray-coded FIFO pointers and the Gray-coded reset phase of each FIFO side, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_pix_n", "rst_fab_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, asserted at once and released through a reset synchronizer in each domain and in the BIST unit"

@@ -8,6 +8,7 @@ BENCH = ROOT / "tests" / "unit" / "bist" / "tb_bist.sv"
 SOURCES = [
     "zel_pkg.sv",
     "zel_sync.sv",
+    "zel_reset_sync.sv",
     "zel_sram_1p1024.sv",
     "zel_sram_1p256.sv",
     "zel_sram_2p512.sv",

@@ -71,6 +71,7 @@ module tb_bist;
     .clk        (clk),
     .rst_pix_n  (rst_pix_n),
     .rst_fab_n  (rst_fab_n),
+    .test_mode  (1'b0),
     .bist_enable(bist_enable),
     .bist_select(bist_select),
     .bist_addr  (bist_addr),

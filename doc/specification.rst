@@ -172,6 +172,63 @@ Unit chapters
    spec/contour
    spec/fifo
 
+Clocks, resets and test
+-----------------------
+
+``clk_pix`` and ``clk_fab`` each get their own tree with leaf clusters of at
+most eight sinks, the kit's fanout limit. Pipeline stages whose valid bit is
+idle, the lanes, the line store in blanking and the record queue's entries
+sit behind ``sg13g2_slgcp_1`` clock gates, whose test enable is
+``test_mode`` or ``scan_enable``. The SRAM clocks are not gated.
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer in its own domain; the BIST unit has a third, released only
+while both reset pins are held. The record FIFO is reset as one unit by
+either reset, through the stop-and-clear sequence of its chapter. The
+interface notes give each reset's effect and minimum length.
+
+Full scan has 16 chains of at most 2,000 flops: chains 0 to 14 hold
+``clk_pix`` flops and chain 15 the ``clk_fab`` flops, so no chain crosses
+clocks. In ``test_mode`` the clock gates are open and both resets come
+straight from their pins.
+
+Physical plan
+-------------
+
+The floorplan, the power grid and the scan chains are derived in
+:doc:`floorplan`. The main figures of the trial netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - derivation
+   * - standard-cell area with scan flops
+     - 2.35 mm2
+     - first full synthesis, each flop taken as its scan twin
+   * - outline
+     - 1,932.0 x 2,899.3 um (1.5:1, west and east long)
+     - 63% utilization of the core less macros with 10 um halos and less
+       the pass-through corridor
+   * - pass-through corridor
+     - 64.26 um (17 rows) along the south edge
+     - 145 bits on Metal3 and Metal5 between two register stages
+   * - pin-edge channels
+     - at least 60 um; 120 um between the facing LINK and FIFO pairs
+     - an earlier 60 um LINK channel reached 139% of routing capacity at
+       its mouth
+
+SRAM read budget
+~~~~~~~~~~~~~~~~
+
+The 1024 x 32 macro's clock-to-output at the slow corner is about 7.25 ns,
+7.6 ns with the 5% derate. With 0.268 ns of setup uncertainty and the read
+register's setup, about 0.7 ns of the 8.928 ns period is left, and the
+placed design shows 0.70 ns with ideal clocks. So each read register is
+placed at its macro's pins, and the clock tree must reach the macro's clock
+pin no later than the register's.
+
 Record format
 -------------
 

@@ -20,14 +20,17 @@ module zel_bist (
   // BIST RESET
   // The unit is held in reset whenever either pin is released, and leaves it through its own
   // synchronizer once both pins are held, so the raw pins reach only that synchronizer.
+  // In test mode it follows rst_pix_n like the pixel domain, so that its registers shift.
   logic both_held;
+  logic held_or_test;
   logic bist_rst_n;
 
   assign both_held = !(rst_pix_n || rst_fab_n);
+  assign held_or_test = test_mode ? rst_pix_n : both_held;
 
   zel_reset_sync u_held (
     .clk      (clk),
-    .rst_in_n (both_held),
+    .rst_in_n (held_or_test),
     .test_mode(test_mode),
     .rst_out_n(bist_rst_n)
   );

@@ -1,14 +1,17 @@
 # The tool command lines, the synthesis rule and the content stamps come from the tools folder.
 include tools/tools.mk
+include scripts/checks.mk
 
 LAYOUT_DIR ?= $(BUILD_DIR)/zel
 FLOW_COMMON := flow/load.tcl flow/settings.tcl
 LAYOUT_ENV := ZEL_BUILD=$(LAYOUT_DIR) ZEL_THREADS=$(TOOL_THREADS) ZEL_SDC=constraints/zel_func.sdc
+TIMING_ENV := ZEL_SHIFT_SDC=constraints/zel_shift.sdc
+TIMING_COMMON := constraints/zel_func.sdc constraints/zel_shift.sdc flow/scenes.tcl $(FLOW_COMMON)
 
 # CELL_AREA=plan sizes the outline from the plan's cell area while the netlist is partial.
 CELL_AREA ?= netlist
 
-.PHONY: all ci floorplan scan pdn place picture check-floorplan clean
+.PHONY: all ci floorplan scan pdn place picture check-floorplan cts route final gds picture-final clean
 
 all: place
 
@@ -66,6 +69,57 @@ $(LAYOUT_DIR)/place/zel.png: $(LAYOUT_DIR)/place/zel.odb flow/picture.tcl
 	  $(PIN) openroad -no_init -exit flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
 	test -f $@
 
+# CLOCK TREES AND TIMING REPAIR
+cts: $(LAYOUT_DIR)/cts/zel.odb
+
+$(LAYOUT_DIR)/cts/inputs.sha256: $(LAYOUT_DIR)/place/zel.odb FORCE
+	$(call stamp_recipe,$(LAYOUT_DIR)/place/zel.odb flow/cts.tcl $(TIMING_COMMON))
+
+$(LAYOUT_DIR)/cts/zel.odb: $(LAYOUT_DIR)/cts/inputs.sha256
+	rm -f $@
+	$(LAYOUT_ENV) $(TIMING_ENV) $(LAYOUT_TOOL) -log $(LAYOUT_DIR)/cts.log flow/cts.tcl > /dev/null
+	test -f $@
+	cat $(LAYOUT_DIR)/cts/timing_summary.txt
+
+# GLOBAL ROUTING, ANTENNAS AND DETAILED ROUTING
+route: $(LAYOUT_DIR)/route/zel.odb
+
+$(LAYOUT_DIR)/route/inputs.sha256: $(LAYOUT_DIR)/cts/zel.odb FORCE
+	$(call stamp_recipe,$(LAYOUT_DIR)/cts/zel.odb flow/route.tcl $(TIMING_COMMON))
+
+$(LAYOUT_DIR)/route/zel.odb: $(LAYOUT_DIR)/route/inputs.sha256
+	rm -f $@
+	$(LAYOUT_ENV) $(TIMING_ENV) $(LAYOUT_TOOL) -log $(LAYOUT_DIR)/route.log flow/route.tcl > /dev/null
+	test -f $@
+	cat $(LAYOUT_DIR)/groute/timing_summary.txt $(LAYOUT_DIR)/route/route_summary.txt
+
+# FILL AND FINAL VIEWS
+final: $(LAYOUT_DIR)/final/zel.odb
+
+$(LAYOUT_DIR)/final/inputs.sha256: $(LAYOUT_DIR)/route/zel.odb FORCE
+	$(call stamp_recipe,$(LAYOUT_DIR)/route/zel.odb flow/finish.tcl $(TIMING_COMMON))
+
+$(LAYOUT_DIR)/final/zel.odb: $(LAYOUT_DIR)/final/inputs.sha256
+	rm -f $@
+	$(LAYOUT_ENV) $(TIMING_ENV) $(LAYOUT_TOOL) -log $(LAYOUT_DIR)/final.log flow/finish.tcl > /dev/null
+	test -f $@
+	cat $(LAYOUT_DIR)/final/timing_summary.txt $(LAYOUT_DIR)/final/final_summary.txt
+
+# GDS
+gds: $(LAYOUT_DIR)/final/zel.gds
+
+$(LAYOUT_DIR)/final/zel.gds: $(LAYOUT_DIR)/final/zel.odb flow/gds.py
+	rm -f $@
+	$(PIN) python3 flow/gds.py $(LAYOUT_DIR)/final/zel.def $@ > $(LAYOUT_DIR)/gds.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/gds.log; exit 1; }
+	test -f $@
+
+picture-final: $(LAYOUT_DIR)/final/zel.png
+
+$(LAYOUT_DIR)/final/zel.png: $(LAYOUT_DIR)/final/zel.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen ZEL_DEF=$(LAYOUT_DIR)/final/zel.def ZEL_PICTURE=$@ \
+	  $(PIN) openroad -no_init -exit flow/picture.tcl > $(LAYOUT_DIR)/picture-final.log 2>&1
+	test -f $@
+
 # FLOORPLAN AND SCAN CHECK
 check-floorplan: $(LAYOUT_DIR)/place/zel.odb
 	python3 flow/check_floorplan.py $(LAYOUT_DIR)/place/zel.def \
@@ -73,10 +127,11 @@ check-floorplan: $(LAYOUT_DIR)/place/zel.odb
 
 # CONTINUOUS INTEGRATION
 # The flow ends at placement for now, so the early sign-off reads the placed design.
+# The scan, reset and pass-through tests read the placed design, so placement comes first.
 ci:
+	$(MAKE) place check-floorplan
 	python3 -m pytest tests
 	signoff run signoff/zel.toml --only lock,design,bench,mutants
-	$(MAKE) place check-floorplan
 	signoff run signoff/zel.toml --early $(LAYOUT_DIR)/place/zel.def
 	$(MAKE) eqcheck-layout LAYOUT_NETLIST=$(LAYOUT_DIR)/place/zel.v
 

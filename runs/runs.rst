@@ -27,3 +27,12 @@ standard-cell area as the run reports it, macros excluded unless stated.
      - 3
      - not routed
      - 2.35 mm2 of cells at the floorplan, 71% after repair
+   * - :doc:`02-placed-netlist-checks`
+     - 4a9ef5f
+     - placement; crossings and scan shift rerun
+     - +0.697 / +2.768 (unchanged)
+     - 0
+     - not timed
+     - 3
+     - not routed
+     - as run 01

@@ -83,6 +83,7 @@
       "+test=links",
       "+test=framing",
       "+test=bist",
+      "+test=tall",
       "+test=resets +seed=2 +fab_phase_ns=4.9"
     ]
   },

@@ -4,13 +4,14 @@ module zel_tb;
 
   // LIMITS
   localparam int PROGRAM_WORDS = 32768;
-  localparam int ROW_TABLE_WORDS = 65536;     // 64 rows of 1,024 pairs
+  localparam int ROW_TABLE_WORDS = 131072;    // 128 rows of 1,024 pairs
   localparam int EXPECT_WORDS = 65536;
   localparam int FRAME_ENTRIES = 256;
   localparam int ROW_ENTRIES = 4096;
   localparam int PAIRS = 1024;
 
   localparam real FAB_PERIOD_NS = 13.333;
+  localparam int FIFO_FULL_WORDS = 510;
 
   // PROGRAM OPERATIONS
   localparam logic [3:0] OP_IDLE = 4'h0;
@@ -19,6 +20,7 @@ module zel_tb;
   localparam logic [3:0] OP_FABRIC = 4'h3;
   localparam logic [3:0] OP_RESET = 4'h4;
   localparam logic [3:0] OP_BIST = 4'h5;
+  localparam logic [3:0] OP_HOLD = 4'h6;
   localparam logic [3:0] OP_NOISE = 4'h7;
   localparam logic [3:0] OP_END = 4'hF;
 
@@ -156,6 +158,8 @@ module zel_tb;
   int lost_markers;
   int interrupted_frames;
   int overflow_records;
+  int stall_start_words;
+  bit stall_cut_pending;
 
   // SMALL HELPERS
   function automatic bit is_marker(logic [63:0] word);
@@ -356,6 +360,9 @@ module zel_tb;
       rst_fab_n = 1'b0;
       frame_fab_reset = 1'b1;
     end
+    // The second step lets the simulator finish an asynchronous reset that it carries through a gate
+    // into the next time slot.
+    #0.001;
     #0.001;
     if (which != 1 && rec_valid !== 1'b0)
       fail("rec_valid did not fall at once with rst_fab_n");
@@ -393,6 +400,41 @@ module zel_tb;
     fab_release_seen = 1'b1;
   endtask
 
+  // Long resets in vertical blanking, with the stream idle: rst_pix_n stays low for pix_cycles and rst_fab_n
+  // for fab_cycles clk_pix cycles, both from the same negative edge. No frame is open, so none is hit.
+  task automatic hold_reset(int which, int pix_cycles, int fab_cycles);
+    int cycles;
+
+    cycles = (pix_cycles > fab_cycles) ? pix_cycles : fab_cycles;
+    $display("reset %0s held at %0.1f ns, %0d and %0d cycles", which == 1 ? "rst_pix_n" : which == 2 ? "rst_fab_n" :
+             "both", $realtime, pix_cycles, fab_cycles);
+    drive_word(1'b0, 1'b0, 1'b0, 24'h0);
+    if (word_index != 0 || buffered != 0)
+      fail($sformatf("a held reset came while frame %0d was still being delivered", frame_index));
+    if (which != 2) begin
+      rst_pix_n = 1'b0;
+      fab_edges_since_pix_reset = 0;
+      pix_reset_seen = 1'b1;
+      sticky = 0;
+      sticky_unknown = 1'b0;
+    end
+    if (which != 1)
+      rst_fab_n = 1'b0;
+    // The second step lets the simulator finish an asynchronous reset that it carries through a gate
+    // into the next time slot.
+    #0.001;
+    #0.001;
+    if (which != 1 && rec_valid !== 1'b0)
+      fail("rec_valid did not fall at once with rst_fab_n");
+    for (int cycle = 1; cycle <= cycles; cycle++) begin
+      drive_word(1'b0, 1'b0, 1'b0, 24'h0);
+      if (which != 2 && cycle == pix_cycles)
+        rst_pix_n = 1'b1;
+      if (which != 1 && cycle == fab_cycles)
+        release_fab();
+    end
+  endtask
+
   // BIST
   function automatic int bist_address_bits(int macro);
     return macro <= 7 ? 10 : macro <= 9 ? 8 : 9;
@@ -426,21 +468,31 @@ module zel_tb;
   logic [31:0] bist_expect_queue [$];
   int bist_read_cycle_queue [$];
   int bist_reads;
+  int bist_held_checks;
   bit bist_active;
 
+  // Between reads bist_rdata holds the word of the last read (zero before the first), so writes and
+  // ignored requests must leave it alone.
   task automatic bist_check_reads();
     int cycle;
+    logic [31:0] last_read;
     cycle = 0;
+    last_read = 32'h0;
     while (bist_active) begin
       @(negedge clk_pix);
       cycle++;
       while (bist_read_cycle_queue.size() > 0 && bist_read_cycle_queue[0] + 5 == cycle) begin
         if (bist_rdata !== bist_expect_queue[0])
           fail($sformatf("BIST read data %h, expected %h", bist_rdata, bist_expect_queue[0]));
+        last_read = bist_expect_queue[0];
         bist_reads++;
         void'(bist_read_cycle_queue.pop_front());
         void'(bist_expect_queue.pop_front());
       end
+      if (bist_rdata !== last_read) begin
+        fail($sformatf("bist_rdata %h in cycle %0d, expected the last read's %h", bist_rdata, cycle, last_read));
+      end
+      bist_held_checks++;
     end
   endtask
 
@@ -462,6 +514,7 @@ module zel_tb;
     int limit;
     logic [31:0] stored [int];
     int key;
+    int macro;
 
     $display("BIST of port A of all twelve macros");
     rst_pix_n = 1'b0;
@@ -476,8 +529,11 @@ module zel_tb;
       bist_check_reads();
     join_none
 
+    // The second pass takes the macros in reverse order, and each pass ends by reading every written word
+    // of every macro again, so that a write which also reached another macro shows.
     for (int pass = 0; pass < 2; pass++) begin
-      for (int macro = 0; macro < 12; macro++) begin
+      for (int step = 0; step < 12; step++) begin
+        macro = (pass == 0) ? step : 11 - step;
         bits = bist_address_bits(macro);
         limit = 1 << bits;
         addresses.delete();
@@ -506,8 +562,8 @@ module zel_tb;
       // Select 12 to 15 and a request with bist_enable low reach no macro.
       bist_step(1'b1, 1'b0, 12 + pass, 0, 32'hDEAD_BEEF, 32'h0);
       bist_step(1'b0, 1'b1, 0, 0, 32'h0, stored[0]);
-      for (int macro = 0; macro < 12; macro++)
-        bist_step(1'b0, 1'b1, macro, 0, 32'h0, stored[macro * 1024]);
+      foreach (stored[written])
+        bist_step(1'b0, 1'b1, written / 1024, written % 1024, 32'h0, stored[written]);
     end
     repeat (8) begin
       bist_quiet();
@@ -525,7 +581,7 @@ module zel_tb;
     rst_fab_n = 1'b1;
     fab_edges_since_fab_release = 0;
     fab_release_seen = 1'b1;
-    $display("BIST done: %0d reads checked", bist_reads);
+    $display("BIST done: %0d reads checked, bist_rdata checked in %0d cycles", bist_reads, bist_held_checks);
   endtask
 
   // Random BIST requests with a reset pin high must be ignored, and bist_rdata must read zero.
@@ -708,6 +764,15 @@ module zel_tb;
         cut_rows++;
         cut_records += row_numbered[row] - delivered;
       end
+      // A record is refused only with fewer than three entries free, so the first cut after a stall
+      // follows at least 510 words that the FIFO held.
+      if (word[16] && stall_cut_pending) begin
+        $display("first cut behind the stall after %0d words", received_words - stall_start_words);
+        if (received_words - stall_start_words < FIFO_FULL_WORDS)
+          fail($sformatf("row %0d was cut after %0d words behind the stall, fewer than a full FIFO's %0d",
+                         row_y[row], received_words - stall_start_words, FIFO_FULL_WORDS));
+        stall_cut_pending = 1'b0;
+      end
       if (word[50:42] != delivered[8:0] || word[41:33] != row_numbered[row][8:0] ||
           word[16] != (delivered < row_numbered[row]) || word[15:0] != 16'h0 ||
           (sticky_unknown ? word[32:17] < sticky[15:0] : word[32:17] != sticky[15:0]))
@@ -828,6 +893,10 @@ module zel_tb;
         if (event_word[31:28] == OP_FABRIC) begin
           repeat (int'(event_word[27:12])) @(negedge clk_pix);
           fabric_mode = int'(event_word[1:0]);
+          if (fabric_mode == FABRIC_STALL) begin
+            stall_start_words = received_words;
+            stall_cut_pending = 1'b1;
+          end
           $display("fabric %0s at %0.1f ns", fabric_mode == FABRIC_STALL ? "stalled" :
                    fabric_mode == FABRIC_RANDOM ? "random" : "ready", $realtime);
         end else begin
@@ -860,6 +929,7 @@ module zel_tb;
             spawn_event(command);
         end
         OP_BIST: run_bist();
+        OP_HOLD: hold_reset(int'(command[25:24]), int'(command[23:12]), int'(command[11:0]));
         OP_NOISE: noise_on = command[0];
         OP_END: break;
         default: begin
@@ -943,7 +1013,10 @@ module zel_tb;
     lost_markers = 0;
     interrupted_frames = 0;
     overflow_records = 0;
+    stall_start_words = 0;
+    stall_cut_pending = 1'b0;
     bist_reads = 0;
+    bist_held_checks = 0;
     bist_cycle = 0;
     bist_active = 1'b0;
     start_frame();
@@ -965,7 +1038,8 @@ module zel_tb;
       case (program_words[i][31:28])
         OP_IDLE: program_cycles += program_words[i][27:0];
         OP_ROW: program_cycles += PAIRS;
-        OP_BIST: program_cycles += 2000;
+        OP_BIST: program_cycles += 3000;
+        OP_HOLD: program_cycles += 8192;
         default: program_cycles += 1;
       endcase
     end

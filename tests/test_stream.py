@@ -175,7 +175,7 @@ def test_committed_cases_match_the_generator():
     assert result.returncode == 0, result.stderr
     names = sorted(name for name in os.listdir(CASES) if os.path.isdir(os.path.join(CASES, name))
                    and not name.startswith("__"))
-    assert names == ["bist", "borders", "framing", "links", "resets", "stall", "workload"]
+    assert names == ["bist", "borders", "framing", "links", "resets", "stall", "tall", "workload"]
     for name in names:
         files = ["program.hex", "rows.hex", "expect.hex", "frames.hex"]
         match, mismatch, errors = filecmp.cmpfiles(os.path.join(CASES, name), os.path.join(BUILD, name), files,

@@ -6,7 +6,8 @@ import numpy as np
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 sys.path.insert(0, ROOT)
 
-from model.zel import contour, correction, front, stream  # noqa: E402
+from model.zel import contour, correction, front, lane, masks, stream  # noqa: E402
+from model.zel.formats import round_shift  # noqa: E402
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 WIDTH = front.WIDTH
@@ -20,6 +21,7 @@ OP_ROW = 0x2
 OP_FABRIC = 0x3
 OP_RESET = 0x4
 OP_BIST = 0x5
+OP_HOLD = 0x6
 OP_NOISE = 0x7
 OP_END = 0xF
 
@@ -126,6 +128,18 @@ class Case:
                 self.ignored.update((start, start + 1))
                 start += 2
             self.restarts.append(start)
+
+    def hold(self, which, pix_cycles=0, fab_cycles=0):
+        """Resets held for the given clk_pix cycles in vertical blanking, with the stream idle."""
+        cycles = max(pix_cycles, fab_cycles)
+        self.program.append((OP_HOLD << 28) | (which << 24) | (pix_cycles << 12) | fab_cycles)
+        start = len(self.words)
+        self.words.extend(front.idle_words(cycles + 1))
+        if which != RESET_FAB:
+            # The word driven with the release and the next one still meet the synchronized reset.
+            release = start + pix_cycles
+            self.ignored.update((release, release + 1))
+            self.restarts.append(release + 2)
 
     def mark(self, mode):
         """Sets the check mode of the frame that the stream is in."""
@@ -276,10 +290,11 @@ def stall():
     case.registers(DENSE_THRESHOLD)
     case.blank(64)
     index = case.base(dense_row())
+    # Three stalls fill the FIFO with its pointers at different places.
     for y in range(24):
-        if y == 8:
+        if y in (5, 11, 17):
             case.fabric(FABRIC_STALL, 300)
-        if y == 11:
+        if y in (8, 14, 20):
             case.fabric(FABRIC_READY, 600)
         case.row(index, DENSE_ROTATION * y, y == 0)
     case.mark(CHECK_CUT)
@@ -425,6 +440,21 @@ def resets():
     for y in range(10):
         case.row(index, DENSE_ROTATION * y, y == 0)
     case.registers(DENSE_THRESHOLD)
+
+    # Long resets in vertical blanking, each followed at once by a frame that must come out whole,
+    # because the FIFO runs again within 10 clk_pix plus 10 clk_fab cycles of the later release.
+    # The resets of rst_pix_n clear the registers, so a register packet comes first.
+    holds = [(RESET_FAB, 0, 60), (RESET_PIX, 60, 0), (RESET_BOTH, 40, 70), (RESET_BOTH, 70, 40),
+             (RESET_FAB, 0, 400)]
+    for which, pix_cycles, fab_cycles in holds:
+        case.blank(600)
+        case.hold(which, pix_cycles, fab_cycles)
+        case.blank(2)
+        if which != RESET_FAB:
+            case.registers(DENSE_THRESHOLD)
+        for y in range(8):
+            case.row(index, DENSE_ROTATION * y, y == 0)
+        case.registers(DENSE_THRESHOLD)
     case.blank(64)
     return case
 
@@ -508,6 +538,114 @@ def bist():
     return case
 
 
+def texture(rng, rows, sigma, amplitude, mean=2000):
+    """Smooth random texture: white noise blurred by a Gaussian of sigma pixels."""
+    radius = int(3 * sigma)
+    kernel = np.exp(-0.5 * (np.arange(-radius, radius + 1) / sigma) ** 2)
+    kernel /= kernel.sum()
+    noise = rng.normal(size=(rows + 2 * radius, WIDTH + 2 * radius))
+    blurred = np.apply_along_axis(lambda line: np.convolve(line, kernel, mode="valid"), 1, noise)
+    blurred = np.apply_along_axis(lambda line: np.convolve(line, kernel, mode="valid"), 0, blurred)
+    return np.clip(mean + amplitude * blurred / blurred.std(), 0, 4095).astype(int)
+
+
+# Near a rounding tie of the exact Im Z11 sum, a record depends on the lowest bits of the mask products.
+# near_tie moves bit 3 of the product of the class at row offset 1 and column offset 0.
+TIE_CLASS = (1, 0)
+TIE_UNITS = 8
+
+
+def near_tie(frame, x, y):
+    """True when moving the Im Z11 sum of (x, y) by one product bit 3 changes its record."""
+    window = front.window7(frame, x, y)
+    row, column = TIE_CLASS
+    difference = sum(window[3 + row][c] - window[3 - row][c] for c in {3 - column, 3 + column})
+    product = (masks.Z11_IM[3 + row][3 + column] * difference) & ((1 << 27) - 1)
+    delta = -TIE_UNITS if (product >> 3) & 1 else TIE_UNITS
+    sums = [0, 0, 0]
+    for r in range(7):
+        for c in range(7):
+            sums[0] += masks.Z11_RE[r][c] * window[r][c]
+            sums[1] += masks.Z11_IM[r][c] * window[r][c]
+            sums[2] += masks.Z20[r][c] * window[r][c]
+    results = []
+    shift = masks.COEFFICIENT_FRACTION - lane.MOMENT_FRACTION
+    for change in (0, delta):
+        moment = lane.Moments(round_shift(sums[0], shift), round_shift(sums[1] + change, shift),
+                              round_shift(sums[2], shift))
+        solution = lane.solve(moment)
+        results.append((solution.angle, solution.step,
+                        correction.correct(x, y, solution.dx, solution.dy, frame['grid'])))
+    return results[0] != results[1]
+
+
+def flipped_links(rows):
+    """Links that change when the previous row's even angles lose or gain one code."""
+    changed = 0
+    previous = {}
+    previous_y = None
+    for y, candidates in rows.items():
+        numbered, _ = contour.number_row(candidates)
+        if previous_y == y - 1:
+            flipped = {x: (number, angle if x & 1 else (contour.angle10(angle) ^ 1) << 2)
+                       for x, (number, angle) in previous.items()}
+            changed += sum(contour.link_of(value, previous) != contour.link_of(value, flipped)
+                           for value in numbered)
+        previous = {value.x: (number, value.angle) for number, value in enumerate(numbered)}
+        previous_y = y
+    return changed
+
+
+TALL_ROWS = 84
+TALL_THRESHOLD = 600
+TEXTURE_COLUMNS = 760
+STEP_HEIGHTS = (140, 149, 150, 151, 160, 170, 181, 182, 190, 240)
+
+
+def check_tall(case):
+    """The tall case must keep the properties that its comments describe."""
+    parsed = front.parse_stream(case.words)[0]
+    magnitude, candidate = front.candidate_map(parsed)
+    rows = stream.frames(case.words)[0]['rows']
+    assert max(rows) >= 76
+    assert all(any(value.x >= 2000 for value in rows[y]) for y in range(72, max(rows) + 1))
+    ys, xs = np.nonzero(candidate)
+    near_threshold = [(y, x) for y, x in zip(ys, xs) if TALL_THRESHOLD <= magnitude[y, x] < TALL_THRESHOLD + 128]
+    assert len(near_threshold) >= 100
+    ties = [(y, value.x) for y, row in rows.items() for value in contour.number_row(row)[0]
+            if value.x & 1 and near_tie(parsed, value.x, y)]
+    assert len(ties) >= 4, ties
+    assert flipped_links(rows) >= 8
+
+
+def tall():
+    case = Case("tall")
+    rng = np.random.default_rng(20)
+    case.grid(smooth_grid(rng, 2.0))
+    case.registers(TALL_THRESHOLD)
+    case.blank(64)
+
+    # Centre rows 3 to 80 cross the grid's node row boundary at y = 72, where the node window's row base
+    # moves, with candidates up to x = 2044 in the rows after it.
+    # The left part is a smooth random texture with candidates of every angle, among them moment sums near
+    # rounding ties and links at the angle tolerance, which check_tall counts.
+    # In the middle, bars of low contrast give magnitudes of 4 h just below, at and above the threshold.
+    image = texture(rng, TALL_ROWS, 2.0, 600)
+    image[:, TEXTURE_COLUMNS:] = 2000
+    for number, height in enumerate(STEP_HEIGHTS):
+        start = 1100 + 48 * number
+        image[:, start:start + 24] += height
+    for y in range(60, TALL_ROWS):
+        image[y, 2030:] = 2600
+        edge = 1990 + (y - 60) * 2
+        image[y, edge:edge + 6] = 1400
+    case.image_rows(image)
+    check_tall(case)
+    case.registers(TALL_THRESHOLD)
+    case.blank(64)
+    return case
+
+
 CASES = {
     "workload": workload,
     "resets": resets,
@@ -516,6 +654,7 @@ CASES = {
     "links": links,
     "framing": framing,
     "bist": bist,
+    "tall": tall,
 }
 
 

@@ -139,3 +139,37 @@ set dont_use_cells {
 }
 set tie_high {sg13g2_tiehi/L_HI}
 set tie_low {sg13g2_tielo/L_LO}
+
+# CORNERS
+# Hold is timed at the fast corner as well; setup binds at the slow one.
+set fast_lib $kit_root/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set macro_fast_libs {}
+foreach master $macro_masters {
+  lappend macro_fast_libs $kit_root/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
+}
+
+# CLOCK TREE
+set cts_cluster_size 8           ;# the kit's fanout limit binds the leaves too
+set cts_buffer_distance 320.0
+set cts_max_skew 0.3             ;# the tree builder keeps about 0.26 ns back for legalizing and routing
+# Without the weak buffers the tree of clk_pix has 28 levels instead of 54, and 4.1 ns of latency
+# at the slow corner instead of 5.8.
+set cts_root_buffer sg13g2_buf_16
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set macro_clock_buffer sg13g2_buf_8
+
+# TIMING REPAIR
+set port_buffer sg13g2_buf_4
+set setup_margin 0.05
+set hold_margin 0.1              ;# hold into the SRAMs
+
+# ROUTING
+set signal_layers Metal2-Metal5
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10            ;# percent below the allowed ratios
+set route_setup_floor -0.3       ;# worst setup slack at global route below which detailed routing is not started
+
+# FINISH
+# Fillers only: the kit's decap cells break rule M1.b.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules

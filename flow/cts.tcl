@@ -1,0 +1,153 @@
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] scenes.tcl]
+
+load_stage place
+set_thread_count $::env(ZEL_THREADS)
+read_sdc $::env(ZEL_SDC)
+set_wire_values
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $signal_layers
+
+# CLOCK TREES
+# The corridor is opened to the tree builder while it works. With the exclusive region each
+# pass-through register got a leaf net of its own from above the south row, and those 290 nets
+# overflowed the corridor at global routing; opened, the registers share 40 leaf nets.
+set corridor [[ord::get_db_block] findRegion pass_corridor]
+$corridor setRegionType INCLUSIVE
+estimate_parasitics -placement
+clock_tree_synthesis \
+  -root_buf $cts_root_buffer \
+  -buf_list $cts_buffers \
+  -sink_clustering_size $cts_cluster_size \
+  -distance_between_buffers $cts_buffer_distance \
+  -max_skew $cts_max_skew
+adopt_corridor_cells
+$corridor setRegionType EXCLUSIVE
+
+# SRAM CLOCKS
+# A macro's clock pin must not come later than its read registers, since the read into the
+# register is the tightest path. Each macro clock pin moves up to the net in front of its leaf
+# buffer, which saves that buffer's delay; a leaf left without loads is removed. Where the leaf
+# keeps other loads, it is made the strongest of the tree's sizes instead.
+foreach name [dict keys $macro_paths] {
+  set macro [find_macro $name]
+  foreach port {A_CLK B_CLK} {
+    set pin [$macro findITerm $port]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+      continue
+    }
+    set leaf_net [$pin getNet]
+    set leaf ""
+    foreach driver [$leaf_net getITerms] {
+      if {[$driver isOutputSignal]} {
+        set leaf [$driver getInst]
+      }
+    }
+    if {$leaf eq "" || ![regexp {^sg13g2_buf_} [[$leaf getMaster] getName]]} {
+      continue
+    }
+    set parent_net [[$leaf findITerm A] getNet]
+    set loads [expr {[llength [$leaf_net getITerms]] - 1}]
+    if {$loads == 1} {
+      $pin disconnect
+      $pin connect $parent_net
+      puts "$name $port: moved from [$leaf getName] to [$parent_net getName]"
+      odb::dbInst_destroy $leaf
+      odb::dbNet_destroy $leaf_net
+    } else {
+      $leaf swapMaster [[ord::get_db] findMaster $macro_clock_buffer]
+      puts "$name $port: [$leaf getName] keeps $loads loads, now $macro_clock_buffer"
+    }
+  }
+}
+
+# Setup repair resized the tree's cells for area (its root came out as sg13g2_buf_1), so the
+# tree is kept as built.
+set tree_cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match clkbuf_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr tree_cells
+  }
+}
+puts "clock tree: $tree_cells cells held"
+adopt_corridor_cells
+detailed_placement
+
+# PORT BUFFERS
+# Every port that switches meets a buffer first: an input drives one, an output is driven by one.
+proc port_net_is_bare {bterm net} {
+  foreach iterm [$net getITerms] {
+    set inward [expr {[$bterm getIoType] eq "INPUT" ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]
+    if {$inward && ![regexp {^sg13g2_buf_} [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set port_buffers 0
+set port_nets {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getName] in {clk_pix clk_fab} || [$bterm getIoType] ni {INPUT OUTPUT}} {
+    continue
+  }
+  if {[port_net_is_bare $bterm $net]} {
+    insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name port_buffer -net_name port_net
+    incr port_buffers
+  }
+  lappend port_nets [$bterm getName]
+}
+puts "port buffers: $port_buffers inserted"
+
+# Later repairs took the buffers off both reset ports and one output, so every cell right at a
+# port is held.
+foreach name $port_nets {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  foreach iterm [[$bterm getNet] getITerms] {
+    [$iterm getInst] setDoNotTouch 1
+  }
+}
+adopt_corridor_cells
+detailed_placement
+
+# Port budgets now count from the built tree, so the constraints are read again.
+set ::clock_tree_built 1
+read_modes
+estimate_parasitics -placement
+set reports [stage_dir cts]
+report_clock_skew -digits 3 > $reports/skew_tree.rpt
+write_slack_summary $reports/slack_tree.txt
+
+# TIMING REPAIR
+repair_design_with_scan_nets
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+adopt_corridor_cells
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+adopt_corridor_cells
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+save_stage cts
+
+# REPORTS
+estimate_parasitics -placement
+report_design_area > $reports/area.rpt
+report_clock_skew -digits 3 > $reports/skew.rpt
+write_slack_summary $reports/timing_summary.txt
+write_sram_report $reports/sram_clock.rpt
+foreach scene {func_slow shift_slow} {
+  report_checks -scenes $scene -path_delay max -group_path_count 3 -format full_clock_expanded -digits 3 \
+    > $reports/setup_$scene.rpt
+}
+foreach scene {func_slow func_fast shift_slow shift_fast} {
+  report_checks -scenes $scene -path_delay min -group_path_count 3 -format full_clock_expanded -digits 3 \
+    > $reports/hold_$scene.rpt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/limits.rpt

@@ -229,6 +229,31 @@ placed design shows 0.70 ns with ideal clocks. So each read register is
 placed at its macro's pins, and the clock tree must reach the macro's clock
 pin no later than the register's.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 4a9ef5f. From there on an RTL change needs a
+reason from a report, a review or a failing test, written in its commit and
+in the run records. The outline that 63% utilization yields from the frozen
+netlist (2,028,254 um2 of cells and 323,718 um2 more for the scan flops,
+22,302 flops) is fixed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - x (um)
+     - y (um)
+     - area (um2)
+   * - die
+     - 1,932.48
+     - 2,899.26
+     - 5,602,762
+   * - core
+     - 1,917.12 (7.68 to 1,924.80)
+     - 2,884.14 (7.56 to 2,891.70)
+     - 5,529,242
+
 Record format
 -------------
 

@@ -123,20 +123,25 @@ proc core_height_for {width} {
   return [expr {round(($die_height - 2 * $::core_margin_y) / $::row_height) * $::row_height}]
 }
 
-set low 1000.0
-set high 4000.0
-while {$high - $low > $site_width} {
-  set width [expr {($low + $high) / 2}]
-  set height [core_height_for $width]
-  if {[catch {plan_macros $width $height} plan]} {
-    set low $width
-    continue
-  }
-  set free [expr {$width * $height - [blocked_area $width $height $plan]}]
-  if {$sized_area / $free > $target_utilization} {
-    set low $width
-  } else {
-    set high $width
+# From RTL freeze on the outline is fixed, and the netlist only shows its utilization.
+if {[info exists frozen_core_width]} {
+  set high $frozen_core_width
+} else {
+  set low 1000.0
+  set high 4000.0
+  while {$high - $low > $site_width} {
+    set width [expr {($low + $high) / 2}]
+    set height [core_height_for $width]
+    if {[catch {plan_macros $width $height} plan]} {
+      set low $width
+      continue
+    }
+    set free [expr {$width * $height - [blocked_area $width $height $plan]}]
+    if {$sized_area / $free > $target_utilization} {
+      set low $width
+    } else {
+      set high $width
+    }
   }
 }
 set core_width [snap_up $high $site_width]

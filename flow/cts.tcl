@@ -6,7 +6,7 @@ set_thread_count $::env(ZEL_THREADS)
 read_sdc $::env(ZEL_SDC)
 set_wire_values
 set_dont_use $dont_use_cells
-set_routing_layers -signal $signal_layers -clock $signal_layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # CLOCK TREES
 # The corridor is opened to the tree builder while it works. With the exclusive region each
@@ -14,13 +14,24 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 # overflowed the corridor at global routing; opened, the registers share 40 leaf nets.
 set corridor [[ord::get_db_block] findRegion pass_corridor]
 $corridor setRegionType INCLUSIVE
+# The SRAMs hold their write data for up to 0.84 ns after the clock at the slow corner, so the
+# tree builds their clock pins ahead of the registers. The pass-through registers are the
+# farthest sinks, and are asked ahead as well so that they come out near the tree's mean.
+# Without a buffer distance the tree keeps 7 to 13 levels; at 160 um it had 54.
+set early_pins {}
+foreach name [dict keys $macro_paths] {
+  set macro [plain_name [find_macro $name]]
+  foreach port {A_CLK B_CLK A_BIST_CLK B_BIST_CLK} {
+    lappend early_pins {*}[get_pins -quiet $macro/$port]
+  }
+}
+set_clock_latency -$macro_clock_lead $early_pins
+set_clock_latency -$pass_clock_lead [get_pins -hierarchical u_pass.stage*/CLK]
 estimate_parasitics -placement
 clock_tree_synthesis \
-  -root_buf $cts_root_buffer \
-  -buf_list $cts_buffers \
   -sink_clustering_size $cts_cluster_size \
-  -distance_between_buffers $cts_buffer_distance \
-  -max_skew $cts_max_skew
+  -max_skew $cts_max_skew \
+  -latency_as_skew
 adopt_corridor_cells
 $corridor setRegionType EXCLUSIVE
 

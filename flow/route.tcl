@@ -6,7 +6,7 @@ set_thread_count $::env(ZEL_THREADS)
 set ::clock_tree_built 1
 read_modes
 set_dont_use $dont_use_cells
-set_routing_layers -signal $signal_layers -clock $signal_layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # GLOBAL ROUTING
 # No overflow is accepted: the route stops here with an error if some is left.

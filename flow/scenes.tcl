@@ -25,7 +25,7 @@ proc read_modes {} {
 proc repair_design_with_scan_nets {} {
   set_mode func
   unset_case_analysis [get_ports {scan_enable test_mode}]
-  repair_design
+  repair_design -slew_margin $::limit_margin -cap_margin $::limit_margin
   set_case_analysis 0 [get_ports {scan_enable test_mode}]
 }
 

@@ -151,16 +151,15 @@ foreach master $macro_masters {
 
 # CLOCK TREE
 set cts_cluster_size 8           ;# the kit's fanout limit binds the leaves too
-set cts_buffer_distance 320.0
 set cts_max_skew 0.3             ;# the tree builder keeps about 0.26 ns back for legalizing and routing
-# Without the weak buffers the tree of clk_pix has 28 levels instead of 54, and 4.1 ns of latency
-# at the slow corner instead of 5.8.
-set cts_root_buffer sg13g2_buf_16
-set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_layers Metal3-Metal5   ;# the tree's nets, priced and routed there
+set macro_clock_lead 0.6         ;# SRAM clock pins ahead of the registers
+set pass_clock_lead 0.2          ;# pass-through registers, the farthest sinks
 set macro_clock_buffer sg13g2_buf_8
 
 # TIMING REPAIR
 set port_buffer sg13g2_buf_4
+set limit_margin 10              ;# percent of the slew and load limits; sign-off's RC is higher than the flow's
 set setup_margin 0.05
 set hold_margin 0.1              ;# hold into the SRAMs
 

@@ -11,7 +11,7 @@ TIMING_COMMON := constraints/zel_func.sdc constraints/zel_shift.sdc flow/scenes.
 # CELL_AREA=plan sizes the outline from the plan's cell area while the netlist is partial.
 CELL_AREA ?= netlist
 
-.PHONY: all ci floorplan scan pdn place picture check-floorplan cts route final gds picture-final clean
+.PHONY: all ci floorplan scan pdn place picture check-floorplan cts route final gds picture-final check-route power-sources signoff clean
 
 all: place
 
@@ -133,7 +133,25 @@ ci:
 	python3 -m pytest tests
 	signoff run signoff/zel.toml --only lock,design,bench,mutants
 	signoff run signoff/zel.toml --early $(LAYOUT_DIR)/place/zel.def
-	$(MAKE) eqcheck-layout LAYOUT_NETLIST=$(LAYOUT_DIR)/place/zel.v
+	$(MAKE) final check-route
+	$(MAKE) eqcheck-layout
+
+# IR SOURCES
+# The chip's TopMetal2 landing points on the routed straps; sign-off compares them with the
+# committed signoff/zel.power.toml.
+power-sources: $(LAYOUT_DIR)/final/power_sources.toml
+
+$(LAYOUT_DIR)/final/power_sources.toml: $(LAYOUT_DIR)/final/zel.odb flow/power_sources.py
+	python3 flow/power_sources.py $(LAYOUT_DIR)/final/zel.def $@
+
+# SIGN-OFF
+# The whole run of the sign-off command on the routed design, with the project's own checks.
+signoff: gds power-sources check-route scan-check x-check passthrough-check eqcheck-layout
+	signoff run signoff/zel.toml
+
+# ROUTED DESIGN CHECK
+check-route: $(LAYOUT_DIR)/final/zel.odb
+	python3 flow/check_route.py $(LAYOUT_DIR)/final/final_summary.txt $(LAYOUT_DIR)/final/timing_summary.txt
 
 clean:
 	rm -rf $(LAYOUT_DIR) $(SYNTH_DIR)

@@ -1,4 +1,4 @@
-include = "signoff/zel.limits.toml"
+include = ["signoff/zel.limits.toml", "signoff/zel.power.toml"]
 design = "design.json"
 patience = 4
 
@@ -43,3 +43,7 @@ scheme = "reset"
 from = ["rst_pix_n", "rst_fab_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, asserted at once and released through a reset synchronizer in each domain and in the BIST unit"
+
+[[rebuilt]]
+committed = "signoff/zel.power.toml"
+built = "build/zel/final/power_sources.toml"

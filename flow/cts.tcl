@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] scenes.tcl]
+source [file join [file dirname [info script]] .. tools layout_hooks.tcl]
 
 load_stage place
 set_thread_count $::env(ZEL_THREADS)
@@ -28,10 +29,7 @@ foreach name [dict keys $macro_paths] {
 set_clock_latency -$macro_clock_lead $early_pins
 set_clock_latency -$pass_clock_lead [get_pins -hierarchical u_pass.stage*/CLK]
 estimate_parasitics -placement
-clock_tree_synthesis \
-  -sink_clustering_size $cts_cluster_size \
-  -max_skew $cts_max_skew \
-  -latency_as_skew
+build_clock_trees $cts_cluster_size $cts_max_skew
 adopt_corridor_cells
 $corridor setRegionType EXCLUSIVE
 

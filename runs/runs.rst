@@ -36,3 +36,21 @@ standard-cell area as the run reports it, macros excluded unless stated.
      - 3
      - not routed
      - as run 01
+   * - :doc:`03-first-routing`, 160 um tree
+     - 0e6c6a2
+     - detailed route, fill, GDS
+     - +0.17 / +1.57
+     - 0
+     - +0.10 (fast)
+     - none short of tracks
+     - 0
+     - 4.26 mm2 with macros, 77%
+   * - :doc:`03-first-routing`, rebuilt tree
+     - 3f74a29
+     - detailed route, fill, GDS
+     - +0.90 / +1.31 (sign-off)
+     - 0
+     - +0.11 (sign-off, fast)
+     - none short of tracks
+     - 0
+     - 4.13 mm2 with macros, 75%

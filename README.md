@@ -9,44 +9,53 @@ and step height, corrects the position through a 33 x 25 calibration grid,
 links it to the contour of the row above, and writes 64-bit records into a
 dual-clock FIFO that the fabric drains at 75 MHz. A 145-bit frame-store write
 bus crosses the block with exactly two register stages. The block is one flat
-level, `zel`, with twelve SRAM macros and about 116,000 cells.
+level, `zel`, with twelve SRAM macros and about 146,000 placed cells.
 
-![Placed layout](runs/placement.png)
+![Routed layout](runs/routed.png)
 
-The picture is the placed design of the trial netlist (commit 4a0c8d3):
-line-store SRAMs in rows along the north and south edges, the grid, link and
-FIFO macros in the east column, and the pass-through corridor along the south
+The picture is the routed design (commit 3f74a29, frozen RTL): line-store
+SRAMs in rows along the north and south edges, the grid, link and FIFO
+macros in the east column, and the pass-through corridor along the south
 edge.
 
 ## Status
 
-Not signed off. The trial netlist is placed at full size with positive
-slack; the clock trees, routing, GDS and the whole sign-off run are open.
+Not signed off. The RTL is frozen (commit 4a9ef5f) and the block is routed
+at full size with no router violation. The sign-off command's function
+checks (bench, coverage, mutants), the timing checks (slack, electrical,
+clocks) and the layout checks (placement, macros, grid, routing, antenna)
+pass where they were run. The whole sign-off run, with DRC, LVS,
+equivalence of the routed netlist, gate-level simulation, power and IR
+drop, has not been made.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| pixel rate | 224 Mpixel/s | 224.0 Mpixel/s, no record lost | bench `workload`, 1f12dc1 |
-| record overflows over a 32-row dense band | 0 | 0 | bench `workload`, 1f12dc1 |
-| `clk_pix` setup at the slow corner | 8.928 ns, WNS >= 0 | +0.697 ns placed, ideal clocks | trial placement, 4a0c8d3 |
-| `clk_fab` setup at the slow corner | 13.333 ns, WNS >= 0 | +2.768 ns placed, ideal clocks | trial placement, 4a0c8d3 |
-| link loop, single cycle, no exception | slack > 0 at both corners | +2.523 ns placed, slow corner only | trial placement, 4a0c8d3 |
-| hold at the fast corner | >= 0 | not yet timed | open |
-| utilization at the floorplan | 63% | 63.18% | trial placement, 4a0c8d3 |
-| outline | 1.5:1, west and east long | 1,932.00 x 2,899.26 um (1.5007) | trial placement, 4a0c8d3 |
-| scan chains | 16, at most 2,000 flops | 16, longest 1,462 | trial placement, 4a0c8d3 |
-| pass-through latency | exactly 2 cycles | 2 cycles in every RTL bench run | bench, 1f12dc1 |
-| static IR drop | 3% per rail | not yet run | open |
-| DRC, LVS | clean | not yet routed | open |
+| pixel rate | 224 Mpixel/s | 224.0 Mpixel/s, no record lost | bench `workload`, c341864 |
+| record overflows over a 32-row dense band | 0 | 0 | bench `workload`, c341864 |
+| `clk_pix` setup, slow corner, 5% OCV | WNS >= 0 at 8.928 ns | +0.902 ns routed (sign-off slack check) | first routing, 3f74a29 |
+| `clk_fab` setup, slow corner | WNS >= 0 at 13.333 ns | +1.31 ns routed (flow) | first routing, 3f74a29 |
+| hold, fast and slow corners, both modes | >= 0 | +0.109 ns (sign-off, fast) | first routing, 3f74a29 |
+| link loop, single cycle, no exception | positive at both corners | every setup path passes; +2.52 ns placed | first routing, 3f74a29 |
+| clock latency and skew (clk_pix, slow) | | 1.96 ns mean, 0.51 ns skew, 135 ps slew | first routing, 3f74a29 |
+| utilization at the floorplan | 63% | 63.0% (frozen outline) | first routing, 3f74a29 |
+| outline | 1.5:1, west and east long | 1,932.48 x 2,899.26 um (1.5003) | RTL freeze, 8cd16df |
+| scan chains | 16, at most 2,000 flops | 16, longest 1,462; all shift in simulation | checks on the placed netlist, 4a9ef5f |
+| pass-through latency | exactly 2 cycles | 2 cycles in every RTL bench run and in netlist simulation | bench and netlist check, 4a9ef5f |
+| router and antenna violations | 0 | 0 | first routing, 3f74a29 |
+| static IR drop | 3% per rail | not yet run (sources at the chip's landing points are in place) | open |
+| DRC, LVS | clean | not yet run | open |
 
 What is closed: the specification and model, the RTL of every unit at full
-size, the top-level testbench with eight runs that pass in the sign-off
-command's bench check, line and branch coverage, the constraints of both
-modes (the early sign-off checks pass on the placed design), synthesis with
-an equivalence proof, and the floorplan, scan stitching and placement.
+size (frozen), the top-level testbench with nine runs, line and branch
+coverage, mutants (28 of 30 and 16 of 20 caught), the constraints of both
+modes, synthesis with an equivalence proof, the floorplan, scan stitching,
+placement, clock trees, routing and the GDS merge, and the project's own
+scan shift, four-state reset and pass-through checks.
 
-What is open: the mutant check (24 of 30 caught over all modules, bar 26;
-listed in `signoff/pending`), the clock trees, routing, GDS, the whole
-sign-off run, the IR analysis, and RTL freeze.
+What is open: the whole sign-off run with its DRC, LVS, gate-level,
+equivalence, power and IR checks; the hand-off views beyond the GDS and
+netlist (LEF, Liberty at both corners, SPEF); the count of hold buffers
+(about 10,500). The tools are listed in `tools/README.rst`.
 
 ## Layout of the repository
 
@@ -74,8 +83,12 @@ The test command, which `.ci/run` calls:
 
     make ci
 
-It runs the model and unit tests, the sign-off command's lock, design, bench
-and mutant checks, synthesis and the layout stages through placement, the
-floorplan and scan check, the early sign-off checks on the placed design, and
-the equivalence of the placed netlist with the RTL. `make place` builds
-through placement alone; results land in `build/`.
+It places the design (synthesis, floorplan, scan, power grid, placement)
+and checks it against the floorplan and scan targets, runs the model, unit
+and own checks (scan shift, four-state reset, pass-through in netlist
+simulation), the sign-off command's lock, design, bench and mutant checks
+and its early checks on the placed design, then builds through detailed
+routing, holds the routed design to zero violations and non-negative
+slack, and proves the routed netlist equal to the RTL. `make gds` builds
+the layout, and `make signoff` runs the whole sign-off with the own checks.
+Results land in `build/`.

@@ -93,13 +93,15 @@ are not covered yet.
        leaving about 195 nets one 60 um mouth.
      - minor
      - The east column stands 60 um clear of both rows' channels.
-     - Floorplan check; global-route congestion map of the first placement.
+     - Floorplan check; global-route congestion of the first placement and
+       of the first routing (run records 1 and 3).
    * - R11
      - IR drop fed from every strap reads under 1% and tests nothing.
      - minor
      - Sign-off is fed at the chip's TopMetal2 landing points stated in the
        integration notes.
-     - *open*: the sign-off IR run with those sources.
+     - The sign-off IR check, fed from the landing points generated from the
+       routed DEF; *open*: that run has not been made.
    * - R12
      - The pass-through corridor counted as free area either fills with
        data-path cells or, blocked, pushes the rest above 63%.

@@ -131,7 +131,7 @@ check-floorplan: $(LAYOUT_DIR)/place/zel.odb
 ci:
 	$(MAKE) place check-floorplan
 	python3 -m pytest tests
-	signoff run signoff/zel.toml --only lock,design,bench,mutants
+	signoff run signoff/zel.toml --only lock,design,bench,coverage,mutants
 	signoff run signoff/zel.toml --early $(LAYOUT_DIR)/place/zel.def
 	$(MAKE) final check-route
 	$(MAKE) eqcheck-layout

@@ -86,7 +86,7 @@ The test command, which `.ci/run` calls:
 It places the design (synthesis, floorplan, scan, power grid, placement)
 and checks it against the floorplan and scan targets, runs the model, unit
 and own checks (scan shift, four-state reset, pass-through in netlist
-simulation), the sign-off command's lock, design, bench and mutant checks
+simulation), the sign-off command's lock, design, bench, coverage and mutant checks
 and its early checks on the placed design, then builds through detailed
 routing, holds the routed design to zero violations and non-negative
 slack, and proves the routed netlist equal to the RTL. `make gds` builds

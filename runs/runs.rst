@@ -1,7 +1,8 @@
 Runs
 ====
 
-One line for each run of the flow that decided something. Timing is at the
+One line for each run of the flow that decided something; the mutant runs
+are recorded in :doc:`04-mutants`. Timing is at the
 slow corner (1.08 V, 125 C) with 5% derates and the specification's
 uncertainty; before the clock tree the clocks are ideal. Area is the
 standard-cell area as the run reports it, macros excluded unless stated.

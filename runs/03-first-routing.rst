@@ -93,13 +93,32 @@ The sign-off command's timing checks on this layout
    figures: period_ns=8.928 setup_slack_ns=0.90158 hold_slack_ns=0.10894
 
 Its clock figures: latency 1.96 ns (clk_pix, slow), skew 0.51 ns, clock
-slew 135 ps, port skew 0.34 ns against 0.5 ns.
+slew 135 ps, port skew 0.34 ns against 0.5 ns. Its layout checks
+(``--only placement,macros,grid,routing,antenna``):
+
+.. code-block:: text
+
+   PASS  placement    3 of 3 items passed, 35 s
+   PASS  antenna      1 of 1 items passed, 92 s
+   PASS  grid         7 of 7 items passed, 95 s
+   PASS  routing      6 of 6 items passed, 904 s
+   PASS  macros       15 of 15 items passed, 904 s
+   figures: die_area_um2=5.6028e+06 core_area_um2=5.5292e+06 cell_area_um2=2.6047e+06
+
+A clean checkout's CI run rebuilt the same layout (the same area and slack
+to the last digit) and proved the routed netlist equal to the RTL, with
+``scan_enable`` held at 0, in 17 minutes for the whole CI run:
+
+.. code-block:: text
+
+   Verdict: EQUIVALENT (exit 0) ... boxes, compared at their pins alone: 12
 
 Not run here
 ------------
 
-The whole sign-off run (DRC and LVS on the GDS, equivalence and RTL match of
-the routed netlist, gate-level simulation, power and IR drop, crossings on
-the routed netlist) has not been made on this layout. The hold buffer count
+The whole sign-off run (DRC and LVS on the GDS, the command's own
+equivalence and RTL match of the routed netlist, gate-level simulation,
+power and IR drop, crossings on the routed netlist) has not been made on
+this layout. The hold buffer count
 is still high; most near-zero hold endpoints are scan hops between record
 queue entries.

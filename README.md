@@ -49,7 +49,8 @@ What is closed: the specification and model, the RTL of every unit at full
 size (frozen), the top-level testbench with nine runs, line and branch
 coverage, mutants (28 of 30 and 16 of 20 caught), the constraints of both
 modes, synthesis with an equivalence proof, the floorplan, scan stitching,
-placement, clock trees, routing and the GDS merge, and the project's own
+placement, clock trees, routing and the GDS merge, the equivalence of the
+routed netlist with the RTL (in CI), and the project's own
 scan shift, four-state reset and pass-through checks.
 
 What is open: the whole sign-off run with its DRC, LVS, gate-level,

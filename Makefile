@@ -134,6 +134,7 @@ ci:
 	signoff run signoff/zel.toml --only lock,design,bench,coverage,mutants
 	signoff run signoff/zel.toml --early $(LAYOUT_DIR)/place/zel.def
 	$(MAKE) final check-route
+	signoff run signoff/zel.toml --only placement,macros,grid,routing,antenna --out $(BUILD_DIR)/signoff/ci-layout
 	$(MAKE) eqcheck-layout
 
 # IR SOURCES

@@ -90,6 +90,7 @@ and own checks (scan shift, four-state reset, pass-through in netlist
 simulation), the sign-off command's lock, design, bench, coverage and mutant checks
 and its early checks on the placed design, then builds through detailed
 routing, holds the routed design to zero violations and non-negative
-slack, and proves the routed netlist equal to the RTL. `make gds` builds
+slack, runs the sign-off command's placement, macro, grid, routing and
+antenna checks on it, and proves the routed netlist equal to the RTL. `make gds` builds
 the layout, and `make signoff` runs the whole sign-off with the own checks.
 Results land in `build/`.

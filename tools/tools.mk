@@ -27,7 +27,7 @@ define stamp_recipe
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: synth eqcheck-synth eqcheck-layout FORCE
+.PHONY: synth equiv-synth equiv-layout FORCE
 FORCE:
 
 # SYNTHESIS
@@ -61,7 +61,7 @@ $(PIN) tools/eqcheck/run.sh $(1) $(2) $(SYNTH_DIR)/stages $(TOOL_THREADS) $(EQ_W
 touch $@
 endef
 
-eqcheck-synth: $(SYNTH_DIR)/eqcheck/passed
+equiv-synth: $(SYNTH_DIR)/eqcheck/passed
 
 $(SYNTH_DIR)/eqcheck/inputs.sha256: FORCE
 	$(call stamp_recipe,$(SYNTH_NETLIST) $(RTL_FILES) tools/eqcheck/run.sh tools/eqcheck/job.yaml,$(shell eqcheck --version))
@@ -74,7 +74,7 @@ $(SYNTH_DIR)/eqcheck/passed: $(SYNTH_DIR)/eqcheck/inputs.sha256 $(SYNTH_NETLIST)
 LAYOUT_NETLIST ?= $(BUILD_DIR)/zel/final/zel_final.v
 LAYOUT_EQ_DIR ?= $(dir $(LAYOUT_NETLIST))eqcheck
 
-eqcheck-layout: $(LAYOUT_EQ_DIR)/passed
+equiv-layout: $(LAYOUT_EQ_DIR)/passed
 
 $(LAYOUT_EQ_DIR)/inputs.sha256: FORCE
 	$(call stamp_recipe,$(LAYOUT_NETLIST) $(RTL_FILES) tools/eqcheck/run.sh tools/eqcheck/job.yaml,$(shell eqcheck --version))

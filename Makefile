@@ -135,7 +135,7 @@ ci:
 	signoff run signoff/zel.toml --early $(LAYOUT_DIR)/place/zel.def
 	$(MAKE) final check-route
 	signoff run signoff/zel.toml --only placement,macros,grid,routing,antenna --out $(BUILD_DIR)/signoff/ci-layout
-	$(MAKE) eqcheck-layout
+	$(MAKE) equiv-layout
 
 # IR SOURCES
 # The chip's TopMetal2 landing points on the routed straps; sign-off compares them with the
@@ -147,7 +147,7 @@ $(LAYOUT_DIR)/final/power_sources.toml: $(LAYOUT_DIR)/final/zel.odb flow/power_s
 
 # SIGN-OFF
 # The whole run of the sign-off command on the routed design, with the project's own checks.
-signoff: gds power-sources check-route scan-check x-check passthrough-check eqcheck-layout
+signoff: gds power-sources check-route scan-check x-check passthrough-check equiv-layout
 	signoff run signoff/zel.toml
 
 # ROUTED DESIGN CHECK

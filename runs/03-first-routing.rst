@@ -12,13 +12,8 @@ The first tree
 
 With a buffer distance of 160 um the tree builder chained one buffer a
 level from the clock pin on the north edge towards the south corners, and
-padded every nearer branch to match:
-
-.. code-block:: text
-
-   [INFO CTS-0010]  Clock net "clk_pix" has 21948 sinks.
-   [INFO CTS-0018]     Created 8664 clock buffers.
-   [INFO CTS-0017]     Max level of the clock tree: 54.
+padded every nearer branch to match. For the 21,948 sinks of clk_pix it
+made 8,664 clock buffers in 54 levels.
 
 Registers saw 5.6 to 5.8 ns of latency at the slow corner. With 5% derates
 on that length the timer put registers 1 ns apart, 17,712 hold buffers went
@@ -107,11 +102,8 @@ slew 135 ps, port skew 0.34 ns against 0.5 ns. Its layout checks
 
 A clean checkout's CI run rebuilt the same layout (the same area and slack
 to the last digit) and proved the routed netlist equal to the RTL, with
-``scan_enable`` held at 0, in 17 minutes for the whole CI run:
-
-.. code-block:: text
-
-   Verdict: EQUIVALENT (exit 0) ... boxes, compared at their pins alone: 12
+``scan_enable`` held at 0 and the twelve macros compared at their pins; the
+whole CI run took 17 minutes.
 
 Not run here
 ------------

@@ -24,8 +24,8 @@ Not signed off. The RTL is frozen (commit 4a9ef5f) and the block is routed
 at full size with no router violation. The sign-off command's function
 checks (bench, coverage, mutants), the timing checks (slack, electrical,
 clocks) and the layout checks (placement, macros, grid, routing, antenna)
-pass where they were run. The whole sign-off run, with DRC, LVS,
-equivalence of the routed netlist, gate-level simulation, power and IR
+pass where they were run. The whole sign-off run, with DRC, LVS, the
+command's own equivalence checks, gate-level simulation, power and IR
 drop, has not been made.
 
 | target | specification | measured | run, commit |

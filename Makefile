@@ -11,7 +11,7 @@ TIMING_COMMON := constraints/zel_func.sdc constraints/zel_shift.sdc flow/scenes.
 # CELL_AREA=plan sizes the outline from the plan's cell area while the netlist is partial.
 CELL_AREA ?= netlist
 
-.PHONY: all ci floorplan scan pdn place picture check-floorplan cts route final gds picture-final check-route power-sources signoff clean
+.PHONY: all ci floorplan scan pdn place picture check-floorplan cts route final gds picture-final views check-route power-sources signoff clean
 
 all: place
 
@@ -111,6 +111,23 @@ gds: $(LAYOUT_DIR)/final/zel.gds
 $(LAYOUT_DIR)/final/zel.gds: $(LAYOUT_DIR)/final/zel.odb flow/gds.py
 	rm -f $@
 	$(PIN) python3 flow/gds.py $(LAYOUT_DIR)/final/zel.def $@ > $(LAYOUT_DIR)/gds.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/gds.log; exit 1; }
+	test -f $@
+
+# HAND-OFF VIEWS
+# GDS, LEF abstract, Liberty at the slow and fast corners (one session each), the routed netlist
+# with and without supplies, SPEF, and the constraints of both modes.
+VIEWS_DIR := $(LAYOUT_DIR)/views
+VIEW_INPUTS := $(LAYOUT_DIR)/final/zel.odb flow/views.tcl flow/settings.tcl constraints/zel_func.sdc
+
+views: $(VIEWS_DIR)/zel_slow.lib $(VIEWS_DIR)/zel_fast.lib $(LAYOUT_DIR)/final/zel.gds
+	cp $(LAYOUT_DIR)/final/zel.gds $(LAYOUT_DIR)/final/zel_final.v $(LAYOUT_DIR)/final/zel_final_pg.v \
+	  $(LAYOUT_DIR)/final/zel.spef constraints/zel_func.sdc constraints/zel_shift.sdc $(VIEWS_DIR)/
+	test -f $(VIEWS_DIR)/zel.lef
+	ls -l $(VIEWS_DIR)
+
+$(VIEWS_DIR)/zel_%.lib: $(VIEW_INPUTS)
+	rm -f $@
+	$(LAYOUT_ENV) ZEL_VIEWS=$(VIEWS_DIR) ZEL_CORNER=$* $(LAYOUT_TOOL) -log $(LAYOUT_DIR)/views_$*.log flow/views.tcl > /dev/null
 	test -f $@
 
 picture-final: $(LAYOUT_DIR)/final/zel.png

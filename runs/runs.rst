@@ -55,3 +55,12 @@ standard-cell area as the run reports it, macros excluded unless stated.
      - none short of tracks
      - 0
      - 4.13 mm2 with macros, 75%
+   * - :doc:`05-first-full-signoff`
+     - e0d426d (layout of 3f74a29)
+     - whole sign-off run, both modes, three corners
+     - +0.90 / +1.31 (sign-off)
+     - 0
+     - +0.11 (sign-off, fast)
+     - as run 03
+     - 0 (router), 0 (kit deck)
+     - 4.13 mm2 with macros, 75%; 83.1 mW; IR 0.21%

@@ -20,13 +20,12 @@ edge.
 
 ## Status
 
-Not signed off. The RTL is frozen (commit 4a9ef5f) and the block is routed
-at full size with no router violation. The sign-off command's function
-checks (bench, coverage, mutants), the timing checks (slack, electrical,
-clocks) and the layout checks (placement, macros, grid, routing, antenna)
-pass where they were run. The whole sign-off run, with DRC, LVS, the
-command's own equivalence checks, gate-level simulation, power and IR
-drop, has not been made.
+The whole sign-off run gives SIGNOFF PASS: 30 checks pass in both modes at
+the slow, typical and fast corners, with DRC, LVS, gate-level simulation,
+equivalence, power and IR drop (run 05 in `runs/`, on the layout of commit
+3f74a29, run at commit e0d426d). That run was made on the stages already
+built, not from a clean checkout, so the release rebuild from a clean
+checkout is still open. The RTL is frozen (commit 4a9ef5f).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -42,21 +41,28 @@ drop, has not been made.
 | scan chains | 16, at most 2,000 flops | 16, longest 1,462; all shift in simulation | checks on the placed netlist, 4a9ef5f |
 | pass-through latency | exactly 2 cycles | 2 cycles in every RTL bench run and in netlist simulation | bench and netlist check, 4a9ef5f |
 | router and antenna violations | 0 | 0 | first routing, 3f74a29 |
-| static IR drop | 3% per rail | not yet run (sources at the chip's landing points are in place) | open |
-| DRC, LVS | clean | not yet run | open |
+| static IR drop, fed at the chip's TopMetal2 landing points | 3% per rail | 0.208% VDD, 0.121% VSS | whole sign-off run 05, e0d426d |
+| DRC, LVS | clean | 0 DRC markers (590 rules), LVS clean | whole sign-off run 05, e0d426d |
+| power, `workload` run, typical corner | | 83.1 mW | whole sign-off run 05, e0d426d |
+| coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 | 98.6% lines, 97.3% branches; 28 of 30, 16 of 20 | whole sign-off run 05, e0d426d |
 
 What is closed: the specification and model, the RTL of every unit at full
 size (frozen), the top-level testbench with nine runs, line and branch
-coverage, mutants (28 of 30 and 16 of 20 caught), the constraints of both
-modes, synthesis with an equivalence proof, the floorplan, scan stitching,
-placement, clock trees, routing and the GDS merge, the equivalence of the
-routed netlist with the RTL (in CI), and the project's own
-scan shift, four-state reset and pass-through checks.
+coverage, mutants, the constraints of both modes, synthesis with an
+equivalence proof, the floorplan, scan stitching, placement, clock trees,
+routing and the GDS merge, the equivalence of the routed netlist with the
+RTL (in CI), the project's own scan shift, four-state reset and
+pass-through checks, the whole sign-off run, and the hand-off views
+(`make views`: GDS, LEF abstract, Liberty at the slow and fast corners,
+netlists with and without supplies, SPEF, SDC of both modes).
 
-What is open: the whole sign-off run with its DRC, LVS, gate-level,
-equivalence, power and IR checks; the hand-off views beyond the GDS and
-netlist (LEF, Liberty at both corners, SPEF); the count of hold buffers
-(about 10,500). The tools are listed in `tools/README.rst`.
+What is open: the release rebuild from a clean checkout with `make
+signoff`; the outline's die area (5.603 mm2) as a goal of the locked
+limits; the count of hold buffers (about 10,500, most on scan hops). The
+command does not run density or the kit's extra DRC rules on a design of
+this size, and its RTL match rests 1,944 of 69,428 compare points on random
+simulation; the project's own equivalence proof of the routed netlist is
+complete. The tools are listed in `tools/README.rst`.
 
 ## Layout of the repository
 
@@ -92,5 +98,5 @@ and its early checks on the placed design, then builds through detailed
 routing, holds the routed design to zero violations and non-negative
 slack, runs the sign-off command's placement, macro, grid, routing and
 antenna checks on it, and proves the routed netlist equal to the RTL. `make gds` builds
-the layout, and `make signoff` runs the whole sign-off with the own checks.
+the layout, `make views` the hand-off views, and `make signoff` runs the whole sign-off with the own checks.
 Results land in `build/`.

@@ -11,7 +11,7 @@ TIMING_COMMON := constraints/zel_func.sdc constraints/zel_shift.sdc flow/scenes.
 # CELL_AREA=plan sizes the outline from the plan's cell area while the netlist is partial.
 CELL_AREA ?= netlist
 
-.PHONY: all ci floorplan scan pdn place picture check-floorplan cts route final gds picture-final views check-route power-sources signoff clean
+.PHONY: all ci floorplan scan pdn place picture check-floorplan cts route eco final gds picture-final views check-route power-sources signoff clean
 
 all: place
 
@@ -93,11 +93,23 @@ $(LAYOUT_DIR)/route/zel.odb: $(LAYOUT_DIR)/route/inputs.sha256
 	test -f $@
 	cat $(LAYOUT_DIR)/groute/timing_summary.txt $(LAYOUT_DIR)/route/route_summary.txt
 
+# ECO ON THE ROUTED DATABASE
+eco: $(LAYOUT_DIR)/eco/zel.odb
+
+$(LAYOUT_DIR)/eco/inputs.sha256: $(LAYOUT_DIR)/route/zel.odb FORCE
+	$(call stamp_recipe,$(LAYOUT_DIR)/route/zel.odb flow/eco.tcl $(TIMING_COMMON))
+
+$(LAYOUT_DIR)/eco/zel.odb: $(LAYOUT_DIR)/eco/inputs.sha256
+	rm -f $@
+	$(LAYOUT_ENV) $(TIMING_ENV) $(LAYOUT_TOOL) -log $(LAYOUT_DIR)/eco.log flow/eco.tcl > /dev/null
+	test -f $@
+	cat $(LAYOUT_DIR)/eco/timing_before_repair.txt $(LAYOUT_DIR)/eco/eco_summary.txt
+
 # FILL AND FINAL VIEWS
 final: $(LAYOUT_DIR)/final/zel.odb
 
-$(LAYOUT_DIR)/final/inputs.sha256: $(LAYOUT_DIR)/route/zel.odb FORCE
-	$(call stamp_recipe,$(LAYOUT_DIR)/route/zel.odb flow/finish.tcl $(TIMING_COMMON))
+$(LAYOUT_DIR)/final/inputs.sha256: $(LAYOUT_DIR)/eco/zel.odb FORCE
+	$(call stamp_recipe,$(LAYOUT_DIR)/eco/zel.odb flow/finish.tcl $(TIMING_COMMON))
 
 $(LAYOUT_DIR)/final/zel.odb: $(LAYOUT_DIR)/final/inputs.sha256
 	rm -f $@

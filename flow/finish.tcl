@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] scenes.tcl]
 
-load_stage route
+load_stage eco
 set_thread_count $::env(ZEL_THREADS)
 set ::clock_tree_built 1
 read_modes
@@ -59,7 +59,7 @@ set antennas [check_antennas -report_file $final/antenna.rpt]
 
 set summary [open $final/final_summary.txt w]
 puts $summary [format "signal wire length %.0f um" [dbu_to_um $wire_length]]
-puts $summary "router violations: [count_markers [stage_dir route]/drc.rpt]"
+puts $summary "router violations: [count_markers [stage_dir eco]/drc.rpt]"
 puts $summary "antenna violations: $antennas"
 with_output_to_variable area report_design_area
 puts $summary [string trim $area]

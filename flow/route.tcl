@@ -54,23 +54,6 @@ if {$worst < $route_setup_floor} {
 
 # DETAILED ROUTING
 set reports [stage_dir route]
-detailed_route -output_drc $reports/drc_first.rpt -verbose 1
-
-# REPAIR ON EXTRACTED WIRES
-# The repairs so far saw estimates from the global routes. Setup and hold are repaired once more
-# on the extracted wires, and the changed nets are routed again.
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $reports/zel_first.spef
-read_spef $reports/zel_first.spef
-write_slack_summary $reports/timing_before_repair.txt
-repair_design_with_scan_nets
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
-global_route -start_incremental
-adopt_corridor_cells
-detailed_placement
-global_route -end_incremental
-check_placement
 detailed_route -output_drc $reports/drc.rpt -verbose 1
 
 save_stage route

@@ -161,13 +161,16 @@ set macro_clock_buffer sg13g2_buf_8
 set port_buffer sg13g2_buf_4
 set limit_margin 10              ;# percent of the slew and load limits; sign-off's RC is higher than the flow's
 set setup_margin 0.05
-set hold_margin 0.1              ;# hold into the SRAMs
+set hold_margin 0.05             ;# above the 0.05 ns hold uncertainty of the SDC
 
 # ROUTING
 set signal_layers Metal2-Metal5
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10            ;# percent below the allowed ratios
 set route_setup_floor -0.3       ;# worst setup slack at global route below which detailed routing is not started
+
+# ECO
+set eco_hold_margin -0.001      ;# repair failing hold endpoints only, without padding the rest
 
 # FINISH
 # Fillers only: the kit's decap cells break rule M1.b.

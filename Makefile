@@ -73,7 +73,7 @@ $(LAYOUT_DIR)/place/zel.png: $(LAYOUT_DIR)/place/zel.odb flow/picture.tcl
 cts: $(LAYOUT_DIR)/cts/zel.odb
 
 $(LAYOUT_DIR)/cts/inputs.sha256: $(LAYOUT_DIR)/place/zel.odb FORCE
-	$(call stamp_recipe,$(LAYOUT_DIR)/place/zel.odb flow/cts.tcl tools/layout_hooks.tcl $(TIMING_COMMON))
+	$(call stamp_recipe,$(LAYOUT_DIR)/place/zel.odb flow/cts.tcl flow/scan_order.tcl tools/layout_hooks.tcl $(TIMING_COMMON))
 
 $(LAYOUT_DIR)/cts/zel.odb: $(LAYOUT_DIR)/cts/inputs.sha256
 	rm -f $@

@@ -80,6 +80,10 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "clock tree: $tree_cells cells held"
+
+# SCAN ORDER
+source [file join [file dirname [info script]] scan_order.tcl]
+order_scan_chains [stage_dir cts]/scan_chains.txt
 adopt_corridor_cells
 detailed_placement
 

@@ -155,14 +155,15 @@ check-floorplan: $(LAYOUT_DIR)/place/zel.odb
 	  --floorplan-record $(LAYOUT_DIR)/floorplan/floorplan.json
 
 # CONTINUOUS INTEGRATION
-# The flow ends at placement for now, so the early sign-off reads the placed design.
-# The scan, reset and pass-through tests read the placed design, so placement comes first.
+# The early sign-off and the tests read the placed design, so placement comes first. The scan,
+# reset and pass-through checks then run again on the routed netlist.
 ci:
 	$(MAKE) place check-floorplan
 	python3 -m pytest tests
 	signoff run signoff/zel.toml --only lock,design,bench,coverage,mutants
 	signoff run signoff/zel.toml --early $(LAYOUT_DIR)/place/zel.def
 	$(MAKE) final check-route
+	$(MAKE) scan-check x-check passthrough-check $(ROUTED_CHECKS)
 	signoff run signoff/zel.toml --only placement,macros,grid,routing,antenna --out $(BUILD_DIR)/signoff/ci-layout
 	$(MAKE) equiv-layout
 
@@ -176,7 +177,12 @@ $(LAYOUT_DIR)/final/power_sources.toml: $(LAYOUT_DIR)/final/zel.odb flow/power_s
 
 # SIGN-OFF
 # The whole run of the sign-off command on the routed design, with the project's own checks.
-signoff: gds power-sources check-route scan-check x-check passthrough-check equiv-layout
+# The own checks run on the routed netlist here.
+ROUTED_CHECKS := CHECK_NETLIST=$(LAYOUT_DIR)/final/zel_final.v CHECK_DEF=$(LAYOUT_DIR)/final/zel.def \
+  SCAN_RECORD=$(LAYOUT_DIR)/cts/scan_chains.txt CHECK_DIR=$(BUILD_DIR)/dft-routed
+
+signoff: gds power-sources check-route equiv-layout
+	$(MAKE) scan-check x-check passthrough-check $(ROUTED_CHECKS)
 	signoff run signoff/zel.toml
 
 # ROUTED DESIGN CHECK

@@ -237,6 +237,14 @@ Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. A chain that would end on t
 a synchronizer (``zel_sync`` or ``zel_reset_sync``) ends on the flop before it. The scan enable
 pins of all flops hang on ``scan_enable``, which the design repair buffers as a tree of its own.
 
+Once the clock trees are built, each chain is ordered again (``flow/scan_order.tcl``). It keeps
+its flops and its course by location, but when the course meets a flop it takes the chain's other
+flops of the same leaf clock net next, nearest first. A shift between two flops of one leaf net
+has no clock skew and no derate on a clock path of its own, so it meets hold without a buffer.
+Stitched by location alone, 15,736 of the 22,286 scan hops crossed from one leaf net to another,
+and about a third of all hops drew a hold buffer, every one of them such a crossing; ordered by
+leaf, 4,406 hops cross. The clock tree stage records the new order in its ``scan_chains.txt``.
+
 .. list-table::
    :header-rows: 1
 
@@ -286,13 +294,45 @@ The clocks are still ideal. A global route at the end gives the congestion.
 From the netlist through placement the flow takes about 30 s on four threads, and synthesis
 adds about 45 s.
 
-What is not checked yet:
+Clock trees
+-----------
 
-- The clock tree is not built, so skew, the SRAM clock latency and hold are not judged. The SRAM
-  read paths keep only 0.7 ns, which the tree must not spend.
-- The overflow changes from one netlist to the next. With 60 um channels it was 1,428 tracks.
-  With 120 um channels another netlist gave 448 tracks, and the soft blockages took that same
-  netlist to 417, clearing the LINK channel's mouth while the east end of the corridor, next to
-  stage 2, rose to 117%. The netlist of the table above gave 17 tracks. The corridor's ends stay
-  the place to watch, since 145 pins on Metal3 leave few horizontal tracks there.
-- The scan chains are checked by structure only. No shift simulation has been run.
+``clk_pix`` and ``clk_fab`` each get a tree from the placed design (``flow/cts.tcl``), with leaf
+clusters of at most eight sinks (the kit's fanout limit binds the leaves), no buffer distance, a
+skew bound of 0.3 ns for the builder, and its nets priced and routed on Metal3 to Metal5. With a
+buffer distance of 160 um the builder had chained buffers across the die in 54 levels and
+5.6 ns of latency (see the run records); without one the ``clk_pix`` tree has 13 levels.
+
+Two groups of sinks are asked for early arrival. The SRAM clock pins come 0.6 ns ahead of the
+registers, because each macro's read into its read register is the tightest path of the block
+(see the SRAM read budget in the specification) and because the SRAMs hold their write data
+for up to 0.84 ns after the clock at the slow corner. After the tree is built, a macro clock
+pin that is the only load of its leaf buffer moves up to the net in front of it, which saves
+that buffer's delay. The pass-through registers are the farthest sinks and are asked 0.2 ns
+ahead, so that they come out near the tree's mean arrival. The pass-through corridor is opened
+to the builder while it works, so the registers share about 40 leaf nets instead of one each.
+
+The tree's cells are then held against the repairs, every switching port meets a buffer, and the
+constraints are read again with propagated clocks, so that the port budgets count from the
+built tree.
+
+Repair, routing and ECO
+-----------------------
+
+After the tree, the design repair, setup repair (0.05 ns margin) and hold repair (0.05 ns margin,
+above the SDC's hold uncertainty) run at the slow and fast corners in both modes, twice, each
+followed by detailed placement (``flow/cts.tcl``). The scan enable and test mode nets are freed
+from case analysis for the design repair alone, so that their slew is repaired.
+
+Global routing (``flow/route.tcl``) uses the cells' track grid, 0.48 um in x and 0.42 um in y,
+with capacity adjustments of 0.3 on Metal2 and 0.15 on Metal3 to Metal5; it must end without
+overflow. The repairs run again on the global routes, then antenna repair with diodes at a 10%
+margin below the allowed ratios, and detailed routing starts only if setup at global route is
+no worse than -0.3 ns.
+
+The ECO stage (``flow/eco.tcl``) reads the routed database, extracts it with the kit's rules,
+which sign-off uses too, repairs setup and the hold endpoints that fail, and routes the changed
+nets again. It repairs failing hold endpoints only: asked for a margin of zero or more, the
+repair also pads endpoints that meet hold narrowly, which on one layout added 948 buffers and
+took the wires off 912 nets with no endpoint failing. Fill and the final views follow in
+``flow/finish.tcl``.

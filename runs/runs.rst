@@ -64,3 +64,12 @@ standard-cell area as the run reports it, macros excluded unless stated.
      - as run 03
      - 0 (router), 0 (kit deck)
      - 4.13 mm2 with macros, 75%; 83.1 mW; IR 0.21%
+   * - :doc:`06-scan-order-and-eco`
+     - db16b3b
+     - whole sign-off run; scan order by clock leaf, ECO stage
+     - +0.94 / +0.76 (flow); +0.31 sign-off worst
+     - 0
+     - +0.043 (sign-off, fast)
+     - none
+     - 0 (router), 0 (kit deck)
+     - 4.06 mm2 with macros, 73%; 2,483 hold buffers; 82.9 mW; IR 0.21%

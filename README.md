@@ -9,60 +9,63 @@ and step height, corrects the position through a 33 x 25 calibration grid,
 links it to the contour of the row above, and writes 64-bit records into a
 dual-clock FIFO that the fabric drains at 75 MHz. A 145-bit frame-store write
 bus crosses the block with exactly two register stages. The block is one flat
-level, `zel`, with twelve SRAM macros and about 146,000 placed cells.
+level, `zel`, with twelve SRAM macros and about 138,000 placed cells.
 
 ![Routed layout](runs/routed.png)
 
-The picture is the routed design (commit 3f74a29, frozen RTL): line-store
+The picture is the routed design (run 06, commit db16b3b, frozen RTL): line-store
 SRAMs in rows along the north and south edges, the grid, link and FIFO
 macros in the east column, and the pass-through corridor along the south
 edge.
 
 ## Status
 
-The whole sign-off run gives SIGNOFF PASS: 30 checks pass in both modes at
-the slow, typical and fast corners, with DRC, LVS, gate-level simulation,
-equivalence, power and IR drop (run 05 in `runs/`, on the layout of commit
-3f74a29, run at commit e0d426d). That run was made on the stages already
-built, not from a clean checkout, so the release rebuild from a clean
-checkout is still open. The RTL is frozen (commit 4a9ef5f).
+Signed off on the stages already built: the whole sign-off run gives
+SIGNOFF PASS, 30 checks in both modes at the slow, typical and fast
+corners, with DRC, LVS, gate-level simulation, equivalence, power and IR
+drop (run 06 in `runs/`, commit db16b3b). The release rebuild from a clean
+checkout with `make signoff` is still open. The RTL is frozen (commit
+4a9ef5f).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | pixel rate | 224 Mpixel/s | 224.0 Mpixel/s, no record lost | bench `workload`, c341864 |
 | record overflows over a 32-row dense band | 0 | 0 | bench `workload`, c341864 |
-| `clk_pix` setup, slow corner, 5% OCV | WNS >= 0 at 8.928 ns | +0.902 ns routed (sign-off slack check) | first routing, 3f74a29 |
-| `clk_fab` setup, slow corner | WNS >= 0 at 13.333 ns | +1.31 ns routed (flow) | first routing, 3f74a29 |
-| hold, fast and slow corners, both modes | >= 0 | +0.109 ns (sign-off, fast) | first routing, 3f74a29 |
-| link loop, single cycle, no exception | positive at both corners | every setup path passes; +2.52 ns placed | first routing, 3f74a29 |
-| clock latency and skew (clk_pix, slow) | | 1.96 ns mean, 0.51 ns skew, 135 ps slew | first routing, 3f74a29 |
-| utilization at the floorplan | 63% | 63.0% (frozen outline) | first routing, 3f74a29 |
+| setup, slow corner, 5% OCV, both clocks | WNS >= 0 at 8.928 and 13.333 ns | +0.306 ns (clk_fab clock-gate enable); clk_pix paths +0.94 ns in the flow | sign-off run 06, db16b3b |
+| hold, all corners, both modes | >= 0 | +0.043 ns (fast) | sign-off run 06, db16b3b |
+| link loop, single cycle, no exception | positive at both corners | every setup path passes | sign-off run 06, db16b3b |
+| clock latency, skew, slew (clk_pix) | | 1.96 ns mean (slow), 0.64 ns skew as the command reports it, 131 ps slew (typical) | sign-off run 06, db16b3b |
+| port skew against the mean arrival | 0.5 ns | 0.11 ns clk_pix, 0.46 ns clk_fab | sign-off run 06, db16b3b |
+| utilization at the floorplan | 63% | 63.0% (frozen outline); 73.4% routed with repairs and tree | sign-off run 06, db16b3b |
 | outline | 1.5:1, west and east long | 1,932.48 x 2,899.26 um (1.5003) | RTL freeze, 8cd16df |
-| scan chains | 16, at most 2,000 flops | 16, longest 1,462; all shift in simulation | checks on the placed netlist, 4a9ef5f |
-| pass-through latency | exactly 2 cycles | 2 cycles in every RTL bench run and in netlist simulation | bench and netlist check, 4a9ef5f |
-| router and antenna violations | 0 | 0 | first routing, 3f74a29 |
-| static IR drop, fed at the chip's TopMetal2 landing points | 3% per rail | 0.208% VDD, 0.121% VSS | whole sign-off run 05, e0d426d |
-| DRC, LVS | clean | 0 DRC markers (590 rules), LVS clean | whole sign-off run 05, e0d426d |
-| power, `workload` run, typical corner | | 83.1 mW | whole sign-off run 05, e0d426d |
-| coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 | 98.6% lines, 97.3% branches; 28 of 30, 16 of 20 | whole sign-off run 05, e0d426d |
+| scan chains | 16, at most 2,000 flops | 16, longest 1,462; all shift in simulation of the routed netlist | own checks, db16b3b |
+| pass-through latency | exactly 2 cycles | 2 cycles in every RTL bench run and in simulation of the routed netlist | own checks, db16b3b |
+| router and antenna violations | 0 | 0 | sign-off run 06, db16b3b |
+| static IR drop, fed at the chip's TopMetal2 landing points | 3% per rail | 0.213% VDD, 0.120% VSS | sign-off run 06, db16b3b |
+| DRC, LVS | clean | 0 DRC markers, LVS clean | sign-off run 06, db16b3b |
+| power, `workload` run, typical corner | | 82.9 mW | sign-off run 06, db16b3b |
+| coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 | 98.6% lines, 97.3% branches; 28 of 30, 16 of 20 | sign-off run 06, db16b3b |
 
 What is closed: the specification and model, the RTL of every unit at full
 size (frozen), the top-level testbench with nine runs, line and branch
 coverage, mutants, the constraints of both modes, synthesis with an
-equivalence proof, the floorplan, scan stitching, placement, clock trees,
-routing and the GDS merge, the equivalence of the routed netlist with the
-RTL (in CI), the project's own scan shift, four-state reset and
-pass-through checks, the whole sign-off run, and the hand-off views
-(`make views`: GDS, LEF abstract, Liberty at the slow and fast corners,
-netlists with and without supplies, SPEF, SDC of both modes).
+equivalence proof, the floorplan, scan stitching and its order by clock
+leaf, placement, clock trees, routing, the ECO stage and the GDS merge, the
+equivalence of the routed netlist with the RTL (in CI), the project's own
+scan shift, four-state reset and pass-through checks on the placed and the
+routed netlist, the whole sign-off run, and the hand-off views (`make
+views`: GDS, LEF abstract, Liberty at the slow and fast corners, netlists
+with and without supplies, SPEF, SDC of both modes).
 
 What is open: the release rebuild from a clean checkout with `make
 signoff`; the outline's die area (5.603 mm2) as a goal of the locked
-limits; the count of hold buffers (about 10,500, most on scan hops). The
-command does not run density or the kit's extra DRC rules on a design of
-this size, and its RTL match rests 1,944 of 69,428 compare points on random
-simulation; the project's own equivalence proof of the routed netlist is
-complete. The tools are listed in `tools/README.rst`.
+limits. The command does not run density or the kit's extra DRC rules on a
+design of this size, and its RTL match rests 1,944 of 69,428 compare points
+on random simulation; the project's own equivalence proof of the routed
+netlist is complete. The clk_fab port skew (0.46 ns of 0.5 ns) and the
+worst setup slack (+0.31 ns) have the least margin (run 06). The block is
+one flat level, so there is no flat-timing script across levels. The tools
+are listed in `tools/README.rst`.
 
 ## Layout of the repository
 

@@ -18,7 +18,7 @@ all: place
 # FLOORPLAN
 floorplan: $(LAYOUT_DIR)/floorplan/zel.odb
 
-$(LAYOUT_DIR)/floorplan/inputs.sha256: FORCE
+$(LAYOUT_DIR)/floorplan/inputs.sha256: $(SYNTH_NETLIST) FORCE
 	$(call stamp_recipe,$(SYNTH_NETLIST) flow/floorplan.tcl $(FLOW_COMMON),$(CELL_AREA))
 
 $(LAYOUT_DIR)/floorplan/zel.odb: $(LAYOUT_DIR)/floorplan/inputs.sha256 $(SYNTH_NETLIST)

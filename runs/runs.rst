@@ -73,3 +73,12 @@ standard-cell area as the run reports it, macros excluded unless stated.
      - none
      - 0 (router), 0 (kit deck)
      - 4.06 mm2 with macros, 73%; 2,483 hold buffers; 82.9 mW; IR 0.21%
+   * - :doc:`07-release-rebuild`
+     - 9eafaa8
+     - clean checkout: make signoff views
+     - as run 06
+     - 0
+     - as run 06
+     - none
+     - 0 (router), 0 (kit deck)
+     - as run 06; SIGNOFF PASS with the record check

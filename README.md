@@ -20,12 +20,13 @@ edge.
 
 ## Status
 
-Signed off on the stages already built: the whole sign-off run gives
-SIGNOFF PASS, 30 checks in both modes at the slow, typical and fast
-corners, with DRC, LVS, gate-level simulation, equivalence, power and IR
-drop (run 06 in `runs/`, commit db16b3b). The release rebuild from a clean
-checkout with `make signoff` is still open. The RTL is frozen (commit
-4a9ef5f).
+Signed off. `make signoff` from a clean checkout of commit 9eafaa8 rebuilds
+the block from the RTL to the GDS and gives SIGNOFF PASS: 31 checks in both
+modes at the slow, typical and fast corners, with DRC, LVS, gate-level
+simulation, equivalence, power, IR drop and the record of run 06, whose
+figures it reproduced (run 07 in `runs/`). The table's figures come from
+the whole sign-off run 06 (commit db16b3b), which the rebuild matched. The
+RTL is frozen (commit 4a9ef5f).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -53,13 +54,12 @@ equivalence proof, the floorplan, scan stitching and its order by clock
 leaf, placement, clock trees, routing, the ECO stage and the GDS merge, the
 equivalence of the routed netlist with the RTL (in CI), the project's own
 scan shift, four-state reset and pass-through checks on the placed and the
-routed netlist, the whole sign-off run, and the hand-off views (`make
+routed netlist, the whole sign-off run and its release rebuild, and the hand-off views (`make
 views`: GDS, LEF abstract, Liberty at the slow and fast corners, netlists
 with and without supplies, SPEF, SDC of both modes).
 
-What is open: the release rebuild from a clean checkout with `make
-signoff`; the outline's die area (5.603 mm2) as a goal of the locked
-limits. The command does not run density or the kit's extra DRC rules on a
+What is open: the outline's die area (5.603 mm2) is not yet a goal of the
+locked limits. The command does not run density or the kit's extra DRC rules on a
 design of this size, and its RTL match rests 1,944 of 69,428 compare points
 on random simulation; the project's own equivalence proof of the routed
 netlist is complete. The clk_fab port skew (0.46 ns of 0.5 ns) and the
@@ -98,8 +98,8 @@ and checks it against the floorplan and scan targets, runs the model, unit
 and own checks (scan shift, four-state reset, pass-through in netlist
 simulation), the sign-off command's lock, design, bench, coverage and mutant checks
 and its early checks on the placed design, then builds through detailed
-routing, holds the routed design to zero violations and non-negative
-slack, runs the sign-off command's placement, macro, grid, routing and
+routing and the ECO stage, holds the routed design to zero violations and non-negative
+slack, runs the scan shift, four-state reset and pass-through checks on the routed netlist, runs the sign-off command's placement, macro, grid, routing and
 antenna checks on it, and proves the routed netlist equal to the RTL. `make gds` builds
 the layout, `make views` the hand-off views, and `make signoff` runs the whole sign-off with the own checks.
 Results land in `build/`.

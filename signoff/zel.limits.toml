@@ -73,3 +73,7 @@ min = 224.0
 [[goal]]
 figure = "bench_record_overflows"
 max = 0
+
+[[goal]]
+figure = "die_area_um2"
+max = 5602762.0

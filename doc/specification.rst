@@ -258,68 +258,124 @@ Record format
 -------------
 
 Records are 64 bits. Bit 63 is bit 16 of the x field, which no saturated
-position sets, so it marks the two kinds of marker.
+position sets, so it marks the two kinds of marker. Positions count in
+pixels with whole values at pixel centres, so a step between pixels 999 and
+1,000 of a row lies at x = 999.5. All fields are unsigned.
 
 .. list-table:: Candidate record
    :header-rows: 1
+   :widths: 8 14 8 10 26 34
 
    * - bits
      - field
+     - width
      - format
+     - unit and range
+     - rounding
    * - 63:47
      - x, corrected
-     - U12.5, bit 63 is 0
+     - 17
+     - U12.5
+     - 1/32 pixel, 0 to 2,047 31/32, so bit 63 is 0
+     - to nearest, ties away from zero, from 12 fraction bits, then
+       saturated
    * - 46:30
      - y, corrected
+     - 17
      - U12.5
+     - 1/32 pixel, 0 to 1,535 31/32
+     - as x
    * - 29:18
      - angle
+     - 12
      - U12.0
+     - 1/4,096 of a full circle, 0 toward +x (right), 1,024 toward +y
+       (down), pointing from dark to bright
+     - from the 18-bit full-circle sum z as ((z + 32) >> 6) mod 4,096, half
+       up
    * - 17:8
      - step height
+     - 10
      - U10.0
+     - 4 grey levels, 0 to 1,023
+     - (m' g + 2\ :sup:`15`) >> 16, half up, then saturated at 1,023
    * - 7:0
-     - link, the previous row's candidate number, 255 for none
+     - link
+     - 8
      - U8.0
+     - number of the linked candidate of the previous centre row (0 to
+       254), 255 for none
+     - exact
 
 .. list-table:: Row marker (bit 63 = 1, bit 62 = 0)
    :header-rows: 1
+   :widths: 8 56 8 28
 
    * - bits
      - field
+     - width
+     - range
    * - 61:51
      - centre row y
+     - 11
+     - 3 to 1,532
    * - 50:42
-     - records of the row delivered, n (0 to 255); they are numbers 0 to n-1
+     - records of the row delivered, n; they are numbers 0 to n-1
+     - 9
+     - 0 to 255
    * - 41:33
-     - candidates numbered in the row (0 to 255)
+     - candidates numbered in the row
+     - 9
+     - 0 to 255
    * - 32:17
-     - dropped records since the last marker that carried drops (sticky,
-       saturates at 65,535)
+     - records dropped since the last row marker that was written (sticky)
+     - 16
+     - saturates at 65,535
    * - 16
      - cut: a record of the row was refused by the full FIFO
+     - 1
+     -
    * - 15:0
      - zero
+     - 16
+     -
 
 .. list-table:: Frame-end marker (bit 63 = 1, bit 62 = 1)
    :header-rows: 1
+   :widths: 8 56 8 28
 
    * - bits
      - field
+     - width
+     - range
    * - 61:51
-     - centre row of the frame's last slot
+     - centre row of the frame's last slot, 0 when the frame presented none
+     - 11
+     - 0 to 1,532
    * - 50:31
-     - records delivered in the frame
+     - candidate records delivered in the frame
+     - 20
+     - saturates at 1,048,575
    * - 30:11
      - records dropped in the frame, markers' own drops included
+     - 20
+     - saturates at 1,048,575
    * - 10
      - interrupted: records of the frame were lost to a reset
+     - 1
+     -
    * - 9
      - short: the frame ended before its 1,536th row
+     - 1
+     -
    * - 8
      - lost marker: a row marker of the frame was refused
+     - 1
+     -
    * - 7:0
      - zero
+     - 8
+     -
 
 Memories
 --------

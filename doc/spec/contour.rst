@@ -197,16 +197,18 @@ Markers
 Records leave in the order of their rows. After the last record of a row
 that had candidates, the writer offers a row marker. A row without
 candidates has no marker. On ``tag.frame_end`` the writer offers a frame-end
-marker, after the marker of the frame's last row. The layouts are in the
-specification's record format tables. The fields are:
+marker, after the marker of the frame's last row. The layouts, widths and
+ranges are in the specification's record format tables. The fields are:
 
 * row marker: the centre row, the records delivered (n), the candidates
   numbered, the records dropped since the last row marker that was written
-  (sticky, saturating at 65,535), and the cut bit.
+  (sticky), and the cut bit.
 * frame-end marker: the centre row of the frame's last slot, the candidate
   records delivered in the frame, the records dropped in the frame (cap, cut
-  and reset drops, and one for each refused row marker), each saturating at
-  1,048,575, and the interrupted, short and lost-marker bits.
+  and reset drops, and one for each refused row marker), and the
+  interrupted, short and lost-marker bits.
+
+Every count saturates at the largest value of its field.
 
 FIFO space
 ----------

@@ -104,6 +104,10 @@ to 0..23.
      - (xs - 64 cx) / 64, in cells
      - Q2.16
      - exact
+   * - node differences
+     - n10 - n00, n11 - n01
+     - Q7.10
+     - exact
    * - a
      - n00 + u (n10 - n00)
      - Q8.12
@@ -112,6 +116,10 @@ to 0..23.
      - n01 + u (n11 - n01)
      - Q8.12
      - product to 12 fraction bits
+   * - b - a
+     -
+     - Q9.12
+     - exact
    * - offset
      - a + v (b - a)
      - Q8.12

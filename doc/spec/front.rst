@@ -264,6 +264,38 @@ weight or twice with weight 1. So m is even, bit 0 of every magnitude
 register is constant (synthesis removes it), and an odd ``threshold`` acts
 like the next even value.
 
+Every gradient value is exact, so nothing in the gradient rounds or
+saturates:
+
+.. list-table:: Gradient widths
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - value
+     - format
+     - range
+   * - column sum s = a + 2b + c
+     - U14.0
+     - 0 to 16,380
+   * - column difference d = c - a
+     - Q13.0
+     - -4,095 to 4,095
+   * - gx, gy
+     - Q15.0
+     - -16,380 to 16,380
+   * - \|gx\|, \|gy\|
+     - U14.0
+     - 0 to 16,380
+   * - m
+     - U15.0
+     - 0 to 32,760, always even
+   * - direction tests 5 \|g\| <= 2 \|g\|
+     - U17.0 on both sides
+     - exact
+   * - ``threshold`` against m
+     - U16.0
+     - a threshold above 32,760 admits no candidate
+
 Clock gating
 ------------
 

@@ -81,19 +81,47 @@ never be mistaken for a row, also after a reset in mid-frame.
      - count of registers or grid nodes, 0 to 1,023
 
 A register packet has one payload word per register, and writes the
-registers from the first address upwards. The value is in bits 15:0 of the
-word, and the region registers take bits 10:0. Addresses above 4 are skipped
+registers from the first address upwards. Addresses above 4 are skipped
 without effect.
 
 A grid packet has two payload words per node, first the x offset and then
-the y offset, each a Q6.10 value in bits 15:0. Node (i, j) of the 33 x 25 grid
-is at address 33 j + i. After the second word of a node, the node is written
-into the GRID memory at its address as ``{y offset, x offset}``. Addresses
-above 824 are skipped without a write. Grid nodes are written at once, not at the
-next frame start. A grid packet must therefore not arrive before the previous
-frame's last slot has passed the correction unit, or that frame's last
-positions are corrected with new nodes. Bits 23:16 of payload words are
-ignored.
+the y offset. Node (i, j) of the 33 x 25 grid is at address 33 j + i.
+
+.. list-table:: Payload words
+   :header-rows: 1
+   :widths: 22 10 30 38
+
+   * - word
+     - bits
+     - field
+     - format
+   * - register, ``threshold``
+     - 15:0
+     - value
+     - U16.0, gradient magnitude
+   * - register, ``x0`` to ``y1``
+     - 10:0
+     - value
+     - U11.0, pixel column or row; bits 15:11 are ignored
+   * - grid node, first word
+     - 15:0
+     - x offset
+     - Q6.10, pixels (-32 to 31 1023/1024)
+   * - grid node, second word
+     - 15:0
+     - y offset
+     - Q6.10, pixels
+   * - every payload word
+     - 23:16
+     - none
+     - ignored
+
+After the second word of a node, the node is written into the GRID memory at
+its address as ``{y offset, x offset}``. Addresses above 824 are skipped
+without a write. Grid nodes are written at once, not at the next frame
+start. A grid packet must therefore not arrive before the previous frame's
+last slot has passed the correction unit, or that frame's last positions are
+corrected with new nodes.
 
 Registers
 ~~~~~~~~~

@@ -166,9 +166,85 @@ gives k / 4 per unit of m, comes from a table of 64 entries T at
 - m' = (m + 4) >> 3, m in units of 2\ :sup:`-4` (16 bits)
 - ``step`` = min((m' g + 2\ :sup:`15`) >> 16, 1,023)
 
-T[0] is 1,608 and T[63] is 294,615. The interpolated factor is within 0.13%
-of the exact one for \|l\| <= 5/7 (edges up to 2.5 pixels away), within
-1.1% up to \|l\| = 0.9, and within 24% in the last segment below 63/64.
+T[0] is 1,608 and T[63] is 294,615. The linear interpolation of this convex
+factor errs upward, least near the centre and most in the last segment (see
+Accuracy).
+
+The widths and rounding points of every step, in the order of the text:
+
+.. list-table:: Solver widths
+   :header-rows: 1
+   :widths: 26 20 54
+
+   * - value
+     - format
+     - rounding or saturation
+   * - \|Re Z11\|, \|Im Z11\|
+     - U15.4
+     - exact
+   * - \|Z20\|
+     - U16.4
+     - exact
+   * - vectoring x and y
+     - Q13.7 (20 bits)
+     - each shifted term rs(v, i)
+   * - A\ :sub:`i` and the angle sum z
+     - 18 bits, modulo 2\ :sup:`18`
+     - A\ :sub:`i` to nearest when generated, the sum exact
+   * - ``angle``
+     - U12.0
+     - (z + 32) >> 6, half up, modulo 4,096
+   * - x\ :sub:`14` x 59,695
+     - U35.0
+     - (p + 2\ :sup:`15`) >> 16, half up
+   * - m
+     - U12.7 (19 bits)
+     - from the product
+   * - N
+     - U12.7 (19 bits)
+     - exact
+   * - q
+     - U14.0
+     - floor
+   * - \|l\|
+     - U1.13 (0 to 8,192)
+     - (q + 1) >> 1, half up; 8,192 when N >= D, 0 when D = 0
+   * - l
+     - Q2.13
+     - the sign of Z20
+   * - c, s
+     - Q3.14
+     - each shifted term rs(v, i), from 34,822
+   * - l c, l s
+     - Q4.27 (31 bits)
+     - exact
+   * - ``dx``, ``dy``
+     - Q4.10
+     - rs(v, 17), then clamped to +-3,584
+   * - u
+     - U1.13
+     - min(\|l\|, 8,064)
+   * - j, f
+     - U6.0, U7.0
+     - u >> 7, u mod 128
+   * - T[j]
+     - U7.12 (19 bits)
+     - to nearest when generated
+   * - (T[j+1] - T[j]) f
+     - U25.0
+     - (p + 64) >> 7, half up
+   * - g
+     - U7.12
+     - exact sum
+   * - m'
+     - U12.4 (16 bits)
+     - (m + 4) >> 3, half up
+   * - m' g
+     - U34.0
+     - (p + 2\ :sup:`15`) >> 16, half up
+   * - ``step``
+     - U10.0
+     - saturated at 1,023
 
 Special cases
 -------------
@@ -229,72 +305,54 @@ input.
 Accuracy
 --------
 
-The solver's own arithmetic, measured against floating point from the same
-integer moments (20,000 random vectors and distances per row), is:
+The accuracy of the solver and the lane is a measured property of the
+algorithm. The tables below are written by the accuracy script of the model
+(``python3 -m zel.accuracy`` in ``model/``, module ``zel.accuracy``), and a
+model test runs it again and fails when any figure changes. The run is
+deterministic and takes about ten seconds.
 
-.. list-table::
-   :header-rows: 1
+The first table measures the solver's own arithmetic. Each row holds 20,000
+vectors from a fixed seed, with \|Z11\| uniform in the row's range, any
+direction and l uniform in (-1, 1). The reference is floating point from the
+same integer moments. The second measures the whole lane on ideal step
+edges, rendered by exact pixel-area coverage on a base of 200 grey levels.
+The sweep takes every angle from 0 to 355 degrees in steps of 5, every
+distance from -3 to +3 pixels in steps of 0.025 (a negative distance puts
+the centre on the bright side), and steps of 100, 1,000 and 3,000 grey
+levels, 52,056 edges in all. The step height error is taken from the two
+larger steps, because a step of 100 is 25 codes and its rounding alone is 4%.
+The last column gives the table segments that the lane used. The third
+table compares the interpolated step factor g with the exact
+(pi / 8)(1 - l\ :sup:`2`)\ :sup:`-3/2` at all 128 points of each segment.
+From \|l\| = 63/64 to 1 the factor is held at T[63], so it falls short of
+the exact one without bound as \|l\| approaches 1.
 
-   * - \|Z11\| (Q16.4 units)
-     - angle (codes)
-     - l (LSB of 2\ :sup:`-13`)
-     - offset (LSB of 2\ :sup:`-10`)
-     - m (relative)
-   * - 200 to 1,000
-     - 0.99
-     - 4.7
-     - 2.9
-     - 7.5e-4
-   * - 1,000 to 27,000
-     - 0.62
-     - 1.2
-     - 1.1
-     - 1.9e-4
+.. include:: accuracy.rst
 
-An edge of 100 grey levels 2.5 pixels away has \|Z11\| of about 230, so
-these errors are small beside the masks' own. Below \|Z11\| = 200 the three
-guard bits limit the angle to about 3 codes.
+Below \|Z11\| = 200 the three guard bits run out and the arithmetic errors
+grow several times over. An edge of 100 grey levels 2.5 pixels away already
+has \|Z11\| of about 240, so these errors stay small beside the masks' own.
 
-On ideal step edges rendered by exact pixel-area coverage (base 200, step
-100 to 3,000, angle over the full circle, distance up to 2.5 pixels, 20,000
-edges), the lane gives:
-
-.. list-table::
-   :header-rows: 1
-
-   * - \|distance\| (pixels)
-     - position error, max (pixels)
-     - angle error, max (degrees)
-     - step height error
-   * - 0 to 1.0
-     - 0.072
-     - 0.42
-     - -5.8% to +0.1%
-   * - 1.0 to 1.75
-     - 0.137
-     - 0.95
-     - -10.1% to 0%
-   * - 1.75 to 2.5
-     - 0.284
-     - 1.28
-     - -27.7% to 0%
-
-These errors come from the 7 x 7 pixel masks, not from the arithmetic. The
-masks integrate the basis over whole pixels while the edge cuts pixels at
-other positions, and the error grows as the edge moves toward the circle.
-The position is within 0.1 pixel only up to about 1.25 pixels from the
-centre, and the angle within 1 degree up to about 2 pixels. Because the
-gradient stage places candidates at the edge's largest gradient, most real
-candidates lie within a pixel of the edge, where the error is below
-0.075 pixel.
+The lane's errors on ideal edges come from the 7 x 7 pixel masks, not from
+the arithmetic. The masks integrate the basis over whole pixels while the
+edge cuts pixels at other positions, and the error grows as the edge moves
+toward the circle. The position is within 0.1 pixel only up to 1.25 pixels
+from the centre, and the angle within 1 degree up to 2 pixels. The masks
+also shorten the measured distance. No ideal edge within 3 pixels takes the
+lane past segment 46 of the step table, where the factor itself is still
+within 0.3%, so the step height error on such edges comes from the masks as
+well. Because the gradient stage places candidates at the edge's largest
+gradient, most real candidates lie within a pixel of the edge, where the
+position error is below 0.075 pixel.
 
 Verification
 ------------
 
 The model tests cover the rounding helper's ties on both signs, the rounded
 shift against the helper over a range, the widths on extreme windows, the
-zero vector, \|l\| of one and above, the angle convention, and the accuracy
-table above (with bounds slightly above the figures shown). The RTL unit test
+zero vector, \|l\| of one and above, the angle convention, bounds on 4,000
+random step edges in three bands of distance, and the accuracy tables above,
+which they regenerate and compare. The RTL unit test
 streams 3,173 windows (flat, all 0 and all 4,095, single-pixel spikes on
 three backgrounds at all 49 positions, half-planes in 16 directions, the Z20
 extremes, checkerboards and stripes, 1,500 random step edges, 1,200 random

@@ -6,6 +6,17 @@ import sys
 from pathlib import Path
 
 TIMING = re.compile(r"^(\S+)\s+(\S+)\s+(setup|hold)\s+WNS\s+(-?\d+\.\d+) ns\s+TNS\s+(-?\d+\.\d+) ns\s+(\d+) failing$")
+EMPTY = re.compile(r"^(\S+)\s+(\S+)\s+(setup|hold)\s+no paths$")
+
+# Every check that sign-off times, in both modes at both corners.
+SCENES = ("func_slow", "func_fast", "shift_slow", "shift_fast")
+CHECKS = ("clk_pix", "clk_fab", "async", "max_delay", "gating")
+
+# Checks that have nothing to time by the constraints: every set_max_delay bound has a
+# set_false_path -hold beside it, and in shift mode test_mode takes the reset synchronizers out,
+# so removal is timed only from the reset ports, which are false for hold.
+EMPTY_BY_CONSTRAINT = {(scene, "max_delay", "hold") for scene in SCENES} | {
+    ("shift_slow", "async", "hold"), ("shift_fast", "async", "hold")}
 COUNT = re.compile(r"^(router|antenna) violations: (\d+)$")
 
 
@@ -44,24 +55,33 @@ def main():
         elif counts[kind] and not covered(keys, check):
             faults.append(f"{counts[kind]} {kind} violations")
 
-    scenes = 0
+    seen = set()
     for line in Path(args.timing).read_text().splitlines():
         if not line.strip():
             continue
         match = TIMING.match(line.strip())
+        empty = EMPTY.match(line.strip())
+        if empty:
+            seen.add(empty.groups())
+            if empty.groups() not in EMPTY_BY_CONSTRAINT:
+                faults.append(f"nothing timed: {line.strip()}")
+            continue
         if not match:
             faults.append(f"unread timing line: {line.strip()}")
             continue
-        scenes += 1
-        scene, clock, kind, wns = match.group(1), match.group(2), match.group(3), float(match.group(4))
+        scene, check, kind, wns = match.group(1), match.group(2), match.group(3), float(match.group(4))
+        seen.add((scene, check, kind))
         if wns < 0 and not covered(keys, "slack"):
-            faults.append(f"{scene} {clock} {kind} WNS {wns:.3f} ns")
-    if scenes == 0:
-        faults.append(f"no timing lines in {args.timing}")
+            faults.append(f"{scene} {check} {kind} WNS {wns:.3f} ns")
+    for scene in SCENES:
+        for check in CHECKS:
+            for kind in ("setup", "hold"):
+                if (scene, check, kind) not in seen:
+                    faults.append(f"no {kind} line for {check} in {scene}")
 
     for fault in faults:
         print(f"FAIL {fault}")
-    print(f"{scenes} timing lines, router violations {counts.get('router')}, antenna violations {counts.get('antenna')}")
+    print(f"{len(seen)} timing lines, router violations {counts.get('router')}, antenna violations {counts.get('antenna')}")
     print("FAIL" if faults else "PASS")
     return 1 if faults else 0
 

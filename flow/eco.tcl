@@ -7,15 +7,14 @@ source [file join [file dirname [info script]] scenes.tcl]
 
 load_stage route
 set_thread_count $::env(ZEL_THREADS)
-set ::clock_tree_built 1
-read_modes
-set_dont_use $dont_use_cells
-set_routing_layers -signal $signal_layers -clock $clock_layers
-
 set reports [stage_dir eco]
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $reports/zel_routed.spef
-read_spef $reports/zel_routed.spef
+
+set ::clock_tree_built 1
+read_modes $reports/zel_routed.spef
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
 write_slack_summary $reports/timing_before_repair.txt
 
 # Hold is repaired only where it fails on the extracted wires. With a margin of zero or more the

@@ -3,8 +3,6 @@ source [file join [file dirname [info script]] scenes.tcl]
 
 load_stage eco
 set_thread_count $::env(ZEL_THREADS)
-set ::clock_tree_built 1
-read_modes
 
 # FILL
 filler_placement $fill_cells
@@ -20,9 +18,12 @@ write_verilog -remove_cells $fill_cells $final/zel_final.v
 write_verilog -include_pwr_gnd -remove_cells $fill_cells $final/zel_final_pg.v
 
 # ROUTED TIMING
+# The SPEF at nominal wire values is the hand-off view; the timing reads its copies at the slow
+# and fast RC corners.
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $final/zel.spef
-read_spef $final/zel.spef
+set ::clock_tree_built 1
+read_modes $final/zel.spef
 write_slack_summary $final/timing_summary.txt
 write_sram_report $final/sram_clock.rpt
 report_clock_skew -digits 3 > $final/skew.rpt

@@ -28,12 +28,24 @@ proc save_stage {name} {
   write_verilog $dir/zel.v
 }
 
+# Estimates per scene, with the wire capacitance of the scene's RC corner. A scene without a
+# fast corner (the default one of the slow libraries too) takes the slow corner's.
 proc set_wire_values {} {
-  foreach {layer resistance capacitance} $::layer_rc {
-    set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+  foreach scene [sta::scenes] {
+    set name [$scene name]
+    set scale [rc_corner_scale $name]
+    foreach {layer resistance capacitance} $::layer_rc {
+      set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}] -corner $name
+    }
+    set_wire_rc -signal -resistance [lindex $::signal_wire_rc 0] \
+      -capacitance [expr {[lindex $::signal_wire_rc 1] * $scale}] -corner $name
+    set_wire_rc -clock -resistance [lindex $::clock_wire_rc 0] \
+      -capacitance [expr {[lindex $::clock_wire_rc 1] * $scale}] -corner $name
   }
-  set_wire_rc -signal -resistance [lindex $::signal_wire_rc 0] -capacitance [lindex $::signal_wire_rc 1]
-  set_wire_rc -clock -resistance [lindex $::clock_wire_rc 0] -capacitance [lindex $::clock_wire_rc 1]
+}
+
+proc rc_corner_scale {scene} {
+  return [dict get $::rc_corner_scale [expr {[string match *_fast $scene] ? "fast" : "slow"}]]
 }
 
 proc um {value} {
@@ -47,6 +59,29 @@ proc dbu_to_um {value} {
 # Instance name without the escapes that the netlist reader keeps
 proc plain_name {inst} {
   return [string map {\\ {}} [$inst getName]]
+}
+
+# The flop that drives a net, through buffers; empty if another cell comes first.
+proc port_register {net} {
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[$driver findITerm CLK] ne "NULL"} {
+      return $driver
+    }
+    if {![regexp {^sg13g2_buf_} [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
 }
 
 proc find_macro {name} {

@@ -2,7 +2,12 @@
 # The fast libraries are read only here: read earlier, they time the default scene, and the
 # tree builder then balanced the tree at the fast corner.
 # The func SDC holds scan_enable at 0, so the scan chains are timed in the shift mode alone.
-proc read_modes {} {
+# With a routed design's SPEF, each scene gets a copy at its RC corner. The port budgets count
+# from the clock's mean arrival when the SDC is read, so the slow copy is read ahead of it.
+proc read_modes {{spef ""}} {
+  if {$spef ne ""} {
+    read_spef [rc_corner_spef $spef slow]
+  }
   read_liberty $::fast_lib
   foreach lib $::macro_fast_libs {
     read_liberty $lib
@@ -11,11 +16,47 @@ proc read_modes {} {
   read_sdc -mode shift $::env(ZEL_SHIFT_SDC)
   set slow [concat [list $::slow_lib] $::macro_slow_libs]
   set fast [concat [list $::fast_lib] $::macro_fast_libs]
+  set parasitics {slow {} fast {}}
+  if {$spef ne ""} {
+    foreach corner {slow fast} {
+      read_spef -name rc_$corner [rc_corner_spef $spef $corner]
+      dict set parasitics $corner [list -spef rc_$corner]
+    }
+  }
   foreach mode {func shift} {
-    define_scene ${mode}_slow -mode $mode -liberty $slow
-    define_scene ${mode}_fast -mode $mode -liberty $fast
+    define_scene ${mode}_slow -mode $mode -liberty $slow {*}[dict get $parasitics slow]
+    define_scene ${mode}_fast -mode $mode -liberty $fast {*}[dict get $parasitics fast]
   }
   set_wire_values
+}
+
+# A copy of the SPEF beside it whose capacitance unit carries the corner's scale. It is written
+# under a name of its own and then renamed, since two sessions may read the same SPEF at once.
+proc rc_corner_spef {spef corner} {
+  set copy [file rootname $spef]_$corner.spef
+  set partial $copy.[pid]
+  set scale [dict get $::rc_corner_scale $corner]
+  set source [open $spef r]
+  set sink [open $partial w]
+  fconfigure $source -translation binary
+  fconfigure $sink -translation binary
+  set found 0
+  while {!$found && [gets $source line] >= 0} {
+    if {[regexp {^\*C_UNIT\s+([\d.eE+-]+)\s+(\S+)} $line -> value unit]} {
+      set line "*C_UNIT [expr {$value * $scale}] $unit"
+      set found 1
+    }
+    puts $sink $line
+  }
+  fcopy $source $sink
+  close $source
+  close $sink
+  if {!$found} {
+    file delete $partial
+    error "$spef has no C_UNIT line"
+  }
+  file rename -force $partial $copy
+  return $copy
 }
 
 # SCAN ENABLE NETS
@@ -51,32 +92,55 @@ proc adopt_corridor_cells {} {
 }
 
 # SLACK SUMMARY
-# One line for each scene, clock and check: worst slack, total negative slack, failing endpoints.
-proc slack_line {scene clock delay} {
-  set worst [find_timing_paths -scenes $scene -path_group $clock -path_delay $delay -group_path_count 1]
+# One line for each scene, check and side: worst slack, total negative slack, failing endpoints.
+# The checks are those that sign-off times: register paths by clock, recovery and removal, the
+# crossing bounds of set_max_delay, and the enables of the clock gates.
+proc check_paths {scene check delay args} {
+  switch -- $check {
+    async {
+      set selection [list -path_group asynchronous]
+    }
+    max_delay {
+      set selection [list -path_group [list "path delay"]]
+    }
+    gating {
+      set selection [list -to [clock_gate_enables]]
+    }
+    default {
+      set selection [list -path_group $check]
+    }
+  }
+  return [find_timing_paths -scenes $scene -path_delay $delay {*}$selection {*}$args]
+}
+
+proc clock_gate_enables {} {
+  return [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ sg13g2_*lgcp*"] -filter "lib_pin_name == GATE"]
+}
+
+proc slack_line {scene check delay} {
+  set side [expr {$delay eq "max" ? "setup" : "hold"}]
+  set worst [check_paths $scene $check $delay -group_path_count 1]
   if {[llength $worst] == 0} {
-    return [format "%-10s %-7s %-5s no paths" $scene $clock [expr {$delay eq "max" ? "setup" : "hold"}]]
+    return [format "%-10s %-9s %-5s no paths" $scene $check $side]
   }
   set wns [sta::time_sta_ui [[lindex $worst 0] slack]]
   set tns 0.0
   set failing 0
   if {$wns < 0} {
-    foreach path [find_timing_paths -scenes $scene -path_group $clock -path_delay $delay -slack_max 0 \
-        -group_path_count 1000000 -endpoint_path_count 1] {
+    foreach path [check_paths $scene $check $delay -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1] {
       set tns [expr {$tns + [sta::time_sta_ui [$path slack]]}]
       incr failing
     }
   }
-  return [format "%-10s %-7s %-5s WNS %7.3f ns  TNS %9.3f ns  %6d failing" $scene $clock \
-    [expr {$delay eq "max" ? "setup" : "hold"}] $wns $tns $failing]
+  return [format "%-10s %-9s %-5s WNS %7.3f ns  TNS %9.3f ns  %6d failing" $scene $check $side $wns $tns $failing]
 }
 
 proc write_slack_summary {file} {
   set summary [open $file w]
   foreach scene {func_slow func_fast shift_slow shift_fast} {
-    foreach clock {clk_pix clk_fab} {
+    foreach check {clk_pix clk_fab async max_delay gating} {
       foreach delay {max min} {
-        set line [slack_line $scene $clock $delay]
+        set line [slack_line $scene $check $delay]
         puts $line
         puts $summary $line
       }

@@ -142,12 +142,16 @@ set tie_high {sg13g2_tiehi/L_HI}
 set tie_low {sg13g2_tielo/L_LO}
 
 # CORNERS
-# Hold is timed at the fast corner as well; setup binds at the slow one.
+# Hold is timed at the fast corner as well; setup binds at the slow one. Each corner has its RC
+# corner: wire capacitance 12% above the extraction rules' nominal at the slow corner and 12%
+# below at the fast one, which is how sign-off times them. Timed at nominal, the flow had read the
+# worst gate enable path 0.46 ns better than sign-off.
 set fast_lib $kit_root/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 set macro_fast_libs {}
 foreach master $macro_masters {
   lappend macro_fast_libs $kit_root/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
 }
+set rc_corner_scale {slow 1.12 fast 0.88}
 
 # CLOCK TREE
 set cts_cluster_size 8           ;# the kit's fanout limit binds the leaves too

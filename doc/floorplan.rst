@@ -178,8 +178,56 @@ pins are its TopMetal1 straps, and TopMetal2 is left to the chip.
      - 75.6 um
      - whole block
 
-Metal5 carries no core straps. They would run parallel to the rails, and where a strap of one
-net covered a rail of the other, that rail lost its via stack to TopMetal1.
+Metal5 carries no core straps. The plan placed horizontal Metal5 straps in the core as well, but
+Metal5 runs parallel to the Metal1 rails, so a core strap crosses no rail and carries no rail
+current. The grid tool connects the layers of a grid in order, so it reads every band of rails
+between two Metal5 straps as an unconnected channel (PDN-0178, one warning for each of 39 bands)
+and stops when it cannot repair them (PDN-0179). A strap laid over a rail of its own net could
+only join that rail by vias along its whole length, which would close Metal2 to Metal4 under it.
+The rails therefore reach the TopMetal1 straps directly, through one via stack at each crossing,
+and Metal5 is used only over the macros, where it crosses their Metal4 supply pins.
+
+The built grid was judged on the layout of run 06 with the chip's landing points as sources and
+the workload's power (82.9 mW at the typical corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - built grid
+     - limit
+   * - static drop, VDD
+     - 2.56 mV (0.213%)
+     - 36 mV (3%)
+   * - static drop, VSS
+     - 1.44 mV (0.120%)
+     - 36 mV (3%)
+   * - via stacks from Metal1 to TopMetal1
+     - 6,643 on VDD, 6,846 on VSS, each 8 cuts on Via1 to Via4 and 3 on TopVia1
+     -
+   * - worst stack current (VDD, x = 64 um, y = 435 um)
+     - 0.19 mA
+     - 3.2 mA (Via1 to Via4, 0.4 mA a cut), 4.2 mA (TopVia1, 1.4 mA a cut)
+   * - worst Metal1 rail current
+     - 0.14 mA
+     - 0.44 mA (1 mA/um on a 0.44 um rail)
+   * - worst TopMetal1 strap current
+     - 0.62 mA
+     - 48 mA (15 mA/um on a 3.2 um strap)
+   * - area of the stacks' landing pads, share of the core
+     - Metal2 0.43%, Metal3 0.31%
+     -
+   * - Metal4 and Metal5 pads and straps, share of the core
+     - Metal4 1.8%, Metal5 7.9% (over the macros only)
+     -
+
+The current limits are the technology LEF's average current densities. The worst stack, the
+worst rail segment and the worst VDD drop all lie in the row at y = 435 um near the west edge.
+Each TopMetal1 strap's column of stacks interrupts the Metal2 and Metal4 tracks under its
+3.2 um once in every 7.56 um of rail pitch, which takes 7 of every 79 vertical tracks from long
+routes. Core Metal5 straps would have added no current path to the rails, and at the macro grid's pitch
+(2.6 um of each net every 25.2 um) they would have taken a further 21% of Metal5 in the core
+from the signal routing.
 
 The plan gives no power yet, so we estimate it at the typical corner (1.2 V, 112 MHz):
 
@@ -301,16 +349,36 @@ Clock trees
 clusters of at most eight sinks (the kit's fanout limit binds the leaves), no buffer distance, a
 skew bound of 0.3 ns for the builder, and its nets priced and routed on Metal3 to Metal5. With a
 buffer distance of 160 um the builder had chained buffers across the die in 54 levels and
-5.6 ns of latency (see the run records); without one the ``clk_pix`` tree has 13 levels.
+5.6 ns of latency (see the run records); without one the ``clk_pix`` tree has 11 to 15 levels
+of buffers and gates from the port to a flop, and about 1.95 ns of mean latency at the slow
+corner.
+
+The depth is set by the clock gates and the die's span, not by the early sinks. Of the 21,924
+``clk_pix`` flops, 19,100 sit behind one of the 234 clock gates. The gates are fed 6 to 9 levels
+down the tree, and each gate's own tree adds the gate and 2 to 5 levels more, since the kit's
+gate (``sg13g2_slgcp_1``) is a weak driver. The builder pads the ungated flops to the same
+arrival. The SRAM branches are the short ones (7 to 10 levels): built without the SRAM and
+pass-through leads, the tree was no shallower (flops at 11 to 14 levels, 2.11 ns mean against
+2.07 ns), while the line-store reads lost 0.55 ns of slack and FIFO1's BIST read kept only
++0.11 ns (run 09 in the run records). The leads therefore stay.
 
 Two groups of sinks are asked for early arrival. The SRAM clock pins come 0.6 ns ahead of the
 registers, because each macro's read into its read register is the tightest path of the block
 (see the SRAM read budget in the specification) and because the SRAMs hold their write data
 for up to 0.84 ns after the clock at the slow corner. After the tree is built, a macro clock
 pin that is the only load of its leaf buffer moves up to the net in front of it, which saves
-that buffer's delay. The pass-through registers are the farthest sinks and are asked 0.2 ns
-ahead, so that they come out near the tree's mean arrival. The pass-through corridor is opened
-to the builder while it works, so the registers share about 40 leaf nets instead of one each.
+that buffer's delay. The pass-through registers are the farthest sinks and are asked 0.1 ns
+ahead, so that they come out near the tree's mean arrival; 0.2 ns put them 0.22 ns ahead of it
+once the estimates carried the slow corner's wire capacitance. The pass-through corridor is
+opened to the builder while it works, so the registers share about 40 leaf nets instead of one
+each. The builder places those leaf buffers above the south row, about 400 um from their
+registers, and a leaf net that detoured round the macros reached 0.34 ns of clock slew at the
+typical corner, so each is moved to the middle of its registers inside the corridor.
+
+The record port's 64 output registers sit behind one clock gate, whose branch the builder
+balances coarsely: they came 0.25 to 0.46 ns after the ``clk_fab`` mean in run 06, close to the
+0.5 ns port skew limit. They are asked 0.25 ns ahead. The builder moves them by more than is
+asked (0.35 ns put them 0.04 to 0.19 ns ahead of the mean).
 
 The tree's cells are then held against the repairs, every switching port meets a buffer, and the
 constraints are read again with propagated clocks, so that the port budgets count from the

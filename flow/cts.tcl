@@ -28,8 +28,75 @@ foreach name [dict keys $macro_paths] {
 }
 set_clock_latency -$macro_clock_lead $early_pins
 set_clock_latency -$pass_clock_lead [get_pins -hierarchical u_pass.stage*/CLK]
+
+# RECORD PORT REGISTERS
+# The record port's output registers sit behind a clock gate, and the builder balances that
+# branch coarsely: they came 0.25 to 0.46 ns after the clk_fab mean, against a port skew limit of
+# 0.5 ns, so they are asked for ahead of the other sinks. The builder moved them by more than
+# asked: a lead of 0.35 ns put them 0.04 to 0.19 ns ahead of the mean.
+set record_clock_pins {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {![string match $record_output_ports [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set register [port_register [$bterm getNet]]
+  if {$register eq ""} {
+    continue
+  }
+  set clock_net [[$register findITerm CLK] getNet]
+  foreach driver [$clock_net getITerms] {
+    if {[$driver isOutputSignal] && [string match sg13g2_*lgcp* [[[$driver getInst] getMaster] getName]]} {
+      lappend record_clock_pins [get_pins [plain_name $register]/CLK]
+    }
+  }
+}
+puts "record port registers behind clock gates: [llength $record_clock_pins]"
+if {[llength $record_clock_pins] == 0} {
+  error "no record port register behind a clock gate"
+}
+set_clock_latency -$record_clock_lead $record_clock_pins
 estimate_parasitics -placement
 build_clock_trees $cts_cluster_size $cts_max_skew
+
+# CORRIDOR LEAVES
+# The builder puts the pass-through registers' leaf buffers above the south row, about 400 um
+# from their sinks, and a leaf net that detoured round the macros reached 0.34 ns of clock slew
+# at the typical corner. Each such leaf buffer moves to the middle of its registers, so that the
+# long wire is the buffer's input and the registers see a short net.
+set corridor_box [lindex [$corridor getBoundaries] 0]
+set moved_leaves 0
+foreach net [[ord::get_db_block] getNets] {
+  if {![string match clknet_* [$net getName]]} {
+    continue
+  }
+  set driver ""
+  set xs {}
+  set ys {}
+  set pass_sinks 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[regexp $pass_stage1_pattern|$pass_stage2_pattern [plain_name [$iterm getInst]]]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    } else {
+      set pass_sinks 0
+    }
+  }
+  if {$driver eq "" || !$pass_sinks || [llength $xs] == 0} {
+    continue
+  }
+  lassign [$driver getLocation] x y
+  if {$y < [$corridor_box yMax]} {
+    continue
+  }
+  set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+  set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  $driver setLocation $x $y
+  incr moved_leaves
+}
+puts "corridor leaves moved to their registers: $moved_leaves"
 adopt_corridor_cells
 $corridor setRegionType EXCLUSIVE
 

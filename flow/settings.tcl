@@ -158,7 +158,9 @@ set cts_cluster_size 8           ;# the kit's fanout limit binds the leaves too
 set cts_max_skew 0.3             ;# the tree builder keeps about 0.26 ns back for legalizing and routing
 set clock_layers Metal3-Metal5   ;# the tree's nets, priced and routed there
 set macro_clock_lead 0.6         ;# SRAM clock pins ahead of the registers
-set pass_clock_lead 0.2          ;# pass-through registers, the farthest sinks
+set pass_clock_lead 0.1          ;# pass-through registers, the farthest sinks
+set record_clock_lead 0.25       ;# record port output registers behind their clock gate
+set record_output_ports {rec_[vd]*}   ;# rec_valid, rec_data
 set macro_clock_buffer sg13g2_buf_8
 
 # TIMING REPAIR

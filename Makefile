@@ -11,7 +11,7 @@ TIMING_COMMON := constraints/zel_func.sdc constraints/zel_shift.sdc flow/scenes.
 # CELL_AREA=plan sizes the outline from the plan's cell area while the netlist is partial.
 CELL_AREA ?= netlist
 
-.PHONY: all ci floorplan scan pdn place picture check-floorplan cts route eco final gds picture-final views check-route power-sources signoff clean
+.PHONY: all ci floorplan scan pdn place picture check-floorplan cts route eco final gds picture-final views check-route clock-report link-loop power-sources signoff clean
 
 all: place
 
@@ -162,7 +162,7 @@ ci:
 	python3 -m pytest tests
 	signoff run signoff/zel.toml --only lock,design,bench,coverage,mutants
 	signoff run signoff/zel.toml --early $(LAYOUT_DIR)/place/zel.def
-	$(MAKE) final check-route
+	$(MAKE) final check-route clock-report link-loop
 	$(MAKE) scan-check x-check passthrough-check $(ROUTED_CHECKS)
 	signoff run signoff/zel.toml --only placement,macros,grid,routing,antenna --out $(BUILD_DIR)/signoff/ci-layout
 	$(MAKE) equiv-layout
@@ -181,13 +181,32 @@ $(LAYOUT_DIR)/final/power_sources.toml: $(LAYOUT_DIR)/final/zel.odb flow/power_s
 ROUTED_CHECKS := CHECK_NETLIST=$(LAYOUT_DIR)/final/zel_final.v CHECK_DEF=$(LAYOUT_DIR)/final/zel.def \
   SCAN_RECORD=$(LAYOUT_DIR)/cts/scan_chains.txt CHECK_DIR=$(BUILD_DIR)/dft-routed
 
-signoff: gds power-sources check-route equiv-layout
+signoff: gds power-sources check-route clock-report link-loop equiv-layout
 	$(MAKE) scan-check x-check passthrough-check $(ROUTED_CHECKS)
 	signoff run signoff/zel.toml
 
 # ROUTED DESIGN CHECK
 check-route: $(LAYOUT_DIR)/final/zel.odb
 	python3 flow/check_route.py $(LAYOUT_DIR)/final/final_summary.txt $(LAYOUT_DIR)/final/timing_summary.txt
+
+# CLOCK FIGURES
+# Insertion delay at the flops and at the SRAM clock pins by clock and corner, with skew and port skew.
+clock-report: $(LAYOUT_DIR)/final/clock_report.csv
+	python3 scripts/check_clock_report.py $<
+
+$(LAYOUT_DIR)/final/clock_report.csv: $(LAYOUT_DIR)/final/zel.odb flow/clock_report.tcl $(TIMING_COMMON)
+	rm -f $@
+	$(LAYOUT_ENV) $(TIMING_ENV) $(LAYOUT_TOOL) -log $(LAYOUT_DIR)/clock_report.log flow/clock_report.tcl > /dev/null
+	test -f $@
+	cat $(LAYOUT_DIR)/final/clock_report.txt
+
+# LINK LOOP
+# The loop's paths at both corners and the exceptions that touch it; it fails on a negative or
+# unconstrained loop path and on any exception on the loop.
+link-loop: $(LAYOUT_DIR)/final/zel.odb flow/link_loop.tcl | $(LAYOUT_DIR)/final/clock_report.csv
+	$(LAYOUT_ENV) $(TIMING_ENV) $(LAYOUT_TOOL) -log $(LAYOUT_DIR)/link_loop.log flow/link_loop.tcl > /dev/null \
+	  || { cat $(LAYOUT_DIR)/final/link_loop.rpt; exit 1; }
+	sed '/^Worst setup path/,$$d' $(LAYOUT_DIR)/final/link_loop.rpt
 
 clean:
 	rm -rf $(LAYOUT_DIR) $(SYNTH_DIR)

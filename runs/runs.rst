@@ -82,3 +82,13 @@ standard-cell area as the run reports it, macros excluded unless stated.
      - none
      - 0 (router), 0 (kit deck)
      - as run 06; SIGNOFF PASS with the record check
+   * - :doc:`09-closure-margins`
+     - 4d9d429
+     - whole sign-off run; RC corners in the flow, record port clock early, corridor leaves at
+       their registers; die-area goal
+     - +0.83 / +1.91 (flow); +0.854 sign-off worst
+     - 0
+     - +0.044 (sign-off, fast)
+     - none
+     - 0 (router), 0 (kit deck)
+     - 4.09 mm2 with macros, 74%; 84.5 mW; IR 0.11%; port skew 0.17 / 0.18 ns

@@ -126,21 +126,40 @@ $(LAYOUT_DIR)/final/zel.gds: $(LAYOUT_DIR)/final/zel.odb flow/gds.py
 	test -f $@
 
 # HAND-OFF VIEWS
-# GDS, LEF abstract, Liberty at the slow and fast corners (one session each), the routed netlist
-# with and without supplies, SPEF, and the constraints of both modes.
-VIEWS_DIR := $(LAYOUT_DIR)/views
-VIEW_INPUTS := $(LAYOUT_DIR)/final/zel.odb flow/views.tcl flow/settings.tcl constraints/zel_func.sdc
+# GDS, LEF abstract, Liberty models of both modes at the slow and fast corners, the routed netlist
+# with and without supplies, SPEF at nominal and at each RC corner, and stand-alone constraints
+# of each mode and corner. One session writes a corner's models, and one OpenROAD session each
+# mode and corner's constraints, so that they name the reference registers sign-off picks.
+.PHONY: check-views
+VIEWS_DIR ?= $(LAYOUT_DIR)/views
+VIEWS_WORK := $(VIEWS_DIR)/work
+VIEW_INPUTS := $(LAYOUT_DIR)/final/zel.odb flow/views.tcl flow/settings.tcl constraints/zel_func.sdc constraints/zel_shift.sdc
+VIEW_SESSIONS := $(foreach mode,func shift,$(foreach corner,slow fast,$(mode)_$(corner)))
+VIEW_COPIES := zel.gds zel_final.v zel_final_pg.v zel.spef zel_slow.spef zel_fast.spef
+VIEW_TIMER := $(PIN) openroad -exit -no_init -no_splash -threads 1
 
-views: $(VIEWS_DIR)/zel_slow.lib $(VIEWS_DIR)/zel_fast.lib $(LAYOUT_DIR)/final/zel.gds
-	cp $(LAYOUT_DIR)/final/zel.gds $(LAYOUT_DIR)/final/zel_final.v $(LAYOUT_DIR)/final/zel_final_pg.v \
-	  $(LAYOUT_DIR)/final/zel.spef constraints/zel_func.sdc constraints/zel_shift.sdc $(VIEWS_DIR)/
+views: $(VIEW_SESSIONS:%=$(VIEWS_DIR)/zel_%.lib) $(VIEW_SESSIONS:%=$(VIEWS_DIR)/zel_%_handoff.sdc) $(LAYOUT_DIR)/final/zel.gds
+	cp $(addprefix $(LAYOUT_DIR)/final/,$(VIEW_COPIES)) $(VIEWS_DIR)/
 	test -f $(VIEWS_DIR)/zel.lef
 	ls -l $(VIEWS_DIR)
 
-$(VIEWS_DIR)/zel_%.lib: $(VIEW_INPUTS)
+$(VIEWS_DIR)/zel_func_%.lib $(VIEWS_DIR)/zel_shift_%.lib: $(VIEW_INPUTS)
+	mkdir -p $(VIEWS_WORK)
+	rm -f $(VIEWS_DIR)/zel_func_$*.lib $(VIEWS_DIR)/zel_shift_$*.lib
+	$(LAYOUT_ENV) ZEL_VIEWS=$(VIEWS_DIR) ZEL_VIEW=$* $(LAYOUT_TOOL) -log $(VIEWS_WORK)/views_$*.log flow/views.tcl > /dev/null
+	test -f $(VIEWS_DIR)/zel_func_$*.lib -a -f $(VIEWS_DIR)/zel_shift_$*.lib
+
+$(VIEWS_DIR)/zel_%_handoff.sdc: $(VIEW_INPUTS)
+	mkdir -p $(VIEWS_WORK)
 	rm -f $@
-	$(LAYOUT_ENV) ZEL_VIEWS=$(VIEWS_DIR) ZEL_CORNER=$* $(LAYOUT_TOOL) -log $(LAYOUT_DIR)/views_$*.log flow/views.tcl > /dev/null
+	$(LAYOUT_ENV) ZEL_VIEWS=$(VIEWS_DIR) ZEL_VIEW=$* $(VIEW_TIMER) flow/views.tcl > $(VIEWS_WORK)/views_$*.log 2>&1 \
+	  || { tail -n 20 $(VIEWS_WORK)/views_$*.log; exit 1; }
 	test -f $@
+
+# The check reads the views and the routed DEF of the same build; see the integration notes.
+check-views: views
+	$(PIN) python3 scripts/check_views.py --views $(VIEWS_DIR) --routed $(LAYOUT_DIR)/final \
+	  --work $(LAYOUT_DIR)/views-check --jobs $(TOOL_THREADS)
 
 picture-final: $(LAYOUT_DIR)/final/zel.png
 
@@ -181,7 +200,7 @@ $(LAYOUT_DIR)/final/power_sources.toml: $(LAYOUT_DIR)/final/zel.odb flow/power_s
 ROUTED_CHECKS := CHECK_NETLIST=$(LAYOUT_DIR)/final/zel_final.v CHECK_DEF=$(LAYOUT_DIR)/final/zel.def \
   SCAN_RECORD=$(LAYOUT_DIR)/cts/scan_chains.txt CHECK_DIR=$(BUILD_DIR)/dft-routed
 
-signoff: gds power-sources check-route clock-report link-loop equiv-layout
+signoff: gds power-sources check-route clock-report link-loop check-views equiv-layout
 	$(MAKE) scan-check x-check passthrough-check $(ROUTED_CHECKS)
 	signoff run signoff/zel.toml
 

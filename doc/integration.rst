@@ -2,13 +2,14 @@ Integration notes
 =================
 
 These notes are for the chip's integration of the ``zel`` block. The ports
-and their behaviour are in :doc:`interface`; the physical plan is in
-:doc:`floorplan`.
+and their behaviour are in :doc:`interface`, and the physical plan is in
+:doc:`floorplan`. Figures come from the signed-off layout, whole sign-off
+run 09 in the run records, unless a row names another source.
 
 Placement and pins
 ------------------
 
-The block is a rectangle of about 1,932 x 2,899 um, with its long edges on
+The block is a rectangle of 1,932.48 x 2,899.26 um, with its long edges on
 the west and east. It sits between the sensor interface on the west and the
 frame store on the east.
 
@@ -28,74 +29,473 @@ frame store on the east.
    * - north, middle
      - ``clk_*``, ``rst_*``, ``scan_*``, ``test_mode``, ``bist_*``
 
-Signal pins and wires stay on Metal1 to Metal5. TopMetal2 is left to the
-chip over the whole block.
+Signal pins are on Metal3 on the west and east edges and on Metal2 on the
+north edge. The tables below are written from the routed DEF and the
+sign-off IR sources by ``scripts/pin_table.py``
+(``python3 scripts/pin_table.py build/zel/final/zel.def doc/pins.rst
+--sources signoff/zel.power.toml``).
+
+.. include:: pins.rst
+
+Routing over the block
+----------------------
+
+The abstract closes every layer that the block uses, Metal1 to TopMetal1,
+over the whole die except at the pins. The chip may route over the block on
+TopMetal2 only. TopMetal1 holds the block's supply straps, which are its
+supply pins, so the chip puts no wire of its own on TopMetal1 above the
+block. Signal pins are reached at the die edge on their own layer.
 
 Power
 -----
 
-The block's supply pins are its TopMetal1 straps (VDD and VSS), which run
-north to south. The chip's TopMetal2 straps must land on them at least every
-150 um along each strap. The block's own static IR budget counts from those
-landing points, so the chip's share of the 3% limit is what remains after the
-block's own drop. The block draws 83.1 mW on the bench's ``workload`` run at
-the typical corner, and its own static drop from these landing points is
-0.21% on VDD and 0.12% on VSS (whole sign-off run 05 in the run records).
+The block has one supply, ``VDD`` and ``VSS``. The SRAMs' ``VDD!``,
+``VDDARRAY!`` and ``VSS!`` join it inside the block. The supply pins are the
+TopMetal1 straps of the supply pins table, which run north to south over the
+whole height. The chip's TopMetal2 straps must land on every strap at least
+every 150 um along it. Sign-off feeds the block at the landing points of the
+table above, which ``flow/power_sources.py`` places from the routed DEF.
+
+The static drops of the chip and the block add. The block's share of the 3%
+limit on each rail is its own drop from the landing points, and the chip's
+grid from its supply pads to the landing points may take the rest. Both are
+in the table of signed-off figures below.
+
+Signed-off figures
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 22 26
+
+   * - figure
+     - value
+     - source
+   * - static drop on VDD from the landing points, the block's share
+     - 0.114% (1.37 mV)
+     - sign-off run 09
+   * - static drop on VSS from the landing points, the block's share
+     - 0.089% (1.07 mV)
+     - sign-off run 09
+   * - left to the chip's grid, VDD and VSS
+     - 2.886%, 2.911%
+     - 3% less the block's share
+   * - power on the bench run ``workload``, typical corner (1.2 V, 25 C)
+     - 84.5 mW
+     - sign-off run 09
+   * - ``clk_pix`` insertion delay at the flops, slow corner: least, mean,
+       greatest
+     - 1.847, 1.936, 2.097 ns
+     - ``make clock-report``, run 09
+   * - ``clk_pix`` insertion delay at the flops, fast corner
+     - 0.778, 0.824, 0.988 ns
+     - ``make clock-report``, run 09
+   * - ``clk_pix`` insertion delay at the SRAM clock pins, slow and fast
+       corner (mean)
+     - 1.391 ns, 0.586 ns
+     - ``make clock-report``, run 09
+   * - ``clk_fab`` insertion delay at the flops, slow corner: least, mean,
+       greatest
+     - 1.655, 1.840, 2.085 ns
+     - ``make clock-report``, run 09
+   * - ``clk_fab`` insertion delay at the flops, fast corner
+     - 0.745, 0.866, 0.960 ns
+     - ``make clock-report``, run 09
+   * - ``clk_fab`` insertion delay at the FIFO macros' port B, slow and fast
+       corner
+     - 1.086 ns, 0.489 ns
+     - ``make clock-report``, run 09
+   * - port registers against the mean arrival, ``clk_pix`` and ``clk_fab``,
+       slow corner
+     - 0.167 ns, 0.181 ns (limit 0.5 ns)
+     - sign-off run 09
 
 Timing at the boundary
 ----------------------
 
-The port budgets count from the mean clock arrival at the block's
-registers. The pixel stream may arrive up to 40% of the ``clk_pix`` period
-after the edge, the pass-through inputs up to 45%. The pass-through outputs
-leave 45% of the period to the DDR controller. The record port's inputs and
-outputs have 50% of the ``clk_fab`` period. The two clocks are
-asynchronous, and only the record FIFO crosses between them.
+Every port budget counts from the mean clock arrival at the block's
+registers, so the chip balances its own sinks of each clock against the
+insertion delay above. The timing models give the shortest and longest tree
+paths at each clock pin. The functional budgets, from the block's
+constraints:
 
-The pass-through has exactly two ``clk_pix`` cycles of latency and no reset,
-so the pixel packer and the DDR controller budget two cycles for it whatever
-the locator's state.
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 27 27
+
+   * - ports
+     - clock
+     - arrival after the edge, at most
+     - required before the edge
+   * - ``pix_valid``, ``pix_frame_start``, ``pix_row_start``, ``pix_data``
+     - ``clk_pix``
+     - 40%, 3.571 ns
+     -
+   * - ``pass_in_*``
+     - ``clk_pix``
+     - 45%, 4.018 ns
+     -
+   * - ``pass_out_*``
+     - ``clk_pix``
+     -
+     - 45%, 4.018 ns
+   * - ``rec_ready``
+     - ``clk_fab``
+     - 50%, 6.667 ns
+     -
+   * - ``rec_valid``, ``rec_data``
+     - ``clk_fab``
+     -
+     - 50%, 6.667 ns
+   * - ``bist_enable``, ``bist_select``, ``bist_addr``, ``bist_wdata``,
+       ``bist_write``, ``bist_read``
+     - ``clk_pix``
+     - 40%, 3.571 ns
+     -
+   * - ``bist_rdata``
+     - ``clk_pix``
+     -
+     - 40%, 3.571 ns
+   * - ``scan_in[14:0]``, ``scan_out[14:0]``
+     - ``clk_pix``
+     - 40%, 3.571 ns
+     - 40%, 3.571 ns
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - ``clk_fab``
+     - 40%, 5.333 ns
+     - 40%, 5.333 ns
+   * - ``scan_enable``, ``test_mode``
+     - both
+     - 40% of each
+     -
+   * - ``rst_pix_n``, ``rst_fab_n``
+     - none
+     - 4.464 ns from the pin to the reset synchronizers, not timed for
+       hold
+     -
+
+Minimum delays are zero. The budgets assume that each data input is driven
+by ``sg13g2_buf_4`` and each clock by ``sg13g2_buf_8``, and that each output
+drives 20 fF. The setup uncertainty is 3% of the period (0.268 ns on
+``clk_pix``, 0.400 ns on ``clk_fab``) and the hold uncertainty 0.05 ns. In
+the scan shift mode both clocks run at 40 ns and every budget is 40% of it.
+The two clocks are asynchronous, and only the record FIFO and the reset
+hand-shake cross between them, inside the block.
+
+Pass-through
+------------
+
+``pass_out_*`` in ``clk_pix`` cycle t equals ``pass_in_*`` in cycle t-2, so
+the latency is exactly two ``clk_pix`` cycles. The two register stages have
+no reset and no clock gate, so the pixel packer and the DDR controller can
+budget the two cycles whatever the locator's state, in reset too. Stage 1 is
+placed 40 um inside the west core edge and stage 2 40 um inside the east
+edge, both in the corridor along the south edge, next to their pins. The
+ports keep 45% of the period on each side (table above). Every RTL bench run
+and the simulation of the routed netlist show the two cycles.
 
 Resets and bring-up
 -------------------
 
-Both resets must be asserted together at power-up, with both clocks
-running, for the lengths that the interface notes give. Configuration
-packets, including the grid table, must be sent before the first frame: the
-grid SRAM holds no defined offsets after power-up or after BIST.
+Both resets are active low. Each is asserted asynchronously and released
+through a two-flop synchronizer on its own clock. The BIST unit has a third
+two-flop synchronizer on ``clk_pix``, released only while both pins are low.
+The minimum lengths are those of the interface notes (Resets):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 30 30
+
+   * - reset
+     - synchronizer
+     - minimum pin low time
+     - after the pin rises
+   * - ``rst_pix_n``
+     - two flops on ``clk_pix``
+     - one ``clk_pix`` cycle, ``clk_pix`` running
+     - released on the second ``clk_pix`` edge; the first pixel word taken
+       is the one sampled on the third
+   * - ``rst_fab_n``
+     - two flops on ``clk_fab``
+     - one ``clk_fab`` cycle, ``clk_fab`` running
+     - released on the second ``clk_fab`` edge
+   * - both
+     -
+     - one cycle of each clock, overlapping
+     - the record port runs again within 10 ``clk_pix`` plus 10
+       ``clk_fab`` cycles after the later release
+
+The bring-up sequence:
+
+#. Start both clocks with ``test_mode`` and ``scan_enable`` at 0, and hold
+   both reset pins low together for at least one cycle of each clock.
+#. Release the resets, in either order.
+#. Send a register packet and a full grid packet before the first frame.
+   The GRID memory holds no defined offsets after power-up or after BIST.
+#. Stream frames. Records flow once the record port runs.
+
+``test_mode`` may change only while both reset pins are low, as the
+interface notes' Test mode and scan section gives. After a scan test both
+resets must be asserted together before the record port is used.
+
+BIST
+----
+
+A chip tester reaches port A of all twelve macros through the BIST port,
+with ``clk_pix`` running and both reset pins low. ``clk_fab`` is not used by
+BIST. The spacings of each step are those of the interface notes (BIST
+port).
+
+#. Hold both reset pins low, with ``test_mode`` and ``scan_enable`` at 0.
+#. Raise ``bist_enable`` after the wait that the interface notes give.
+#. For each macro (``bist_select`` 0 to 11), write and read its words with
+   the tester's march, one request per cycle. LS0 to LS6 and GRID have
+   1,024 words, FIFO0 and FIFO1 512 and LINK0 and LINK1 256. Each read's
+   word appears on ``bist_rdata`` a fixed number of cycles after the request
+   and stays until the next read's word.
+#. Lower ``bist_enable`` and keep every request low.
+#. Release the resets after the wait that the interface notes give, with
+   both clocks running.
+#. Write the grid table again before the first frame.
+
+BIST has no path to port B of FIFO0 and FIFO1, which is read on
+``clk_fab``. A functional test covers it: stall the fabric, fill the FIFO
+with a dense frame, and drain it through the record port with random
+``rec_ready``, so every one of the 512 addresses is read through port B. The
+bench run ``bist`` does this.
+
+Hold margin inside the block
+----------------------------
+
+The worst hold slack inside the block is +0.044 ns at the fast corner
+(1.32 V, -40 C), on the write data of FIFO0 (``fifo_wdata[5]`` of the
+contour writer to ``A_DIN[5]`` of FIFO0), in sign-off run 09. It is counted
+after the constraints' hold uncertainty of 0.05 ns. The SRAM clock pins come
+about 0.55 ns ahead of the registers for the read paths, which makes the
+macros' write data the tightest hold paths; the other register paths keep
+more.
+
+Flat timing at the chip reads a block's internal hold a few picoseconds
+worse than the block alone. The chip's tree above the clock pins is common
+to launch and capture, so its delay cancels and its derate is removed as
+reconvergence pessimism. Only the slew at the clock pins and the parasitics
+at the boundary move the internal paths, and the block's clock pins are
+driven by its own root buffers. We have not timed the block flat inside a
+chip. The 44 ps that the block keeps, with the 0.05 ns uncertainty on top of
+it, is several times such a shift, so no hold repair inside the block is
+expected at the chip.
+
+Open items
+----------
+
+These points were not checked, or hold the least margin:
+
+- The sign-off configuration leaves out the kit's extra DRC rules
+  (``extra_rules = false``, which the command allows above 10,000 cells),
+  and the command does not check metal density. The block carries no metal
+  fill.
+- Sign-off's own RTL match rests 1,947 of 69,428 compare points (moment lane
+  registers) on random simulation. The project's own equivalence proof of
+  the routed netlist against the RTL is complete.
+- The least margins are the hold of the macros' write data at the fast
+  corner (+0.044 ns) and the FIFO macros' BIST read at the slow corner
+  (+0.854 ns).
+- The block is one flat level, so no flat timing across levels was run
+  inside it, and no flat timing of a chip that holds it.
+- Only the static drop was checked, fed at landing points every 150 um. The
+  power figure is one activity (``workload``) at the typical corner.
+- BIST does not reach port B of FIFO0 and FIFO1 (see BIST).
+- The lane's accuracy is measured on ideal step edges only (Edge solver,
+  Accuracy). Noise, blur and curved edges were not measured.
 
 Hand-off views
 --------------
 
 ``make views`` writes the views of the routed block into
-``build/zel/views/``:
+``build/zel/views/``, and ``make check-views`` builds them and checks them
+against each other and against the routed DEF of the same build. Every
+file below is written afresh from each layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 24 22
+
+   * - file
+     - content
+     - written by
+     - checked for
+   * - ``zel.gds``
+     - the layout, with the kit's cells and the twelve SRAMs merged in
+     - the GDS merge of the routed DEF, copied
+     - one top cell ``zel``, bounding box equal to the LEF outline
+   * - ``zel.lef``
+     - abstract: outline, pins, and every layer from Metal1 to TopMetal1
+       closed over the die apart from the pins
+     - the slow model session
+     - outline equal to the routed die; every port a pin, as in the routed
+       DEF; every signal pin on its planned edge and on Metal5 or below;
+       ``VDD`` and ``VSS`` on TopMetal1; Metal1 to TopMetal1 closed and
+       TopMetal2 free
+   * - ``zel_func_slow.lib``, ``zel_func_fast.lib``,
+       ``zel_shift_slow.lib``, ``zel_shift_fast.lib``
+     - timing models of each mode at the slow (1.08 V, 125 C) and fast
+       (1.32 V, -40 C) corners
+     - one session per corner, with only that corner's libraries and the
+       SPEF at its RC corner
+     - reads in the timer; every port with its direction; ``clk_pix`` and
+       ``clk_fab`` clock pins; port slacks in a harness against the flat
+       block (below)
+   * - ``zel_final.v``, ``zel_final_pg.v``
+     - the routed netlist, without and with supply connections
+     - the finish stage, copied
+     - same instances, masters and connections apart from supplies; every
+       instance supplied in the second
+   * - ``zel.spef``, ``zel_slow.spef``, ``zel_fast.spef``
+     - parasitics from the kit's extraction rules at nominal, and the
+       same with wire capacitance times 1.12 and 0.88
+     - the finish stage, copied
+     - the corner files differ from ``zel.spef`` only in the capacitance
+       unit; read on ``zel_final.v``, every driver annotated
+   * - ``zel_func_slow_handoff.sdc``, ``zel_func_fast_handoff.sdc``,
+       ``zel_shift_slow_handoff.sdc``, ``zel_shift_fast_handoff.sdc``
+     - stand-alone constraints of each mode and corner
+     - one OpenROAD session per mode and corner, from the routed netlist
+     - reads on ``zel_final.v`` with no message; worst slack of every port
+       group equal to the project's constraints within 1 ps
+
+``work/`` beside them holds the session logs and the constraints that the
+models were written from. It is not a view.
+
+The models leave out the block's port drivers, derates and clock
+uncertainty, which the chip's own constraints bring. ``scan_enable`` and
+``test_mode`` are held by case analysis in both modes, as in the block's
+constraints, so neither model has an arc on them, and the change of
+``scan_enable`` between shift and capture is not timed through the block.
+The model writer leaves out exceptions that end on inner pins (the bounds on
+the FIFO synchronizers). The shift models carry the scan chains at 25 MHz:
+``scan_in`` has setup and hold arcs to its chain's clock and ``scan_out``
+an arc from it. The chip's clock tree must allow for the block's own clock
+latency, which the models give as the shortest and longest tree paths at
+each clock pin.
+
+Stand-alone constraints
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The constraints in ``constraints/`` stay the source. They count each port
+budget from the register nearest the mean clock arrival, which the sign-off
+command's budget procedures find on the design machine, so a chip team cannot
+read them. Each hand-off file is the project's file for its mode with three
+changes:
+
+- the line that sources the budget procedures is replaced by a comment;
+- each ``set ... [at_mean_arrival clk_...]`` names the register that the
+  budget procedures picked, as ``-reference_pin [get_pins {.../CLK}]``;
+- the test of ``::clock_tree_built`` gives way to
+  ``set_propagated_clock [all_clocks]``.
+
+Any other use of the budget procedures stops the session. The register is picked as
+sign-off picks it, in an OpenROAD session with one mode and the corner's
+libraries and SPEF, so there is one file per mode and corner. The register
+nearest the mean at one corner is not the one at the other: a single
+register for both corners moved the ``clk_pix`` budgets by 4.8 ps at the
+slow corner and 4.6 ps at the fast one in a trial. The place-and-route
+tool's own timer, tried first, picked registers whose budgets differed by
+4.5 ps and 7.6 ps from sign-off's. The files name registers of this
+netlist, so they hold for this layout only.
+
+Model check
+~~~~~~~~~~~
+
+The check instantiates each model as ``u_zel`` in a harness with the same
+ports and times it with the project's constraints: the same clocks,
+uncertainty, case analysis, port drivers, loads and budgets. The budgets
+count from the clocks at the model's pins, and the derates and the lines
+that name inner pins are left out. For each port group, check and clock the
+worst harness path is held to the worst path of the flat block, which is the
+routed netlist with the corner's SPEF and the project's constraints, at the
+same corner. Three things differ between them.
+
+- Reference. The flat block's budgets count from the reference register,
+  the harness's from the clock edge. We take the reference out: an input
+  is compared by its slack plus its port arrival (setup) or minus it
+  (hold), which is the slack it would have if it left the port at the
+  edge, and an output by its arrival counted from the launching edge.
+- Derates. The flat block is timed with 0.95 early and 1.05 late on cells
+  and nets, the model at nominal, so the model has an advantage of the
+  derates' share of the flat path. With C the capture clock latency, D the
+  data path from the input port to the register and A the launch latency
+  plus the path to the output port, all read from the flat path, the share
+  is (1/0.95 - 1) C + (1 - 1/1.05) D for input setup,
+  (1/0.95 - 1) D + (1 - 1/1.05) C for input hold, (1 - 1/1.05) A for output
+  setup and (1/0.95 - 1) A for output hold.
+- Drivers. In the harness each port driver drives the model's lumped pin
+  capacitance, in the flat block the routed net, whose resistance shields
+  part of it. The difference is at most the driver's own delay into the
+  lumped pin, which the harness reports for each clock pin (d_clk) and
+  each input (d_in).
+
+The model's advantage must lie between -(d_clk + d_in + 10 ps) and
+share + d_clk + d_in + 10 ps, with d_in zero for outputs. The lower bound
+does not include the share, because the worst port of a group can differ
+between the model and the flat block. The 10 ps cover the interpolation in the
+model's tables, which have nine points on each slew and load axis, 19 and
+58 ps apart where the port slews lie, and over which a delay is close to
+linear in the slew, and the ideal wire between a harness port and the
+model's pin. The driver term is large where a port's net is long. The
+pass-through inputs load their pins with up to 0.30 pF (the pixel inputs
+with at most 0.010 pF), their term reaches 368 ps at the slow corner, and
+the check is loose there.
+
+Check on the current layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-views`` passed on the routed layout whose final stage has the
+input stamp ``046ce173``, with 227 PASS lines and no failure. The hand-off
+constraints gave every port group's worst setup and hold slack exactly as
+the project's did (88 comparisons, 0.00 ps). The models against the flat
+block:
 
 .. list-table::
    :header-rows: 1
 
-   * - file
-     - contents
-   * - ``zel.gds``
-     - the layout, with the kit's cells and the twelve SRAMs merged in
-   * - ``zel.lef``
-     - abstract: outline, pins, and each layer that the block uses closed
-       over the die apart from its pins; TopMetal2 is free
-   * - ``zel_slow.lib``, ``zel_fast.lib``
-     - timing models at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C)
-       corners, each written in a session that read only that corner's
-       libraries, from the extracted wires and the built clock tree
-   * - ``zel_final.v``, ``zel_final_pg.v``
-     - the routed netlist, without and with supply connections
-   * - ``zel.spef``
-     - parasitics of the routed block from the kit's extraction rules
-   * - ``zel_func.sdc``, ``zel_shift.sdc``
-     - the block's constraints in the functional and scan shift modes
+   * - mode, corner
+     - comparisons
+     - model's advantage
+     - least distance to a bound
+   * - ``func``, slow
+     - 22
+     - +77.9 to +288.5 ps
+     - 48.5 ps (``bist_rdata`` hold)
+   * - ``func``, fast
+     - 22
+     - +30.0 to +139.4 ps
+     - 21.3 ps (``bist_rdata`` hold)
+   * - ``shift``, slow
+     - 22
+     - +77.9 to +288.5 ps
+     - 48.5 ps (``bist_rdata`` hold)
+   * - ``shift``, fast
+     - 22
+     - +30.0 to +139.4 ps
+     - 21.3 ps (``bist_rdata`` hold)
 
-The timing models are of the functional mode: ``scan_enable`` and
-``test_mode`` are held at 0, so they carry no arc for the scan ports. They
-leave out the block's port drivers, derates and clock uncertainty, which
-the chip's own constraints bring, and the bounds on the two resets and the
-FIFO crossing, which are inside the block. The chip's clock tree must allow
-for the block's own clock latency, which the models give as the shortest
-and longest tree paths at each clock port (the mean ``clk_pix`` arrival at
-the registers is 1.96 ns at the slow corner in run 05).
+The comparisons are the same in both modes because every port group is
+constrained in both, with the shift budgets at 40% of 40 ns. With two
+threads, the models took 40 s, the constraints 2.8 minutes and the check
+5 minutes, most of it in the eight flat sessions.
+
+Each part of the check is shown failing on a small block in
+``tests/test_check_views.py``: a pin on TopMetal1 or off its edge, an open
+layer, a second top cell, a missing view, a supply netlist with another
+connection, a SPEF without a net, a model without a clock pin or of the
+other corner, a misspelt pin in the constraints, and constraints that still
+use the budget procedures. While the check was being written it also failed once on
+real views of two different builds, a model of a newer layout against an
+older netlist (``rec_ready`` setup 1.68 ns apart), which is why it reads
+only the views and the routed DEF of one build.
+
+Not checked: the reset ports, which have a bound from the pins instead of
+a budget; the typical corner, which has no views; the models' pin
+capacitances, transition limits and power; the LEF's antenna figures; and
+the GDS beyond its top cell and outline, which DRC and LVS judge in
+sign-off.

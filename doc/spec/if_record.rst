@@ -130,9 +130,11 @@ running throughout:
      - both pins low together, one cycle of each clock
 
 These are short because each side holds its stopped phase until the other
-side has seen it (see Record FIFO and BIST access, Reset scheme). The other
-units of the block may need longer resets, and the block's reset length is
-the longest of them.
+side has seen it (see Record FIFO and BIST access, Reset scheme). Every other
+unit takes its domain's synchronized reset asynchronously and clears its
+valid bits and control state at once, while the synchronizer holds that
+reset for two more edges of its clock after the pin rises. So these lengths
+are also the block's minimum reset lengths.
 
 Test mode and scan
 ~~~~~~~~~~~~~~~~~~
@@ -148,7 +150,19 @@ asserted together after a scan test before the record port is used.
 FIFO open, so every register shifts and captures. In functional mode the
 gates open only for the registers that load.
 
-The BIST unit's reset is taken from the two reset pins in every mode.
+The BIST unit's reset is taken from the reset pins. Outside ``test_mode``
+it is released, through a two-flop synchronizer on ``clk_pix``, only while
+both pins are low. In ``test_mode`` it follows ``rst_pix_n``, like the pixel
+domain, so that its registers take part in scan.
+
+``test_mode`` may change only while both reset pins are low. A change
+switches every reset between its pin and its synchronizer and the BIST unit's
+reset between its two sources. With a pin released, that switch can pulse a
+domain's reset or release the BIST unit's reset past its synchronizer. With
+both pins low every domain stays in reset across the change. The BIST unit then enters reset when ``test_mode`` rises and leaves
+it on the second ``clk_pix`` edge after ``test_mode`` falls, so the wait
+before ``bist_enable`` counts from the later of the pins' fall and the fall
+of ``test_mode``.
 
 BIST port
 ---------

@@ -29,7 +29,7 @@ set_timing_derate -late -net_delay 1.05
 # DRIVERS AND LOADS
 set clock_ports [get_ports {clk_pix clk_fab}]
 set reset_ports [get_ports {rst_pix_n rst_fab_n}]
-set data_inputs [get_ports {pix_* pass_in_* rec_ready scan_enable test_mode scan_in* bist_* rst_*}]
+set data_inputs [get_ports -filter "direction == input" {pix_* pass_in_* rec_ready scan_enable test_mode scan_in* bist_* rst_*}]
 
 set_driving_cell -lib_cell sg13g2_buf_8 -pin X $clock_ports
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X $data_inputs

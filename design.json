@@ -84,7 +84,9 @@
       "+test=framing",
       "+test=bist",
       "+test=tall",
-      "+test=resets +seed=2 +fab_phase_ns=4.9"
+      "+test=resets +seed=2 +fab_phase_ns=4.9",
+      "+test=link_bist",
+      "+test=reset_minimum +power_up=minimum"
     ]
   },
   "spec": "doc/specification.rst",

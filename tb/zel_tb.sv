@@ -9,6 +9,7 @@ module zel_tb;
   localparam int FRAME_ENTRIES = 256;
   localparam int ROW_ENTRIES = 4096;
   localparam int PAIRS = 1024;
+  localparam int LINK_WORDS = 256;
 
   localparam real FAB_PERIOD_NS = 13.333;
   localparam int FIFO_FULL_WORDS = 510;
@@ -23,6 +24,11 @@ module zel_tb;
   localparam logic [3:0] OP_HOLD = 4'h6;
   localparam logic [3:0] OP_NOISE = 4'h7;
   localparam logic [3:0] OP_END = 4'hF;
+
+  // BIST OPERATIONS
+  localparam logic [3:0] BIST_ALL = 4'h0;
+  localparam logic [3:0] BIST_LINK_FILL = 4'h1;
+  localparam logic [3:0] BIST_LINK_CHECK = 4'h2;
 
   // FRAME CHECKS
   localparam logic [3:0] CHECK_EXACT = 4'h0;
@@ -101,6 +107,7 @@ module zel_tb;
   logic [23:0] row_table [0:ROW_TABLE_WORDS-1];
   logic [63:0] expect_words [0:EXPECT_WORDS-1];
   logic [31:0] frame_table [0:FRAME_ENTRIES-1];
+  logic [31:0] link_table [0:4*LINK_WORDS-1];    // fill of LINK0 and LINK1, then their expected words
 
   string test_name;
   string case_dir;
@@ -135,9 +142,13 @@ module zel_tb;
   int fab_edges_since_fab_release;
   bit pix_reset_seen;
   bit fab_release_seen;
+  real pix_fall_ns;
+  real fab_fall_ns;
+  int minimum_pulses;
 
   // checker
   int frame_index;
+  int frame_first_word;
   int word_index;
   int received_words;
   int received_records;
@@ -200,6 +211,19 @@ module zel_tb;
     $readmemh({case_dir, "/rows.hex"}, row_table);
     $readmemh({case_dir, "/frames.hex"}, frame_table);
     $readmemh({case_dir, "/expect.hex"}, expect_words);
+    // Only a case that reads the link lists through BIST has their file.
+    for (int i = 0; i < PROGRAM_WORDS && program_words[i][31:28] != OP_END; i++) begin
+      if (program_words[i][31:28] == OP_BIST && program_words[i][27:24] != BIST_ALL) begin
+        for (int j = 0; j < 4 * LINK_WORDS; j++) link_table[j] = 32'hx;
+        $readmemh({case_dir, "/link_words.hex"}, link_table);
+        for (int j = 0; j < 4 * LINK_WORDS; j++)
+          if (^link_table[j] === 1'bx) begin
+            fail($sformatf("link word %0d of %s is missing", j, case_dir));
+            break;
+          end
+        break;
+      end
+    end
 
     // frames and their rows
     frame_total = 0;
@@ -330,74 +354,110 @@ module zel_tb;
         first = $realtime;
     end
     row_pixels += 2 * PAIRS;
-    row_time_ns += PAIRS * period_ns;
+    row_time_ns += $realtime - first + period_ns;
     if ($realtime - first > (PAIRS - 1) * period_ns + 0.01)
       fail("row words were not driven on consecutive cycles");
   endtask
 
   // RESETS
-  // The pulses have the specification's minimum pin low time: one cycle of the own clock, and one of
-  // each clock when both are pulsed. Phase p delays the assertion by p eighths of a clk_fab period.
-  task automatic pulse_reset(int which, int phase, bit hold_stream);
-    real pix_low_ns;
-    real fab_low_ns;
+  // A reset marks the frame in delivery only once that frame has delivered a word. A frame that a reset
+  // cuts before its first word is not marked, so it must still come out as the case expects.
+  function automatic bit frame_begun();
+    return received_words > frame_first_word;
+  endfunction
 
-    #(phase * FAB_PERIOD_NS / 8.0);
-    pix_low_ns = period_ns;
-    fab_low_ns = FAB_PERIOD_NS;
-    $display("reset %0s at %0.1f ns, phase %0d", which == 1 ? "rst_pix_n" : which == 2 ? "rst_fab_n" : "both",
-             $realtime, phase);
-    frame_reset = 1'b1;
-    if (which != 2) begin
-      rst_pix_n = 1'b0;
+  task automatic pix_pin_fall();
+    rst_pix_n = 1'b0;
+    pix_fall_ns = $realtime;
+    fab_edges_since_pix_reset = 0;
+    pix_reset_seen = 1'b1;
+    sticky = 0;
+    sticky_unknown = 1'b0;
+    if (frame_begun()) begin
+      frame_reset = 1'b1;
       frame_pix_reset = 1'b1;
-      fab_edges_since_pix_reset = 0;
-      pix_reset_seen = 1'b1;
-      sticky = 0;
-      sticky_unknown = 1'b0;
     end
-    if (which != 1) begin
-      rst_fab_n = 1'b0;
+  endtask
+
+  task automatic fab_pin_fall();
+    rst_fab_n = 1'b0;
+    fab_fall_ns = $realtime;
+    if (frame_begun()) begin
+      frame_reset = 1'b1;
       frame_fab_reset = 1'b1;
     end
     // The second step lets the simulator finish an asynchronous reset that it carries through a gate
     // into the next time slot.
-    #0.001;
-    #0.001;
-    if (which != 1 && rec_valid !== 1'b0)
-      fail("rec_valid did not fall at once with rst_fab_n");
-
-    if (which == 3) begin
-      fork
-        begin
-          #(pix_low_ns);
-          release_pix(hold_stream);
-        end
-        begin
-          #(fab_low_ns);
-          release_fab();
-        end
-      join
-    end else if (which == 1) begin
-      #(pix_low_ns);
-      release_pix(hold_stream);
-    end else begin
-      #(fab_low_ns);
-      release_fab();
-    end
-  endtask
-
-  // A held stream releases rst_pix_n at a negative edge, so the next word is in the first cycle after the reset.
-  task automatic release_pix(bit hold_stream);
-    if (hold_stream)
-      @(negedge clk_pix);
-    rst_pix_n = 1'b1;
+    fork
+      begin
+        #0.001;
+        #0.001;
+        if (rec_valid !== 1'b0)
+          fail("rec_valid did not fall at once with rst_fab_n");
+      end
+    join_none
   endtask
 
   task automatic release_fab();
     rst_fab_n = 1'b1;
     fab_edges_since_fab_release = 0;
     fab_release_seen = 1'b1;
+  endtask
+
+  // A held stream may stretch its pulse to the next negative edge, never by a whole cycle.
+  task automatic check_low_time(string pin, real low_ns, real minimum_ns, bit held);
+    real longest_ns;
+
+    longest_ns = minimum_ns + (held ? period_ns : 0.0) + 0.001;
+    if (low_ns < minimum_ns - 0.001 || low_ns > longest_ns)
+      fail($sformatf("%s was low for %0.3f ns, not the minimum pin low time of %0.3f ns", pin, low_ns, minimum_ns));
+    minimum_pulses++;
+  endtask
+
+  // Every pulse has the minimum pin low time of the record port's Resets section: one clk_pix cycle for
+  // rst_pix_n and one clk_fab cycle for rst_fab_n, alone or together. Phase p delays the pulse by p eighths
+  // of a clk_fab period. With both pins, stagger s > 0 lets rst_fab_n fall s eighths of a clk_pix period
+  // after rst_pix_n, and s < 0 lets rst_pix_n fall -s eighths of a clk_fab period after rst_fab_n, so the
+  // two pulses overlap by at least an eighth of a period. A held stream releases rst_pix_n at a negative
+  // edge, so its next word is sampled on the second rising edge after the release.
+  task automatic pulse_reset(int which, int phase, int stagger, bit hold_stream);
+    real pix_rise_ns;
+    real fab_rise_ns;
+
+    #(phase * FAB_PERIOD_NS / 8.0);
+    $display("reset %0s at %0.1f ns, phase %0d, stagger %0d", which == 1 ? "rst_pix_n" : which == 2 ? "rst_fab_n" :
+             "both", $realtime, phase, stagger);
+    fork
+      begin
+        if (which != 2) begin
+          if (which == 3 && stagger < 0)
+            #(-stagger * FAB_PERIOD_NS / 8.0);
+          pix_pin_fall();
+          if (hold_stream) begin
+            #(period_ns - 0.001);
+            @(negedge clk_pix);
+          end else begin
+            #(period_ns);
+          end
+          rst_pix_n = 1'b1;
+          pix_rise_ns = $realtime;
+          check_low_time("rst_pix_n", pix_rise_ns - pix_fall_ns, period_ns, hold_stream);
+        end
+      end
+      begin
+        if (which != 1) begin
+          if (which == 3 && stagger > 0)
+            #(stagger * period_ns / 8.0);
+          fab_pin_fall();
+          #(FAB_PERIOD_NS);
+          release_fab();
+          fab_rise_ns = $realtime;
+          check_low_time("rst_fab_n", fab_rise_ns - fab_fall_ns, FAB_PERIOD_NS, 1'b0);
+        end
+      end
+    join
+    if (which == 3 && !(pix_fall_ns < fab_rise_ns && fab_fall_ns < pix_rise_ns))
+      fail("the two reset pulses did not overlap");
   endtask
 
   // Long resets in vertical blanking, with the stream idle: rst_pix_n stays low for pix_cycles and rst_fab_n
@@ -467,6 +527,8 @@ module zel_tb;
   // Reads are checked in their cycle n + 5 by a parallel process fed from this queue.
   logic [31:0] bist_expect_queue [$];
   int bist_read_cycle_queue [$];
+  string bist_where_queue [$];
+  string bist_where;
   int bist_reads;
   int bist_held_checks;
   bit bist_active;
@@ -483,11 +545,13 @@ module zel_tb;
       cycle++;
       while (bist_read_cycle_queue.size() > 0 && bist_read_cycle_queue[0] + 5 == cycle) begin
         if (bist_rdata !== bist_expect_queue[0])
-          fail($sformatf("BIST read data %h, expected %h", bist_rdata, bist_expect_queue[0]));
+          fail($sformatf("BIST read data %h, expected %h%s", bist_rdata, bist_expect_queue[0],
+                         bist_where_queue[0]));
         last_read = bist_expect_queue[0];
         bist_reads++;
         void'(bist_read_cycle_queue.pop_front());
         void'(bist_expect_queue.pop_front());
+        void'(bist_where_queue.pop_front());
       end
       if (bist_rdata !== last_read) begin
         fail($sformatf("bist_rdata %h in cycle %0d, expected the last read's %h", bist_rdata, cycle, last_read));
@@ -504,7 +568,70 @@ module zel_tb;
     if (read) begin
       bist_read_cycle_queue.push_back(bist_cycle);
       bist_expect_queue.push_back(expected);
+      bist_where_queue.push_back(bist_where);
     end
+  endtask
+
+  // LINK LISTS THROUGH BIST
+  // The fill writes every word of LINK0 and LINK1 from the case's table. The check comes after the case's
+  // last frame and reads every word back against the model's link lists, so a word that the contour
+  // writer put at another address than BIST reads shows. Both keep the minimum spacing of the BIST port
+  // section: bist_enable four cycles after both pins fell, requests from the next cycle, bist_enable
+  // low in the cycle after the last request, and the pins released six cycles after that.
+  int link_reads;
+
+  task automatic bist_link_lists(bit check);
+    int macro;
+    int index;
+    int reads_before;
+
+    if (check)
+      wait_frames(frame_total, 20000);
+    $display("BIST %0s of LINK0 and LINK1 at %0.1f ns", check ? "check" : "fill", $realtime);
+    @(negedge clk_pix);
+    pix_pin_fall();
+    fab_pin_fall();
+    repeat (4) @(negedge clk_pix);
+    bist_enable = 1'b1;
+
+    bist_cycle = 0;
+    bist_active = 1'b1;
+    reads_before = bist_reads;
+    fork
+      bist_check_reads();
+    join_none
+    for (int bank = 0; bank < 2; bank++) begin
+      macro = 8 + bank;
+      for (int address = 0; address < LINK_WORDS; address++) begin
+        index = (check ? 2 * LINK_WORDS : 0) + bank * LINK_WORDS + address;
+        bist_where = $sformatf(" at LINK%0d address %0d", bank, address);
+        if (check)
+          bist_step(1'b0, 1'b1, macro, address, 32'h0, link_table[index]);
+        else
+          bist_step(1'b1, 1'b0, macro, address, link_table[index], 32'h0);
+      end
+    end
+    bist_where = "";
+
+    bist_quiet();
+    bist_enable = 1'b0;
+    bist_cycle++;
+    repeat (5) begin
+      bist_quiet();
+      bist_cycle++;
+    end
+    if (bist_read_cycle_queue.size() != 0)
+      fail($sformatf("%0d BIST reads were not checked", bist_read_cycle_queue.size()));
+    bist_active = 1'b0;
+    if (check)
+      link_reads += bist_reads - reads_before;
+
+    // The pins rise just after the falling edge, so that the checker's last look at bist_rdata comes first.
+    @(negedge clk_pix);
+    #0.001;
+    rst_pix_n = 1'b1;
+    release_fab();
+    $display("BIST %0s done, %0d link words read back", check ? "check" : "fill", link_reads);
   endtask
 
   // Both resets are held through the whole sequence of the BIST port section.
@@ -658,6 +785,7 @@ module zel_tb;
   // RECORD CHECKER
   task automatic start_frame();
     word_index = 0;
+    frame_first_word = received_words;
     frame_records = 0;
     frame_reset = 1'b0;
     frame_pix_reset = 1'b0;
@@ -703,6 +831,7 @@ module zel_tb;
 
   task automatic check_exact(logic [63:0] word, logic [63:0] expected);
     logic [63:0] wanted;
+    logic [63:0] expected_end;
 
     wanted = adjusted(word, expected);
     if (is_marker(expected) && !is_frame_end(expected)) begin
@@ -712,8 +841,11 @@ module zel_tb;
     if (word !== wanted)
       fail($sformatf("frame %0d word %0d: got %s, expected %s", frame_index, word_index,
                      describe(word), describe(wanted)));
-    if (is_frame_end(expected))
-      overflow_records += int'(word[30:11]) - int'(expected[30:11]);
+    // Drops are counted from the frame-end marker that arrived, which a lost record moves off its place.
+    if (is_frame_end(word)) begin
+      expected_end = expect_words[frame_base[frame_index] + frame_count[frame_index] - 1];
+      overflow_records += int'(word[30:11]) - int'(expected_end[30:11]);
+    end
   endtask
 
   task automatic lose_row(int row);
@@ -901,7 +1033,7 @@ module zel_tb;
                    fabric_mode == FABRIC_RANDOM ? "random" : "ready", $realtime);
         end else begin
           repeat (int'(event_word[15:0])) @(negedge clk_pix);
-          pulse_reset(int'(event_word[25:24]), int'(event_word[23:20]), 1'b0);
+          pulse_reset(int'(event_word[25:24]), int'(event_word[23:20]), int'($signed(event_word[19:16])), 1'b0);
         end
       end
     join_none
@@ -924,11 +1056,18 @@ module zel_tb;
         OP_FABRIC: spawn_event(command);
         OP_RESET: begin
           if (command[27])
-            pulse_reset(int'(command[25:24]), int'(command[23:20]), 1'b1);
+            pulse_reset(int'(command[25:24]), int'(command[23:20]), int'($signed(command[19:16])), 1'b1);
           else
             spawn_event(command);
         end
-        OP_BIST: run_bist();
+        OP_BIST: begin
+          case (command[27:24])
+            BIST_ALL: run_bist();
+            BIST_LINK_FILL: bist_link_lists(1'b0);
+            BIST_LINK_CHECK: bist_link_lists(1'b1);
+            default: fail($sformatf("unknown BIST operation %h at %0d", command, pc - 1));
+          endcase
+        end
         OP_HOLD: hold_reset(int'(command[25:24]), int'(command[23:12]), int'(command[11:0]));
         OP_NOISE: noise_on = command[0];
         OP_END: break;
@@ -958,6 +1097,7 @@ module zel_tb;
     #(limit_ns);
     fail($sformatf("watchdog: %0d of %0d frames checked at %0.1f ns", frame_index, frame_total, $realtime));
     $display("BENCH FAIL");
+    $error("the watchdog ended the run");
     $finish;
   endtask
 
@@ -966,6 +1106,9 @@ module zel_tb;
     real fab_phase_ns;
     real limit_ns;
     longint program_cycles;
+    string cases_root;
+    string power_up;
+    int link_checks;
 
     // Every bench variable is set here, so random start values never reach a check.
     clk_pix = 1'b0;
@@ -1003,6 +1146,11 @@ module zel_tb;
     fab_edges_since_fab_release = 0;
     pix_reset_seen = 1'b0;
     fab_release_seen = 1'b0;
+    pix_fall_ns = 0.0;
+    fab_fall_ns = 0.0;
+    minimum_pulses = 0;
+    link_reads = 0;
+    bist_where = "";
     frame_index = 0;
     received_words = 0;
     received_records = 0;
@@ -1029,12 +1177,19 @@ module zel_tb;
       seed = 1;
     if (!$value$plusargs("fab_phase_ns=%f", fab_phase_ns))
       fab_phase_ns = 1.7;
+    if (!$value$plusargs("cases=%s", cases_root))
+      cases_root = "tests/cases";
+    if (!$value$plusargs("power_up=%s", power_up))
+      power_up = "long";
     void'($urandom(seed));
-    case_dir = {"tests/cases/", test_name};
+    case_dir = {cases_root, "/", test_name};
     load_case();
 
     program_cycles = 0;
+    link_checks = 0;
     for (int i = 0; i < PROGRAM_WORDS && program_words[i][31:28] != OP_END; i++) begin
+      if (program_words[i][31:28] == OP_BIST && program_words[i][27:24] == BIST_LINK_CHECK)
+        link_checks++;
       case (program_words[i][31:28])
         OP_IDLE: program_cycles += program_words[i][27:0];
         OP_ROW: program_cycles += PAIRS;
@@ -1057,17 +1212,37 @@ module zel_tb;
       watchdog(limit_ns);
     join_none
 
-    // Power-up: both pins low together for one cycle of each clock.
+    // Power-up: both pins low together for one cycle of each clock. With +power_up=minimum each pin
+    // rises after exactly one cycle of its own clock, from the same instant.
     #1;
     rst_pix_n = 1'b0;
     rst_fab_n = 1'b0;
-    #(FAB_PERIOD_NS > period_ns ? FAB_PERIOD_NS : period_ns);
-    @(negedge clk_pix);
-    reset_acted = 1'b1;
-    rst_pix_n = 1'b1;
-    rst_fab_n = 1'b1;
-    fab_release_seen = 1'b1;
-    fab_edges_since_fab_release = 0;
+    if (power_up == "minimum") begin
+      pix_fall_ns = $realtime;
+      fab_fall_ns = $realtime;
+      fork
+        begin
+          #(period_ns);
+          rst_pix_n = 1'b1;
+          check_low_time("rst_pix_n", $realtime - pix_fall_ns, period_ns, 1'b0);
+        end
+        begin
+          #(FAB_PERIOD_NS);
+          release_fab();
+          check_low_time("rst_fab_n", $realtime - fab_fall_ns, FAB_PERIOD_NS, 1'b0);
+        end
+      join
+      @(negedge clk_pix);
+      reset_acted = 1'b1;
+    end else begin
+      #(FAB_PERIOD_NS > period_ns ? FAB_PERIOD_NS : period_ns);
+      @(negedge clk_pix);
+      reset_acted = 1'b1;
+      rst_pix_n = 1'b1;
+      rst_fab_n = 1'b1;
+      fab_release_seen = 1'b1;
+      fab_edges_since_fab_release = 0;
+    end
 
     run_program();
     wait_frames(frame_total, 20000);
@@ -1080,7 +1255,14 @@ module zel_tb;
              frame_index, frame_total, received_records, pass_checks);
     $display("cut rows %0d, cut records %0d, lost row markers %0d, interrupted frames %0d", cut_rows,
              cut_records, lost_markers, interrupted_frames);
+    $display("reset pulses at the minimum pin low time: %0d", minimum_pulses);
     $display("FIGURE cycles %0d", cycles_at_end - cycles_at_start);
+    // The pass-through is compared at every falling edge but the first.
+    if (pass_checks + 2 < pix_cycles)
+      fail($sformatf("the pass-through was compared in only %0d of %0d cycles", pass_checks, pix_cycles));
+    if (link_reads != link_checks * 2 * LINK_WORDS)
+      fail($sformatf("%0d link words were read back through BIST, the case plans %0d", link_reads,
+                     link_checks * 2 * LINK_WORDS));
     if (test_name == "workload") begin
       $display("FIGURE pixel_rate_mpps %0.1f", row_pixels * 1000.0 / row_time_ns);
       $display("FIGURE record_overflows %0d", overflow_records);
@@ -1095,8 +1277,10 @@ module zel_tb;
       fail($sformatf("%0d records lost to a full FIFO", overflow_records));
     if (errors == 0)
       $display("BENCH PASS");
-    else
+    else begin
       $display("BENCH FAIL: %0d errors", errors);
+      $error("the bench found %0d errors", errors);
+    end
     $finish;
   end
 

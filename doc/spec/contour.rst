@@ -93,9 +93,11 @@ Link list
 
 LINK0 and LINK1 (256 x 32 single-port SRAMs) hold the link lists in
 ping-pong. The current row is written into one while the previous row is read
-from the other, and they swap at the end of each row. A row's list has one
-word per pixel pair with a numbered candidate, in pair order, at addresses
-0 upward. A row has at most 255 such words.
+from the other, and they swap at the end of every presented centre row,
+with or without candidates. After a reset the first centre row is written
+into LINK0. A row's list has one word per pixel pair with a numbered
+candidate, in pair order, at addresses 0 upward, and the words of an earlier
+and longer list stay above it. A row has at most 255 such words.
 
 .. list-table:: Link word
    :header-rows: 1

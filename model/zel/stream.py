@@ -90,6 +90,25 @@ def run(words, lanes=2):
     return result
 
 
+def link_memories(words, lanes=2, memories=None):
+    """LINK0 and LINK1 after a stream that starts after reset, as two {address: word} dicts.
+
+    The first centre row after reset writes LINK0, and the two swap at the end of every presented
+    centre row, whether it had candidates or not. A row writes its link words from address 0 up, so
+    the words of an earlier and longer row stay above them. memories gives the words held before the
+    stream (by BIST, for example); they are copied, not changed.
+    """
+    result = tuple(dict(memory) for memory in memories) if memories else ({}, {})
+    bank = 0
+    for frame in frames(words, lanes):
+        for y in range(FIRST_CENTRE_ROW, frame['last_y'] + 1):
+            numbered, _ = contour.number_row(frame['rows'].get(y, []))
+            for address, word in enumerate(contour.link_words(numbered)):
+                result[bank][address] = word
+            bank ^= 1
+    return result
+
+
 def run_frames(words, lanes=2):
     """Expected FIFO words of the stream split by frame, each with its rows.
 

@@ -115,7 +115,8 @@ class Case:
     def reset(self, which, phase=0, delay=0, hold=False):
         """A reset pulse of the specification's minimum length, `delay` cycles on, in the given phase.
 
-        A held reset stops the stream and gives the next word to the first cycle after rst_pix_n rises.
+        A held reset stops the stream, releases rst_pix_n at a falling edge and gives the next word to
+        the second rising edge after it.
         """
         if hold:
             self.program.append((OP_RESET << 28) | (1 << 27) | (which << 24) | (phase << 20))
@@ -124,9 +125,9 @@ class Case:
         start = len(self.words) + delay
         if which != RESET_FAB:
             if hold:
-                # The first two words after the release still meet the synchronized reset.
-                self.ignored.update((start, start + 1))
-                start += 2
+                # The word on the second edge after the release still meets the synchronized reset.
+                self.ignored.add(start)
+                start += 1
             self.restarts.append(start)
 
     def hold(self, which, pix_cycles=0, fab_cycles=0):

@@ -200,9 +200,12 @@ $(LAYOUT_DIR)/final/power_sources.toml: $(LAYOUT_DIR)/final/zel.odb flow/power_s
 ROUTED_CHECKS := CHECK_NETLIST=$(LAYOUT_DIR)/final/zel_final.v CHECK_DEF=$(LAYOUT_DIR)/final/zel.def \
   SCAN_RECORD=$(LAYOUT_DIR)/cts/scan_chains.txt CHECK_DIR=$(BUILD_DIR)/dft-routed
 
+# SIGNOFF_ARGS=--release runs it with the release bars.
+SIGNOFF_ARGS ?=
+
 signoff: gds power-sources check-route clock-report link-loop check-views equiv-layout
 	$(MAKE) scan-check x-check passthrough-check $(ROUTED_CHECKS)
-	signoff run signoff/zel.toml
+	signoff run signoff/zel.toml $(SIGNOFF_ARGS)
 
 # ROUTED DESIGN CHECK
 check-route: $(LAYOUT_DIR)/final/zel.odb

@@ -349,9 +349,9 @@ Clock trees
 clusters of at most eight sinks (the kit's fanout limit binds the leaves), no buffer distance, a
 skew bound of 0.3 ns for the builder, and its nets priced and routed on Metal3 to Metal5. With a
 buffer distance of 160 um the builder had chained buffers across the die in 54 levels and
-5.6 ns of latency (see the run records); without one the ``clk_pix`` tree has 11 to 15 levels
-of buffers and gates from the port to a flop, and about 1.95 ns of mean latency at the slow
-corner.
+5.6 ns of latency (see the run records); without one the ``clk_pix`` tree has 12 to 15 levels
+of buffers from the port to a flop on the layout of run 10 (10 to 14 on a trial layout of run
+09), and 1.9 to 2.2 ns of mean latency at the slow corner on the layouts of runs 09 and 10.
 
 The depth is set by the clock gates and the die's span, not by the early sinks. Of the 21,924
 ``clk_pix`` flops, 19,100 sit behind one of the 234 clock gates. The gates are fed 6 to 9 levels
@@ -368,8 +368,10 @@ registers, because each macro's read into its read register is the tightest path
 for up to 0.84 ns after the clock at the slow corner. After the tree is built, a macro clock
 pin that is the only load of its leaf buffer moves up to the net in front of it, which saves
 that buffer's delay. The pass-through registers are the farthest sinks and are asked 0.1 ns
-ahead, so that they come out near the tree's mean arrival; 0.2 ns put them 0.22 ns ahead of it
-once the estimates carried the slow corner's wire capacitance. The pass-through corridor is
+ahead, so that they come out near the tree's mean arrival. The builder answers this lead
+unevenly: 0.2 ns put them 0.22 ns ahead of the mean on one layout and, with the leaf buffers
+moved as below, 0.39 ns after it on another; 0.1 ns gave 0.17 and 0.24 ns after it (runs 09 and
+10). The pass-through corridor is
 opened to the builder while it works, so the registers share about 40 leaf nets instead of one
 each. The builder places those leaf buffers above the south row, about 400 um from their
 registers, and a leaf net that detoured round the macros reached 0.34 ns of clock slew at the
@@ -378,7 +380,8 @@ typical corner, so each is moved to the middle of its registers inside the corri
 The record port's 64 output registers sit behind one clock gate, whose branch the builder
 balances coarsely: they came 0.25 to 0.46 ns after the ``clk_fab`` mean in run 06, close to the
 0.5 ns port skew limit. They are asked 0.25 ns ahead. The builder moves them by more than is
-asked (0.35 ns put them 0.04 to 0.19 ns ahead of the mean).
+asked (0.35 ns put them 0.04 to 0.19 ns ahead of the mean), and with 0.25 ns every ``clk_fab``
+port register is within 0.19 ns of the mean (runs 09 and 10).
 
 The tree's cells are then held against the repairs, every switching port meets a buffer, and the
 constraints are read again with propagated clocks, so that the port budgets count from the

@@ -4,7 +4,7 @@ Integration notes
 These notes are for the chip's integration of the ``zel`` block. The ports
 and their behaviour are in :doc:`interface`, and the physical plan is in
 :doc:`floorplan`. Figures come from the signed-off layout, whole sign-off
-run 09 in the run records, unless a row names another source.
+run 10 in the run records, unless a row names another source.
 
 Placement and pins
 ------------------
@@ -73,42 +73,42 @@ Signed-off figures
      - source
    * - static drop on VDD from the landing points, the block's share
      - 0.114% (1.37 mV)
-     - sign-off run 09
+     - sign-off run 10
    * - static drop on VSS from the landing points, the block's share
-     - 0.089% (1.07 mV)
-     - sign-off run 09
+     - 0.095% (1.14 mV)
+     - sign-off run 10
    * - left to the chip's grid, VDD and VSS
-     - 2.886%, 2.911%
+     - 2.886%, 2.905%
      - 3% less the block's share
    * - power on the bench run ``workload``, typical corner (1.2 V, 25 C)
-     - 84.5 mW
-     - sign-off run 09
+     - 86.2 mW
+     - sign-off run 10
    * - ``clk_pix`` insertion delay at the flops, slow corner: least, mean,
        greatest
-     - 1.847, 1.936, 2.097 ns
-     - ``make clock-report``, run 09
+     - 2.079, 2.222, 2.463 ns
+     - ``make clock-report``, run 10
    * - ``clk_pix`` insertion delay at the flops, fast corner
-     - 0.778, 0.824, 0.988 ns
-     - ``make clock-report``, run 09
+     - 0.885, 0.950, 1.114 ns
+     - ``make clock-report``, run 10
    * - ``clk_pix`` insertion delay at the SRAM clock pins, slow and fast
        corner (mean)
-     - 1.391 ns, 0.586 ns
-     - ``make clock-report``, run 09
+     - 1.686 ns, 0.719 ns
+     - ``make clock-report``, run 10
    * - ``clk_fab`` insertion delay at the flops, slow corner: least, mean,
        greatest
-     - 1.655, 1.840, 2.085 ns
-     - ``make clock-report``, run 09
+     - 1.782, 1.966, 2.185 ns
+     - ``make clock-report``, run 10
    * - ``clk_fab`` insertion delay at the flops, fast corner
-     - 0.745, 0.866, 0.960 ns
-     - ``make clock-report``, run 09
+     - 0.804, 0.942, 1.097 ns
+     - ``make clock-report``, run 10
    * - ``clk_fab`` insertion delay at the FIFO macros' port B, slow and fast
        corner
-     - 1.086 ns, 0.489 ns
-     - ``make clock-report``, run 09
+     - 1.192 ns, 0.534 ns
+     - ``make clock-report``, run 10
    * - port registers against the mean arrival, ``clk_pix`` and ``clk_fab``,
        slow corner
-     - 0.167 ns, 0.181 ns (limit 0.5 ns)
-     - sign-off run 09
+     - 0.240 ns, 0.184 ns (limit 0.5 ns)
+     - sign-off run 10
 
 Timing at the boundary
 ----------------------
@@ -267,11 +267,11 @@ bench run ``bist`` does this.
 Hold margin inside the block
 ----------------------------
 
-The worst hold slack inside the block is +0.044 ns at the fast corner
-(1.32 V, -40 C), on the write data of FIFO0 (``fifo_wdata[5]`` of the
-contour writer to ``A_DIN[5]`` of FIFO0), in sign-off run 09. It is counted
+The worst hold slack inside the block is +0.066 ns at the fast corner
+(1.32 V, -40 C), on the write data of LINK1 (``stage_link_word[2]`` of the
+contour writer to ``A_DIN[2]`` of LINK1), in sign-off run 10. It is counted
 after the constraints' hold uncertainty of 0.05 ns. The SRAM clock pins come
-about 0.55 ns ahead of the registers for the read paths, which makes the
+about 0.5 ns ahead of the registers for the read paths, which makes the
 macros' write data the tightest hold paths; the other register paths keep
 more.
 
@@ -281,7 +281,7 @@ to launch and capture, so its delay cancels and its derate is removed as
 reconvergence pessimism. Only the slew at the clock pins and the parasitics
 at the boundary move the internal paths, and the block's clock pins are
 driven by its own root buffers. We have not timed the block flat inside a
-chip. The 44 ps that the block keeps, with the 0.05 ns uncertainty on top of
+chip. The 66 ps that the block keeps, with the 0.05 ns uncertainty on top of
 it, is several times such a shift, so no hold repair inside the block is
 expected at the chip.
 
@@ -298,8 +298,8 @@ These points were not checked, or hold the least margin:
   registers) on random simulation. The project's own equivalence proof of
   the routed netlist against the RTL is complete.
 - The least margins are the hold of the macros' write data at the fast
-  corner (+0.044 ns) and the FIFO macros' BIST read at the slow corner
-  (+0.854 ns).
+  corner (+0.066 ns) and the FIFO macros' BIST read at the slow corner
+  (+0.781 ns).
 - The block is one flat level, so no flat timing across levels was run
   inside it, and no flat timing of a chip that holds it.
 - Only the static drop was checked, fed at landing points every 150 um. The
@@ -449,11 +449,10 @@ the check is loose there.
 Check on the current layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make check-views`` passed on the routed layout whose final stage has the
-input stamp ``046ce173``, with 227 PASS lines and no failure. The hand-off
-constraints gave every port group's worst setup and hold slack exactly as
-the project's did (88 comparisons, 0.00 ps). The models against the flat
-block:
+``make check-views`` passed on the layout of sign-off run 10 (commit
+7c2095d), with 227 PASS lines and no failure. The hand-off constraints gave
+every port group's worst setup and hold slack exactly as the project's did
+(88 comparisons, 0.00 ps). The models against the flat block:
 
 .. list-table::
    :header-rows: 1
@@ -464,25 +463,26 @@ block:
      - least distance to a bound
    * - ``func``, slow
      - 22
-     - +77.9 to +288.5 ps
-     - 48.5 ps (``bist_rdata`` hold)
+     - +87.3 to +273.4 ps
+     - 57.9 ps (``bist_rdata`` hold)
    * - ``func``, fast
      - 22
-     - +30.0 to +139.4 ps
-     - 21.3 ps (``bist_rdata`` hold)
+     - +32.9 to +130.4 ps
+     - 22.8 ps (``pass_out`` hold)
    * - ``shift``, slow
      - 22
-     - +77.9 to +288.5 ps
-     - 48.5 ps (``bist_rdata`` hold)
+     - +87.3 to +273.4 ps
+     - 57.9 ps (``bist_rdata`` hold)
    * - ``shift``, fast
      - 22
-     - +30.0 to +139.4 ps
-     - 21.3 ps (``bist_rdata`` hold)
+     - +32.9 to +130.4 ps
+     - 22.8 ps (``pass_out`` hold)
 
 The comparisons are the same in both modes because every port group is
 constrained in both, with the shift budgets at 40% of 40 ns. With two
 threads, the models took 40 s, the constraints 2.8 minutes and the check
-5 minutes, most of it in the eight flat sessions.
+5 minutes, most of it in the eight flat sessions; ``make check-views`` at
+four threads took 9.7 minutes.
 
 Each part of the check is shown failing on a small block in
 ``tests/test_check_views.py``: a pin on TopMetal1 or off its edge, an open

@@ -82,6 +82,15 @@ standard-cell area as the run reports it, macros excluded unless stated.
      - none
      - 0 (router), 0 (kit deck)
      - as run 06; SIGNOFF PASS with the record check
+   * - :doc:`08-bench-runs`
+     - e363f37
+     - bench: link words through BIST, resets at exactly their minimum; mutant draws
+     - not a layout run
+     -
+     -
+     -
+     -
+     - 11 bench runs; mutants 28/30, 16/20 (standard draw), 27/30, 19/20 (second draw)
    * - :doc:`09-closure-margins`
      - 4d9d429
      - whole sign-off run; RC corners in the flow, record port clock early, corridor leaves at
@@ -92,3 +101,12 @@ standard-cell area as the run reports it, macros excluded unless stated.
      - none
      - 0 (router), 0 (kit deck)
      - 4.09 mm2 with macros, 74%; 84.5 mW; IR 0.11%; port skew 0.17 / 0.18 ns
+   * - :doc:`10-final-layout`
+     - 7c2095d
+     - whole sign-off run on the final layout (port drivers on inputs only)
+     - +0.73 / +1.98 (flow); +0.781 sign-off worst
+     - 0
+     - +0.066 (sign-off, fast)
+     - none
+     - 0 (router), 0 (kit deck)
+     - 4.11 mm2 with macros, 74%; 86.2 mW; IR 0.11%; port skew 0.24 / 0.18 ns

@@ -110,3 +110,12 @@ standard-cell area as the run reports it, macros excluded unless stated.
      - none
      - 0 (router), 0 (kit deck)
      - 4.11 mm2 with macros, 74%; 86.2 mW; IR 0.11%; port skew 0.24 / 0.18 ns
+   * - :doc:`11-release-1.0`
+     - 87f7981
+     - release 1.0: clean checkout, make signoff SIGNOFF_ARGS=--release with the views check
+     - as run 10
+     - 0
+     - as run 10
+     - none
+     - 0 (router), 0 (kit deck)
+     - as run 10; SIGNOFF PASS with the release bars and the record check

@@ -20,12 +20,17 @@ edge.
 
 ## Status
 
-Signed off on the frozen outline. The whole sign-off run 10 on the layout of
-commit 7c2095d gave SIGNOFF PASS: 30 checks in both modes at the slow,
-typical and fast corners, with DRC, LVS, gate-level simulation,
-equivalence, power, IR drop and the locked goals, the die area among them.
-The table's figures come from that run and from the project's own checks
-on the same layout. The RTL is frozen (commit 4a9ef5f).
+Release 1.0, commit 87f7981. A clean checkout of that commit, with an empty
+build folder and an empty HOME, rebuilt the block from the RTL with
+`make signoff SIGNOFF_ARGS=--release`, which also writes and checks the
+hand-off views, and gave SIGNOFF PASS with the release bars: 31 checks in
+both modes at the slow, typical and fast corners, with DRC, LVS, gate-level
+simulation, equivalence, power, IR drop, the locked goals (the die area
+among them) and the record of run 10, whose figures it found again (run 11).
+The table's figures come from the whole sign-off run 10 on the layout of
+commit 7c2095d, which the release rebuild reproduced byte for byte, and
+from the project's own checks on the same layout. The RTL is frozen
+(commit 4a9ef5f).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|

@@ -329,13 +329,14 @@ file below is written afresh from each layout.
      - the GDS merge of the routed DEF, copied
      - one top cell ``zel``, bounding box equal to the LEF outline
    * - ``zel.lef``
-     - abstract: outline, pins, and every layer from Metal1 to TopMetal1
-       closed over the die apart from the pins
+     - abstract: outline, pins with their antenna figures, and every layer
+       from Metal1 to TopMetal1 closed over the die apart from the pins
      - the slow model session
      - outline equal to the routed die; every port a pin, as in the routed
        DEF; every signal pin on its planned edge and on Metal5 or below;
        ``VDD`` and ``VSS`` on TopMetal1; Metal1 to TopMetal1 closed and
-       TopMetal2 free
+       TopMetal2 free; every signal pin with antenna figures, its gate and
+       diffusion areas equal to a recount from the routed DEF (below)
    * - ``zel_func_slow.lib``, ``zel_func_fast.lib``,
        ``zel_shift_slow.lib``, ``zel_shift_fast.lib``
      - timing models of each mode at the slow (1.08 V, 125 C) and fast
@@ -365,6 +366,23 @@ file below is written afresh from each layout.
 
 ``work/`` beside them holds the session logs and the constraints that the
 models were written from. It is not a view.
+
+Each signal pin of the abstract carries the antenna figures of the net
+inside the block, as the place-and-route tool's abstract writer gives them:
+the partial metal and side areas and the cut area by layer, the diffusion
+area of the pin's drivers and diodes, and the gate area of the inputs that
+it reaches with the greatest area and cut ratios. The chip's router adds
+these to its own wire into the pin. The views check recounts each pin's gate
+and diffusion areas from the routed DEF, which names the cells on the pin's
+net, and from the antenna areas of those cells' pins in the kit's cell and
+SRAM LEFs, and requires them equal within 0.0005 um2. The partial metal
+areas are not recounted. The largest are on the scan outputs, up to
+489 um2 of Metal4 and Metal5 together (``scan_out[2]``), since a chain's
+last register lies where its clock leaf is; each output pin is driven by a
+cell whose diffusion (at least 0.7 um2) the chip's check counts. Among the
+inputs, the clock pins reach the most gate area (1.45 um2 each), and
+``pass_in_data[80]`` the most metal (180 um2, with a diode on its net).
+These figures are from the views of the run 10 layout, rebuilt in run 12.
 
 The models leave out the block's port drivers, derates and clock
 uncertainty, which the chip's own constraints bring. ``scan_enable`` and
@@ -486,7 +504,8 @@ four threads took 9.7 minutes.
 
 Each part of the check is shown failing on a small block in
 ``tests/test_check_views.py``: a pin on TopMetal1 or off its edge, an open
-layer, a second top cell, a missing view, a supply netlist with another
+layer, a pin's gate area 0.01 um2 off its recount, a pin without antenna
+figures, a second top cell, a missing view, a supply netlist with another
 connection, a SPEF without a net, a model without a clock pin or of the
 other corner, a misspelt pin in the constraints, and constraints that still
 use the budget procedures. While the check was being written it also failed once on
@@ -496,6 +515,6 @@ only the views and the routed DEF of one build.
 
 Not checked: the reset ports, which have a bound from the pins instead of
 a budget; the typical corner, which has no views; the models' pin
-capacitances, transition limits and power; the LEF's antenna figures; and
-the GDS beyond its top cell and outline, which DRC and LVS judge in
+capacitances, transition limits and power; the LEF's partial metal and
+cut areas, and its antenna ratios; and the GDS beyond its top cell and outline, which DRC and LVS judge in
 sign-off.

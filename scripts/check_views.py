@@ -15,6 +15,9 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 TECH_LEF = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "ihp-sg13g2" / "lef" / "sg13g2_tech.lef"
 SESSION_SCRIPT = ROOT / "flow" / "check_views.tcl"
+KIT_REFERENCE = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
+CELL_LEFS = [KIT_REFERENCE / "sg13g2_stdcell" / "lef" / "sg13g2_stdcell.lef"] \
+    + sorted((KIT_REFERENCE / "sg13g2_sram" / "lef").glob("*.lef"))
 
 PARTS = ("lef", "liberty", "netlist", "gds", "constraints")
 MODES = ("func", "shift")
@@ -36,6 +39,7 @@ INPUT_GROUPS = ("pixel_in", "pass_in", "record_in", "bist_in", "scan_in")
 BUDGET_TOLERANCE = 1e-12          # seconds, hand-off against project constraints
 MODEL_ALLOWANCE = 10e-12          # seconds, the model's table interpolation and the harness wires
 GEOMETRY_TOLERANCE = 0.0005       # um, half the database unit
+ANTENNA_TOLERANCE = 0.0005        # um2, half the last of the four decimals that the abstract carries
 
 
 class Report:
@@ -157,7 +161,8 @@ def read_block_lef(path):
                     index = skip_statement(tokens, index)
                 elif word == "PIN":
                     pin_name = tokens[index + 1]
-                    pin = {"direction": None, "use": "SIGNAL", "shapes": []}
+                    pin = {"direction": None, "use": "SIGNAL", "shapes": [], "gate_area": None,
+                           "diff_area": None, "partial_metal": {}}
                     index += 2
                     while not (tokens[index] == "END" and tokens[index + 1] == pin_name):
                         if tokens[index] == "PORT":
@@ -168,6 +173,15 @@ def read_block_lef(path):
                             index = skip_statement(tokens, index)
                         elif tokens[index] == "USE":
                             pin["use"] = tokens[index + 1]
+                            index = skip_statement(tokens, index)
+                        elif tokens[index] in ("ANTENNAGATEAREA", "ANTENNADIFFAREA"):
+                            key = "gate_area" if tokens[index] == "ANTENNAGATEAREA" else "diff_area"
+                            pin[key] = (pin[key] or 0.0) + float(tokens[index + 1])
+                            index = skip_statement(tokens, index)
+                        elif tokens[index] == "ANTENNAPARTIALMETALAREA":
+                            if tokens[index + 2] != "LAYER":
+                                raise ValueError(f"pin {pin_name}: partial metal area without a layer")
+                            pin["partial_metal"][tokens[index + 3]] = float(tokens[index + 1])
                             index = skip_statement(tokens, index)
                         else:
                             index = skip_statement(tokens, index)
@@ -461,6 +475,92 @@ def harness_constraints(project_text):
 
 
 # PARTS
+def cell_antennas(paths):
+    """(macro, pin) to (gate area, diffusion area) in um2, summed over the pin's statements."""
+    figures = {}
+    for path in paths:
+        text = re.sub(r"#[^\n]*", "", read_text(path))
+        for macro, body in re.findall(r"^\s*MACRO\s+(\S+)\s*\n(.*?)^\s*END\s+\1\s*$", text, re.M | re.S):
+            for pin, pin_body in re.findall(r"^\s*PIN\s+(\S+)\s*\n(.*?)^\s*END\s+\1\s*$", body, re.M | re.S):
+                gate = sum(float(value) for value in re.findall(r"\bANTENNAGATEAREA\s+([\d.]+)", pin_body))
+                diff = sum(float(value) for value in re.findall(r"\bANTENNADIFFAREA\s+([\d.]+)", pin_body))
+                figures[(macro, pin)] = (gate, diff)
+    if not figures:
+        raise ValueError("no cell LEF with pins was read")
+    return figures
+
+
+def def_port_connections(path):
+    """Port name to the (instance, pin) pairs on its net, and instance to master, from the routed DEF."""
+    masters = {}
+    ports = {}
+    section = None
+    connections = None
+    collecting = False
+    with open(path, errors="replace") as source:
+        for line in source:
+            stripped = line.strip()
+            if stripped.startswith("COMPONENTS "):
+                section = "components"
+                continue
+            if stripped.startswith("NETS "):
+                section = "nets"
+                continue
+            if stripped.startswith("END COMPONENTS") or stripped.startswith("END NETS"):
+                section = None
+                continue
+            if section == "components":
+                found = re.match(r"-\s+(\S+)\s+(\S+)", stripped)
+                if found:
+                    masters[found.group(1)] = found.group(2)
+            elif section == "nets":
+                if stripped.startswith("- "):
+                    connections = []
+                    collecting = True
+                    stripped = stripped.split(None, 2)[2] if len(stripped.split(None, 2)) > 2 else ""
+                if collecting and connections is not None:
+                    head = stripped.split("+", 1)[0].split(";", 1)[0]
+                    connections += re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
+                    if "+" in stripped or ";" in stripped:
+                        collecting = False
+                        pins = [pin for owner, pin in connections if owner == "PIN"]
+                        for pin in pins:
+                            ports[pin] = [(owner, name) for owner, name in connections if owner != "PIN"]
+    if not ports:
+        raise ValueError(f"{path} has no net on a pin")
+    return ports, masters
+
+
+def check_pin_antennas(report, args, part, lef_pins):
+    """Each signal pin's gate and diffusion areas against those recounted from the routed DEF."""
+    figures = cell_antennas(args.cell_lefs)
+    ports, masters = def_port_connections(Path(args.routed) / "zel.def")
+    wrong = []
+    unfigured = []
+    metal = 0
+    signal = [name for name, pin in sorted(lef_pins.items()) if pin["use"] not in ("POWER", "GROUND")]
+    for name in signal:
+        pin = lef_pins[name]
+        if pin["gate_area"] is None and pin["diff_area"] is None:
+            unfigured.append(name)
+            continue
+        metal += bool(pin["partial_metal"])
+        gate = diff = 0.0
+        for instance, cell_pin in ports.get(name, []):
+            if instance not in masters:
+                raise ValueError(f"net of {name} reaches {instance}, which is no component")
+            cell_gate, cell_diff = figures.get((masters[instance], cell_pin), (0.0, 0.0))
+            gate += cell_gate
+            diff += cell_diff
+        for key, expected in (("gate_area", gate), ("diff_area", diff)):
+            if abs((pin[key] or 0.0) - expected) > ANTENNA_TOLERANCE:
+                wrong.append(f"{name} {key.split('_')[0]} {pin[key] or 0.0:.4f} against {expected:.4f}")
+    report.line(part, not unfigured, f"{len(signal)} signal pins carry antenna figures, {metal} with partial metal"
+                if not unfigured else f"{len(unfigured)} pins without gate or diffusion area: {unfigured[:8]}")
+    report.line(part, not wrong, "pin gate and diffusion areas equal those recounted from the routed DEF"
+                if not wrong else f"{len(wrong)} pin antenna figures differ from the routed DEF: {wrong[:6]}")
+
+
 def check_lef(report, args):
     part = "lef"
     macros = read_block_lef(Path(args.views) / "zel.lef")
@@ -518,6 +618,7 @@ def check_lef(report, args):
                 else f"{len(wrong_layer)} pin shapes above {HIGHEST_SIGNAL_LAYER}: {wrong_layer[:8]}")
     report.line(part, not wrong_edge, "every signal pin on its planned edge" if not wrong_edge
                 else f"{len(wrong_edge)} pins off their edge: {wrong_edge[:8]}")
+    check_pin_antennas(report, args, part, lef_pins)
 
     supplies = {name: pin for name, pin in lef_pins.items() if pin["use"] in ("POWER", "GROUND")}
     uses = {pin["use"] for pin in supplies.values()}
@@ -824,11 +925,14 @@ def main():
     parser.add_argument("--constraints", default=str(ROOT / "constraints"), help="folder of the project's constraints")
     parser.add_argument("--settings", default=str(ROOT / "flow" / "settings.tcl"))
     parser.add_argument("--tech-lef", default=str(TECH_LEF))
+    parser.add_argument("--cell-lefs", default=",".join(str(path) for path in CELL_LEFS),
+                        help="comma-separated LEFs of the cells and macros, for their pins' antenna areas")
     parser.add_argument("--klayout-python", default=os.environ.get("PYTHON_EXE", "python3"))
     parser.add_argument("--flat-timer", default="openroad -exit -no_init -no_splash -threads 1")
     parser.add_argument("--model-timer", default="sta -exit -no_init -no_splash")
     args = parser.parse_args()
     args.flat_timer = args.flat_timer.split()
+    args.cell_lefs = [Path(path) for path in args.cell_lefs.split(",") if path]
     args.model_timer = args.model_timer.split()
     args.modes = [mode for mode in args.modes.split(",") if mode]
     args.corners = [corner for corner in args.corners.split(",") if corner]

@@ -154,15 +154,35 @@ def pin_box(edge, index):
             "east": (WIDTH - 0.72, offset, WIDTH, offset + 0.2)}[edge]
 
 
-def lef(moved=None, obstructions=("Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1")):
+def port_antennas():
+    """Each port's gate and diffusion area in um2, summed from the kit's cell LEF over the instances on its net."""
+    sys.path.insert(0, str(SCRIPT.parent))
+    import check_views
+    figures = check_views.cell_antennas(check_views.CELL_LEFS[:1])
+    areas = {name: [0.0, 0.0] for name, _, _ in PORTS}
+    for master, _, pins in instances():
+        for pin, net in pins.items():
+            if net in areas:
+                gate, diff = figures[(master, pin)]
+                areas[net][0] += gate
+                areas[net][1] += diff
+    return areas
+
+
+def lef(moved=None, obstructions=("Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"), antennas=None):
     moved = moved or {}
+    antennas = port_antennas() if antennas is None else antennas
     lines = ["VERSION 5.8 ;", 'BUSBITCHARS "[]" ;', 'DIVIDERCHAR "/" ;', "UNITS", "  DATABASE MICRONS 1000 ;",
              "END UNITS", "MACRO zel", "  CLASS BLOCK ;", f"  SIZE {WIDTH} BY {HEIGHT} ;"]
     for index, (name, direction, edge) in enumerate(PORTS):
         layer, edge = moved.get(name, ("Metal2" if edge == "north" else "Metal3", edge))
         box = " ".join(f"{value:.2f}" for value in pin_box(edge, index))
-        lines += [f"  PIN {name}", f"    DIRECTION {direction.upper()} ;", "    USE SIGNAL ;", "    PORT",
-                  f"      LAYER {layer} ;", f"        RECT {box} ;", "    END", f"  END {name}"]
+        lines += [f"  PIN {name}", f"    DIRECTION {direction.upper()} ;", "    USE SIGNAL ;"]
+        if name in antennas:
+            gate, diff = antennas[name]
+            lines += [f"    ANTENNAPARTIALMETALAREA 0.2500 LAYER {layer} ;", f"    ANTENNADIFFAREA {diff:.4f} ;",
+                      "    ANTENNAMODEL OXIDE1 ;", f"    ANTENNAGATEAREA {gate:.4f} ;"]
+        lines += ["    PORT", f"      LAYER {layer} ;", f"        RECT {box} ;", "    END", f"  END {name}"]
     for name, use, x in (("VDD", "POWER", 20.0), ("VSS", "GROUND", 40.0)):
         lines += [f"  PIN {name}", "    DIRECTION INOUT ;", f"    USE {use} ;", "    PORT", "      LAYER TopMetal1 ;",
                   f"        RECT {x} 5 {x + 3.2} 145 ;", "    END", f"  END {name}"]
@@ -178,7 +198,25 @@ def routed_def():
     lines = ["VERSION 5.8 ;", "DESIGN zel ;", "UNITS DISTANCE MICRONS 1000 ;",
              f"DIEAREA ( 0 0 ) ( {int(WIDTH * 1000)} {int(HEIGHT * 1000)} ) ;", f"PINS {len(names)} ;"]
     lines += [f"    - {name} + NET {name} ;" for name in names]
-    lines += ["END PINS", "END DESIGN"]
+    lines.append("END PINS")
+    found = instances()
+    lines.append(f"COMPONENTS {len(found)} ;")
+    lines += [f"    - {name} {master} + PLACED ( 0 0 ) N ;" for master, name, _ in found]
+    lines.append("END COMPONENTS")
+    nets = {}
+    for _, name, pins in found:
+        for pin, net in pins.items():
+            nets.setdefault(net, []).append(f"( {name} {pin} )")
+    port_names = {name for name, _, _ in PORTS}
+    lines.append(f"NETS {len(nets)} ;")
+    for net, ends in nets.items():
+        head = [f"( PIN {net} )"] if net in port_names else []
+        # The first line carries two connections and the rest follow, as the routed DEF writes long nets.
+        ends = head + ends
+        lines.append(f"    - {net} {' '.join(ends[:2])}")
+        lines.append(f"      {' '.join(ends[2:])} + USE SIGNAL")
+        lines.append("      + ROUTED Metal2 ( 1000 2000 ) ( 3000 * ) ;")
+    lines += ["END NETS", "END DESIGN"]
     return "\n".join(lines) + "\n"
 
 
@@ -278,6 +316,22 @@ def test_open_layer_fails(block, tmp_path):
     code, out = run_check(block, tmp_path, "lef", edit=lambda copy: (copy / "views" / "zel.lef").write_text(
         lef(obstructions=("Metal1", "Metal2", "Metal4", "Metal5", "TopMetal1"))))
     assert code == 1 and "layers not closed: ['Metal3']" in out, out
+
+
+def test_wrong_pin_gate_area_fails(block, tmp_path):
+    areas = port_antennas()
+    areas["pix_valid"] = [areas["pix_valid"][0] + 0.01, areas["pix_valid"][1]]
+    code, out = run_check(block, tmp_path, "lef", edit=lambda copy: (copy / "views" / "zel.lef").write_text(
+        lef(antennas=areas)))
+    assert code == 1 and "1 pin antenna figures differ" in out and "pix_valid gate" in out, out
+
+
+def test_pin_without_antenna_figures_fails(block, tmp_path):
+    areas = port_antennas()
+    del areas["rec_valid"]
+    code, out = run_check(block, tmp_path, "lef", edit=lambda copy: (copy / "views" / "zel.lef").write_text(
+        lef(antennas=areas)))
+    assert code == 1 and "1 pins without gate or diffusion area: ['rec_valid']" in out, out
 
 
 def test_other_top_cell_fails(block, tmp_path):

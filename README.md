@@ -141,7 +141,7 @@ seconds. A model test runs it again and fails when a figure changes.
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | layout stages, one Tcl script each, and the floorplan check |
 | `tools/` | the team's synthesis, place-and-route, simulation and equivalence tools: commands, scripts and versions (see `tools/README.rst`) |
-| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `signoff/` | sign-off configuration, locked limits and the IR-drop sources (the chip's TopMetal2 landing points); nothing is pending |
 | `runs/` | run table, run records and the layout picture |
 
 ## Building and testing

@@ -11,7 +11,7 @@ TIMING_COMMON := constraints/zel_func.sdc constraints/zel_shift.sdc flow/scenes.
 # CELL_AREA=plan sizes the outline from the plan's cell area while the netlist is partial.
 CELL_AREA ?= netlist
 
-.PHONY: all ci floorplan scan pdn place picture check-floorplan cts route eco final gds picture-final views check-route clock-report link-loop power-sources signoff clean
+.PHONY: all ci floorplan scan pdn place picture check-floorplan cts route eco final gds picture-final views check-route clock-report link-loop power-sources signoff drc-extra clean
 
 all: place
 
@@ -206,6 +206,14 @@ SIGNOFF_ARGS ?=
 signoff: gds power-sources check-route clock-report link-loop check-views equiv-layout
 	$(MAKE) scan-check x-check passthrough-check $(ROUTED_CHECKS)
 	signoff run signoff/zel.toml $(SIGNOFF_ARGS)
+
+# EXTRA DRC RULES
+# The kit's extra rules on the same GDS, which the sign-off configuration leaves out as a release
+# of over 10,000 cells does; the run takes about an hour and is not part of ci or signoff.
+drc-extra: gds
+	grep -q '^extra_rules = false$$' signoff/zel.toml
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/zel.toml > $(BUILD_DIR)/zel_extra.toml
+	signoff run $(BUILD_DIR)/zel_extra.toml --only drc --out $(BUILD_DIR)/signoff/drc-extra
 
 # ROUTED DESIGN CHECK
 check-route: $(LAYOUT_DIR)/final/zel.odb

@@ -11,7 +11,7 @@ TIMING_COMMON := constraints/zel_func.sdc constraints/zel_shift.sdc flow/scenes.
 # CELL_AREA=plan sizes the outline from the plan's cell area while the netlist is partial.
 CELL_AREA ?= netlist
 
-.PHONY: all ci floorplan scan pdn place picture check-floorplan cts route eco final gds picture-final views check-route clock-report link-loop power-sources signoff drc-extra clean
+.PHONY: all ci floorplan scan pdn place picture check-floorplan cts route eco final gds picture-final views check-route clock-report link-loop power-sources signoff drc-extra drc-density clean
 
 all: place
 
@@ -214,6 +214,15 @@ drc-extra: gds
 	grep -q '^extra_rules = false$$' signoff/zel.toml
 	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/zel.toml > $(BUILD_DIR)/zel_extra.toml
 	signoff run $(BUILD_DIR)/zel_extra.toml --only drc --out $(BUILD_DIR)/signoff/drc-extra
+
+# METAL DENSITY
+# The kit's density rules on the same GDS, which has no fill; the run takes about half an hour,
+# fails on the minimum densities of Metal1 to TopMetal2 (see the integration notes), and is not
+# part of ci or signoff.
+drc-density: gds
+	grep -q '^extra_rules = false$$' signoff/zel.toml
+	sed 's/^extra_rules = false$$/extra_rules = false\ndensity = true/' signoff/zel.toml > $(BUILD_DIR)/zel_density.toml
+	signoff run $(BUILD_DIR)/zel_density.toml --only drc --out $(BUILD_DIR)/signoff/drc-density
 
 # ROUTED DESIGN CHECK
 check-route: $(LAYOUT_DIR)/final/zel.odb

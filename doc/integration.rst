@@ -291,9 +291,20 @@ Open items
 These points were not checked, or hold the least margin:
 
 - The sign-off configuration leaves out the kit's extra DRC rules
-  (``extra_rules = false``, which the command allows above 10,000 cells),
-  and the command does not check metal density. The block carries no metal
-  fill.
+  (``extra_rules = false``, as the command does for a release of over
+  10,000 cells). They were run once on the layout of sign-off run 10
+  (``make drc-extra``, run 12): 862 rules, no marker.
+- The block carries no metal fill, and its timing was signed off without
+  fill. The kit's density rules, run once on the same layout
+  (``make drc-density``, run 12), fail on the global minimum of every metal:
+  Metal1 32.2%, Metal2 17.5%, Metal3 22.1%, Metal4 21.5%, Metal5 12.5%
+  against 35%, TopMetal1 8.4% and TopMetal2 0% against 25%; and on the
+  minimum of 25% in 800 x 800 um windows on Metal2 (27 windows), Metal3
+  (23), Metal4 (20) and Metal5 (28). Activ (35.6%) and GatPoly (20.3%)
+  pass, and no maximum is broken. The chip's fill must bring the block's
+  area to these densities. Fill next to the block's wires adds coupling
+  capacitance that its timing has not seen; the margins that it has
+  (setup +0.781 ns, hold +0.066 ns) were not measured with fill.
 - Sign-off's own RTL match rests 1,947 of 69,428 compare points (moment lane
   registers) on random simulation. The project's own equivalence proof of
   the routed netlist against the RTL is complete.
@@ -468,7 +479,8 @@ Check on the current layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make check-views`` passed on the layout of sign-off run 10 (commit
-7c2095d), with 227 PASS lines and no failure. The hand-off constraints gave
+7c2095d), with 227 PASS lines and no failure, and in run 12, on the same
+layout with the pins' antenna figures recounted, with 229. The hand-off constraints gave
 every port group's worst setup and hold slack exactly as the project's did
 (88 comparisons, 0.00 ps). The models against the flat block:
 

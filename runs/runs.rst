@@ -119,3 +119,14 @@ standard-cell area as the run reports it, macros excluded unless stated.
      - none
      - 0 (router), 0 (kit deck)
      - as run 10; SIGNOFF PASS with the release bars and the record check
+   * - :doc:`12-rebuild-extra-rules-density`
+     - 4b29c88 (layout of 7c2095d)
+     - clean rebuild with the release bars on a new machine; the kit's extra DRC rules and
+       density rules on the same GDS; antenna figures of the LEF pins checked
+     - as run 10
+     - 0
+     - as run 10
+     - none
+     - 0 (router), 0 (kit deck, 590 rules), 0 (862 rules with the extra ones); density fails
+       without fill
+     - as run 10; SIGNOFF PASS with the release bars and the record check

@@ -30,7 +30,13 @@ among them) and the record of run 10, whose figures it found again (run 11).
 The table's figures come from the whole sign-off run 10 on the layout of
 commit 7c2095d, which the release rebuild reproduced byte for byte, and
 from the project's own checks on the same layout. The RTL is frozen
-(commit 4a9ef5f).
+(commit 4a9ef5f). Run 12 rebuilt commit 4b29c88 the same way on a new
+build machine, with the views check that also recounts the pins' antenna
+figures, and again gave SIGNOFF PASS with the release bars and every
+figure of run 10; on the same GDS the kit's extra DRC rules found no
+marker, and its density rules fail, since the block has no fill. Later
+commits change only documents and a Makefile target outside `make ci`
+and `make signoff`.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -55,7 +61,9 @@ from the project's own checks on the same layout. The RTL is frozen
 | DRC, LVS | clean | 0 DRC markers (590 rules), LVS clean | sign-off run 10, 7c2095d |
 | power, `workload` run, typical corner | | 86.2 mW | sign-off run 10, 7c2095d |
 | coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 | 98.6% lines, 97.3% branches; 28 of 30, 16 of 20 | sign-off run 10, 7c2095d |
-| hand-off views | GDS, LEF, Liberty at both corners, netlist with SPEF, SDC | all written and checked, 227 checks, 0 failures | `make check-views`, run 10, 7c2095d |
+| hand-off views | GDS, LEF, Liberty at both corners, netlist with SPEF, SDC | all written and checked, 229 checks (pins' antenna figures among them), 0 failures | `make check-views`, run 12, layout of 7c2095d |
+| kit's extra DRC rules | | 0 markers of 862 rules (not in the sign-off configuration, as at a release) | `make drc-extra`, run 12, layout of 7c2095d |
+| metal density | the kit's rules | fails: no fill; Metal1 to Metal5 at 12.5 to 32.2% against 35%, TopMetal1 8.4% against 25% | `make drc-density`, run 12, layout of 7c2095d |
 
 What is closed: the specification, its format tables and the model, which
 runs on any bench case (below); the RTL of every unit at full size
@@ -69,9 +77,12 @@ netlist with the RTL; the project's own scan shift, four-state reset,
 pass-through, clock figure and link loop checks on the routed design; the
 hand-off views and their check; and the integration notes.
 
-What is open: the sign-off configuration leaves out the kit's extra DRC
-rules (allowed above 10,000 cells), the command does not check metal
-density, and the block has no metal fill. The command's RTL match rests
+What is open: the block has no metal fill, so the kit's density rules
+fail on it (run 12), and its timing was signed off without fill; the
+chip's fill must bring the block's area to the kit's densities (the
+integration notes give the figures). The sign-off configuration leaves out
+the kit's extra DRC rules, as a release of over 10,000 cells does; they
+were run once on the final GDS with no marker. The command's RTL match rests
 1,947 of 69,428 compare points on random simulation; the project's own
 equivalence proof of the routed netlist is complete. Six mutants of the
 standard draw survive, with their arguments in the mutant record. The block
@@ -168,6 +179,8 @@ loop, runs the scan shift, four-state reset and pass-through checks on the
 routed netlist, runs the sign-off command's placement, macro, grid, routing
 and antenna checks on it, and proves the routed netlist equal to the RTL.
 
+`make drc-extra` and `make drc-density` run the kit's extra DRC rules and
+its density rules on the routed GDS, outside `make ci` and `make signoff`.
 `make gds` builds the layout, `make views` the hand-off views (GDS, LEF,
 Liberty of both modes at the slow and fast corners, netlists with and
 without supplies, SPEF at nominal and at each RC corner, stand-alone

@@ -247,5 +247,14 @@ link-loop: $(LAYOUT_DIR)/final/zel.odb flow/link_loop.tcl | $(LAYOUT_DIR)/final/
 	  || { cat $(LAYOUT_DIR)/final/link_loop.rpt; exit 1; }
 	sed '/^Worst setup path/,$$d' $(LAYOUT_DIR)/final/link_loop.rpt
 
+# LAYOUT DIGESTS
+# SHA-256 of the routed DEF, netlist and GDS. A rebuild of a recorded layout must give the digests
+# committed in runs/layout.sha256, byte for byte.
+.PHONY: digests
+digests: $(LAYOUT_DIR)/final/zel.gds
+	cd $(LAYOUT_DIR)/final && sha256sum zel.def zel_final.v zel.gds > digests.txt
+	cat $(LAYOUT_DIR)/final/digests.txt
+	diff runs/layout.sha256 $(LAYOUT_DIR)/final/digests.txt
+
 clean:
 	rm -rf $(LAYOUT_DIR) $(SYNTH_DIR)

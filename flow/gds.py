@@ -85,7 +85,12 @@ def main():
             sys.exit(f"{name}: pin shapes without drawn metal")
     print(f"top cell {top.name}, {layout.cells()} cells, {pins} pin shapes on drawn metal")
 
-    layout.write(args.gds_file)
+    # No time stamps in the library and structure headers, so that two builds of one DEF are equal
+    # byte for byte.
+    save = db.SaveLayoutOptions()
+    save.format = "GDS2"
+    save.gds2_write_timestamps = False
+    layout.write(args.gds_file, save)
     print(f"wrote {args.gds_file}")
 
 

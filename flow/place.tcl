@@ -81,6 +81,22 @@ proc adopt_corridor_cells {} {
   puts "corridor takes $adopted buffers and ties"
 }
 
+# TIE NETS
+# The netlist has one tie cell for each constant, and the reset pins of registers without a reset
+# hang on the high one. Held whole through global placement, which would otherwise buffer them
+# like any other net, they get ties of their own once the loads are placed.
+set tie_nets {}
+foreach inst [$block getInsts] {
+  if {[regexp {^sg13g2_tie} [[$inst getMaster] getName]]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend tie_nets [[$iterm getNet] getName]
+      }
+    }
+  }
+}
+set_dont_touch [get_nets $tie_nets]
+
 # FIRST GLOBAL PLACEMENT
 # The stages stay movable here: the placer fails on a region whose cells are all fixed.
 global_placement -timing_driven -density $place_density
@@ -88,11 +104,71 @@ puts "stage 1: [pack_stage $pass_stage1_pattern D 1] registers at the west end"
 puts "stage 2: [pack_stage $pass_stage2_pattern Q 0] registers at the east end"
 
 # SCAN CHAINS
+unset_dont_touch [get_nets $tie_nets]
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # TIES AND REPAIR
-repair_tie_fanout -separation $tie_separation $tie_high
-repair_tie_fanout -separation $tie_separation $tie_low
+# The loads of each tie net, taken in bands across the core and along each band, are shared out
+# in groups of the fanout limit, and each group gets a tie of its own at its middle.
+proc spread_tie_net {tie} {
+  set block [ord::get_db_block]
+  set output ""
+  foreach iterm [$tie getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output $iterm
+    }
+  }
+  set net [$output getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $output} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list $iterm [expr {$y / [um $::tie_band]}] $x]
+    }
+  }
+  set ordered {}
+  set band_index 0
+  foreach band [lsort -integer -unique [lmap load $loads {lindex $load 1}]] {
+    set in_band [lsearch -all -inline -integer -index 1 $loads $band]
+    set order [expr {$band_index % 2 ? "-decreasing" : "-increasing"}]
+    lappend ordered {*}[lsort -integer $order -index 2 $in_band]
+    incr band_index
+  }
+  set added 0
+  for {set first 0} {$first < [llength $ordered]} {incr first $::tie_fanout} {
+    set group [lrange $ordered $first [expr {$first + $::tie_fanout - 1}]]
+    set xs [lmap load $group {lindex [[[lindex $load 0] getInst] getLocation] 0}]
+    set ys [lmap load $group {lindex [[[lindex $load 0] getInst] getLocation] 1}]
+    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    if {$first == 0} {
+      $tie setLocation $x $y
+      continue
+    }
+    set name "[$tie getName]_[expr {$first / $::tie_fanout}]"
+    set copy [odb::dbInst_create $block [$tie getMaster] $name]
+    set copy_net [odb::dbNet_create $block ${name}_net]
+    [$copy findITerm [[$output getMTerm] getName]] connect $copy_net
+    foreach load $group {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    incr added
+  }
+  return $added
+}
+
+set added 0
+foreach inst [$block getInsts] {
+  if {[regexp {^sg13g2_tie} [[$inst getMaster] getName]]} {
+    incr added [spread_tie_net $inst]
+  }
+}
+puts "ties added: $added"
+set_opt_config -keep_tie_cells 1
 estimate_parasitics -placement
 repair_design
 adopt_corridor_cells

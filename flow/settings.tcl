@@ -126,7 +126,8 @@ set scan_band_height 37.8        ;# serpentine band inside a chain's stripe
 
 # PLACEMENT
 set place_density 0.72
-set tie_separation 20.0
+set tie_band 20.0                ;# height of a band of tie loads
+set tie_fanout 8                 ;# loads of one tie, the kit's fanout limit
 set pass_column_gap 4.8          ;# between columns of pass-through registers, for pin access
 set pass_end_offset 40.0         ;# from the core edge to the nearest stage column
 set route_adjustments {Metal2 0.3 Metal3 0.15 Metal4 0.15 Metal5 0.15}
@@ -138,8 +139,6 @@ set dont_use_cells {
   sg13g2_dlhq_* sg13g2_dlhr_* sg13g2_dlhrq_* sg13g2_dllr_* sg13g2_dllrq_*
   sg13g2_lgcp_1 sg13g2_sdf* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*
 }
-set tie_high {sg13g2_tiehi/L_HI}
-set tie_low {sg13g2_tielo/L_LO}
 
 # CORNERS
 # Hold is timed at the fast corner as well; setup binds at the slow one. Each corner has its RC

@@ -113,16 +113,82 @@ proc is_first_stage {inst} {
   return [expr {[regexp -- $::synchronizer_first_stage $name] && ![regexp -- $::synchronizer_exclude $name]}]
 }
 
+# The clock gate above a leaf net, or "" where the leaf hangs on the free tree.
+proc leaf_gate {net} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[regexp {gcp} [[$driver getMaster] getName]]} {
+      return [$driver getName]
+    }
+    set net ""
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set net [$iterm getNet]
+      }
+    }
+    if {$net eq ""} {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Early clock arrival of a register's clock pin, as the timer has it once the trees are built
+proc clock_arrival {inst} {
+  with_output_to_variable text [list report_arrival -digits 4 [get_pins [plain_name $inst]/CLK]]
+  set times [regexp -all -inline {\(clk_\w+ \^\) r (-?[\d.]+):(-?[\d.]+)} $text]
+  if {[llength $times] < 3} {
+    error "no clock arrival at [plain_name $inst]/CLK: $text"
+  }
+  return [lindex $times 1]
+}
+
 proc order_scan_chains {record_file} {
   set block [ord::get_db_block]
   # Each chain keeps its flops and its course by location, but once the course meets a flop, it
-  # takes the chain's other flops of that leaf net next, nearest first.
+  # takes the chain's other flops of that leaf net next, nearest first. Behind a clock gate of up
+  # to 64 of the chain's flops (a record-queue entry), it takes all of the gate's flops, a leaf
+  # net at a time from the latest clock to the earliest: a shift between two leaves of one gate
+  # then never goes to a later clock, and needs no hold buffer.
+  set arrival [dict create]
   set new_chains {}
   for {set chain 0} {$chain < $::scan_chains} {incr chain} {
     set flops [chain_flops $chain]
     set by_leaf [dict create]
+    set gate_of [dict create]
     foreach inst $flops {
-      dict lappend by_leaf [[[$inst findITerm CLK] getNet] getName] $inst
+      set leaf [[[$inst findITerm CLK] getNet] getName]
+      if {![dict exists $by_leaf $leaf]} {
+        set gate [leaf_gate [[$inst findITerm CLK] getNet]]
+        dict set gate_of $leaf $gate
+        if {$gate ne ""} {
+          dict set arrival $leaf [clock_arrival $inst]
+        }
+      }
+      dict lappend by_leaf $leaf $inst
+    }
+    set by_gate [dict create]
+    dict for {leaf gate} $gate_of {
+      if {$gate ne ""} {
+        dict lappend by_gate $gate $leaf
+      }
+    }
+    dict for {gate leaves} $by_gate {
+      set count 0
+      foreach leaf $leaves {
+        incr count [llength [dict get $by_leaf $leaf]]
+      }
+      if {$count > 64} {
+        dict unset by_gate $gate
+      }
     }
     set taken [dict create]
     set ordered {}
@@ -130,23 +196,36 @@ proc order_scan_chains {record_file} {
       if {[dict exists $taken [$inst getName]]} {
         continue
       }
-      set rest {}
-      foreach other [dict get $by_leaf [[[$inst findITerm CLK] getNet] getName]] {
-        if {$other ne $inst && ![dict exists $taken [$other getName]]} {
-          lappend rest $other
+      set leaf [[[$inst findITerm CLK] getNet] getName]
+      set gate [dict get $gate_of $leaf]
+      set leaves [list $leaf]
+      if {$gate ne "" && [dict exists $by_gate $gate]} {
+        set timed {}
+        foreach other [dict get $by_gate $gate] {
+          lappend timed [list $other [dict get $arrival $other]]
         }
+        set leaves [lmap entry [lsort -real -decreasing -index 1 $timed] {lindex $entry 0}]
       }
       set here [$inst getLocation]
-      lappend ordered $inst
-      dict set taken [$inst getName] 1
-      while {[llength $rest] > 0} {
-        set index [nearest_index $rest $here]
-        set next [lindex $rest $index]
-        set rest [lreplace $rest $index $index]
-        lappend ordered $next
-        dict set taken [$next getName] 1
-        set here [$next getLocation]
+      foreach leaf $leaves {
+        set rest {}
+        foreach other [dict get $by_leaf $leaf] {
+          if {![dict exists $taken [$other getName]]} {
+            lappend rest $other
+          }
+        }
+        while {[llength $rest] > 0} {
+          set index [nearest_index $rest $here]
+          set next [lindex $rest $index]
+          set rest [lreplace $rest $index $index]
+          lappend ordered $next
+          dict set taken [$next getName] 1
+          set here [$next getLocation]
+        }
       }
+    }
+    if {[llength $ordered] != [llength $flops]} {
+      error "chain $chain: [llength $ordered] of [llength $flops] flops ordered"
     }
     lappend new_chains $ordered
   }

@@ -55,8 +55,15 @@ if {[llength $record_clock_pins] == 0} {
   error "no record port register behind a clock gate"
 }
 set_clock_latency -$record_clock_lead $record_clock_pins
+# The trees are built on the nominal wire capacitance. Built on the slow RC corner's, 12% higher,
+# the clk_pix trunk and branches took twice the buffers of run 06 and about 2 mW more.
+set corner_scale $rc_corner_scale
+dict set rc_corner_scale slow 1.0
+set_wire_values
 estimate_parasitics -placement
 build_clock_trees $cts_cluster_size $cts_max_skew
+set rc_corner_scale $corner_scale
+set_wire_values
 
 # CORRIDOR LEAVES
 # The builder puts the pass-through registers' leaf buffers above the south row, about 400 um

@@ -37,6 +37,7 @@
     "rtl/zel_sram_1p256.sv",
     "rtl/zel_sram_2p512.sv",
     "rtl/zel_sync.sv",
+    "rtl/zel_tag_delay.sv",
     "rtl/zel_window.sv"
   ],
   "inc": [],

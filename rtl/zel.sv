@@ -173,19 +173,49 @@ module zel #(
     );
   end
 
-  // TAG DELAY TO THE CORRECTION
+  // TAG DELAYS
   tag_t correction_tag;
+  tag_t contour_tag;
   logic [MOMENT_LANES-1:0] correction_odd;
+  logic [MOMENT_LANES-1:0] contour_odd;
 
-  zel_delay #(
-    .WIDTH($bits(tag_t) + MOMENT_LANES),
-    .DEPTH(LAT_LANE)
-  ) u_tag_lane (
-    .clk  (clk_pix),
-    .rst_n(rst_pix_sync_n),
-    .d    ({measure_tag, lane_in_odd}),
-    .q    ({correction_tag, correction_odd})
+  zel_tag_delay #(
+    .LANE_DEPTH      (LAT_LANE),
+    .CORRECTION_DEPTH(LAT_CORRECTION)
+  ) u_tag_delay (
+    .clk           (clk_pix),
+    .rst_n         (rst_pix_sync_n),
+    .cg_test       (cg_test),
+    .in_tag        (measure_tag),
+    .correction_tag(correction_tag),
+    .contour_tag   (contour_tag)
   );
+
+  // With two lanes the parity is the lane's own, so only a single lane delays it.
+  if (MOMENT_LANES == 2) begin : g_odd_fixed
+    assign correction_odd = lane_in_odd;
+    assign contour_odd = lane_in_odd;
+  end else begin : g_odd_delay
+    zel_delay #(
+      .WIDTH(MOMENT_LANES),
+      .DEPTH(LAT_LANE)
+    ) u_odd_lane (
+      .clk  (clk_pix),
+      .rst_n(rst_pix_sync_n),
+      .d    (lane_in_odd),
+      .q    (correction_odd)
+    );
+
+    zel_delay #(
+      .WIDTH(MOMENT_LANES),
+      .DEPTH(LAT_CORRECTION)
+    ) u_odd_correction (
+      .clk  (clk_pix),
+      .rst_n(rst_pix_sync_n),
+      .d    (correction_odd),
+      .q    (contour_odd)
+    );
+  end
 
   // CORRECTION
   logic [MOMENT_LANES-1:0][10:0] correction_x;
@@ -226,20 +256,8 @@ module zel #(
     .out_step   (corrected_step)
   );
 
-  // TAG DELAY TO THE CONTOUR WRITER
-  tag_t contour_tag;
-  logic [MOMENT_LANES-1:0] contour_odd;
+  // CONTOUR LANES
   lane_result_t [MOMENT_LANES-1:0] contour_lanes;
-
-  zel_delay #(
-    .WIDTH($bits(tag_t) + MOMENT_LANES),
-    .DEPTH(LAT_CORRECTION)
-  ) u_tag_correction (
-    .clk  (clk_pix),
-    .rst_n(rst_pix_sync_n),
-    .d    ({correction_tag, correction_odd}),
-    .q    ({contour_tag, contour_odd})
-  );
 
   for (genvar lane = 0; lane < MOMENT_LANES; lane++) begin : g_result
     assign contour_lanes[lane].valid = corrected_valid[lane];

@@ -96,8 +96,11 @@ module zel_tag_delay #(
     .gclk       (lane_row_clk)
   );
 
+  // The enable repeats the gate's, so that the row holds also while test mode opens the gate.
   always_ff @(posedge lane_row_clk) begin
-    lane_y <= in_tag.y;
+    if (lane_start) begin
+      lane_y <= in_tag.y;
+    end
   end
 
   assign correction_tag = rebuild(lane_k, lane_y, markers[LANE_DEPTH-1]);
@@ -130,7 +133,9 @@ module zel_tag_delay #(
   );
 
   always_ff @(posedge contour_row_clk) begin
-    contour_y <= lane_y;
+    if (contour_start) begin
+      contour_y <= lane_y;
+    end
   end
 
   assign contour_tag = rebuild(contour_k, contour_y, markers[DEPTH-1]);

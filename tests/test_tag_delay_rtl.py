@@ -2,6 +2,8 @@ import random
 import subprocess
 from pathlib import Path
 
+import pytest
+
 ROOT = Path(__file__).resolve().parent.parent
 BUILD = ROOT / "build" / "tag"
 BENCH = ROOT / "tests" / "unit" / "tag" / "tb_tag_delay.sv"
@@ -79,13 +81,13 @@ def random_stream(seed, frames):
     return stream
 
 
-def run_bench(stream, name):
+def run_bench(stream, name, test_enable=0):
     directory = BUILD / name
     directory.mkdir(parents=True, exist_ok=True)
     stimulus = directory / "stimulus.hex"
     stream.write(stimulus)
     sources = [str(ROOT / "rtl" / source) for source in SOURCES] + [str(BENCH)]
-    command = [str(ROOT / "tools" / "sim"), *sources, "--top", "tb_tag_delay",
+    command = [str(ROOT / "tools" / "sim"), *sources, "--top", "tb_tag_delay", "-G", f"TEST_ENABLE={test_enable}",
                f"+stimulus={stimulus}", f"+cycles={len(stream.cycles)}"]
     result = subprocess.run(command, cwd=directory, capture_output=True, text=True, timeout=600)
     log = result.stdout + result.stderr
@@ -99,9 +101,10 @@ def checked(log):
     return int(words[1]), int(words[3]), int(words[5])
 
 
-def test_both_taps_match_plain_delay_lines():
+@pytest.mark.parametrize("test_enable", [0, 1])
+def test_both_taps_match_plain_delay_lines(test_enable):
     stream = random_stream(5, 40)
-    code, log = run_bench(stream, "random")
+    code, log = run_bench(stream, f"random_test{test_enable}", test_enable)
     cycles, slots, markers = checked(log)
     assert code == 0, log[-3000:]
     assert "PASS" in log.splitlines(), log[-3000:]

@@ -1,5 +1,7 @@
 // Tag delay testbench that plays a tag stream and compares both taps with plain delay lines.
-module tb_tag_delay;
+module tb_tag_delay #(
+  parameter bit TEST_ENABLE = 1'b0
+);
 
   import zel_pkg::*;
 
@@ -28,7 +30,7 @@ module tb_tag_delay;
   ) u_dut (
     .clk           (clk),
     .rst_n         (rst_n),
-    .cg_test       (1'b0),
+    .cg_test       (TEST_ENABLE),
     .in_tag        (in_tag),
     .correction_tag(correction_tag),
     .contour_tag   (contour_tag)

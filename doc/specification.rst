@@ -78,10 +78,15 @@ y = 3 to 1532. The window unit presents the slots k = 1 to 1022 of each centre
 row y = 3 to 1532 on consecutive ``clk_pix`` cycles, while row y + 3 streams
 in.
 
-Every presented slot carries a tag, which travels through one delay line in
-the top (``zel_delay``) beside the lanes, so that the contour writer sees the
+Every presented slot carries a tag, which the top delays beside the lanes
+(``zel_tag_delay``), so that the correction and the contour writer see the
 tag and the lanes' results of a slot in the same cycle. The lanes carry only
-their valid bits.
+their valid bits. Each tap shows in every cycle the tag that a plain delay
+line would show, but only the frame markers pass through one. At each tap a
+counter rebuilds ``slot``, ``k``, ``row_first`` and ``row_last``. It starts
+when the run's slot at the tap's depth passes the tap before, and ``y`` is
+loaded at the same moment. This relies on every run completing, as the
+front's rules require.
 
 .. list-table:: Slot tag
    :header-rows: 1
@@ -115,8 +120,8 @@ Latencies are whole cycles and fixed. The front presents a slot's tag,
 candidate flags and measure window in one cycle, 10 cycles after the port
 word of pair k + 1 of row y + 3. A lane takes 24 cycles (``LAT_LANE``: 3 in
 the moment sums and 21 in the solver) and the correction 8
-(``LAT_CORRECTION``). ``zel_pkg`` holds both, and the top's tag delay lines
-use them.
+(``LAT_CORRECTION``). ``zel_pkg`` holds both, and the top's tag delay uses
+them.
 
 Number formats
 ~~~~~~~~~~~~~~

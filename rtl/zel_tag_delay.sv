@@ -15,7 +15,7 @@ module zel_tag_delay #(
 
   localparam int DEPTH = LANE_DEPTH + CORRECTION_DEPTH;
 
-  // Bit 1 is frame_end; bit 0 is frame_start, or frame_short beside frame_end.
+  // Bit 1 of a marker is frame_end, and bit 0 is frame_start, or frame_short beside frame_end.
   function automatic tag_t rebuild(input logic [9:0] k, input logic [10:0] y, input logic [1:0] marker);
     tag_t tag;
     tag.slot = k != '0;

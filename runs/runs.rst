@@ -130,3 +130,13 @@ standard-cell area as the run reports it, macros excluded unless stated.
      - 0 (router), 0 (kit deck, 590 rules), 0 (862 rules with the extra ones); density fails
        without fill
      - as run 10; SIGNOFF PASS with the release bars and the record check
+   * - :doc:`13-tag-delay`
+     - fbc197a
+     - placement; slot tag delay rebuilt from markers and counters, with synthesis, equivalence,
+       bench and mutants
+     - +0.669 / +2.880
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - top level 916 to 110 flops, 47,167 to 9,608 um2 (units synthesis); mutants 28/30, 16/20

@@ -130,7 +130,18 @@ standard-cell area as the run reports it, macros excluded unless stated.
      - 0 (router), 0 (kit deck, 590 rules), 0 (862 rules with the extra ones); density fails
        without fill
      - as run 10; SIGNOFF PASS with the release bars and the record check
-   * - :doc:`13-tag-delay`
+   * - :doc:`13-area-power-plan`
+     - a5d6de5 (layout of 7c2095d)
+     - routed layout of release 1.0 taken apart by unit and class; run 06 rebuilt for its
+       clock power
+     - as run 10
+     - 0
+     - as run 10
+     - as run 10
+     - as run 10
+     - 2,588,647 um2 of cells: flops 1,417,173, logic 869,853, repair buffers 144,463, clock tree
+       94,082, hold buffers 38,594; 86.15 mW, clock 17.46 mW
+   * - :doc:`14-tag-delay`
      - fbc197a
      - placement; slot tag delay rebuilt from markers and counters, with synthesis, equivalence,
        bench and mutants

@@ -21,7 +21,9 @@ module zel_contour #(
   output logic [1:0][31:0] link_rdata
 );
 
-  localparam int RECORD_WIDTH = 63;
+  // A queued record leaves out bit 16 of x and of y (record bits 63 and 46), which no saturated
+  // position sets; the writer puts them back as zeros.
+  localparam int RECORD_WIDTH = 62;
   localparam logic [1:0] FRAME_START = 2'd0;
   localparam logic [1:0] ROW_END = 2'd1;
   localparam logic [1:0] FRAME_END = 2'd2;
@@ -40,13 +42,17 @@ module zel_contour #(
   logic [9:0] cap_k;
   logic [9:0] cap_k_before;
   logic [9:0] cap_k_after;
+  logic [9:1] cap_k_before_upper;
+  logic [9:2] cap_k_after_upper;
+  logic [9:0] k_before;
+  logic [9:0] k_after;
   logic [10:0] cap_y;
   logic cap_row_first;
   logic cap_row_last;
   logic cap_frame_short;
   logic [LANES-1:0] cap_valid;
   logic [LANES-1:0][15:0] cap_x;
-  logic [LANES-1:0][16:0] cap_position_y;
+  logic [LANES-1:0][15:0] cap_position_y;
   logic [LANES-1:0][11:0] cap_angle;
   logic [LANES-1:0][9:0] cap_step;
   logic tag_gclk;
@@ -74,22 +80,30 @@ module zel_contour #(
     .gclk       (tag_gclk)
   );
 
+  // Bit 0 of k - 1 and of k + 1 is the inverse of bit 0 of k, and bit 1 of k + 1 the inverse of
+  // bit 1 of k - 1, so only the bits above them are kept.
+  assign k_before = tag.k - 10'd1;
+  assign k_after = tag.k + 10'd1;
+
   always_ff @(posedge tag_gclk) begin
     cap_k <= tag.k;
-    cap_k_before <= tag.k - 10'd1;
-    cap_k_after <= tag.k + 10'd1;
+    cap_k_before_upper <= k_before[9:1];
+    cap_k_after_upper <= k_after[9:2];
     cap_y <= tag.y;
     cap_row_first <= tag.row_first;
     cap_row_last <= tag.row_last;
     cap_frame_short <= tag.frame_short;
   end
 
+  assign cap_k_before = {cap_k_before_upper, !cap_k[0]};
+  assign cap_k_after = {cap_k_after_upper, !cap_k_before_upper[1], !cap_k[0]};
+
   logic [LANES-1:0] pixel_odd;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_capture
     logic lane_gclk;
     logic [15:0] x;
-    logic [16:0] position_y;
+    logic [15:0] position_y;
     logic [11:0] angle;
     logic [9:0] step;
 
@@ -100,10 +114,10 @@ module zel_contour #(
       .gclk       (lane_gclk)
     );
 
-    // Bit 16 of a corrected x is never set, so it is not kept.
+    // Bit 16 of a corrected x or y is never set, so it is not kept.
     always_ff @(posedge lane_gclk) begin
       x <= lanes[lane].x[15:0];
-      position_y <= lanes[lane].y;
+      position_y <= lanes[lane].y[15:0];
       angle <= lanes[lane].angle;
       step <= lanes[lane].step;
     end

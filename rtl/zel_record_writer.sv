@@ -1,6 +1,6 @@
 // Orders records and markers into the record FIFO and applies the FIFO space and reset drop rules.
 module zel_record_writer #(
-  parameter int WIDTH = 63
+  parameter int WIDTH = 62
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -246,9 +246,10 @@ module zel_record_writer #(
   logic [63:0] word;
   logic fifo_gclk;
 
+  // A queued record leaves out bits 63 and 46, bit 16 of x and of y, which are zero.
   always_comb begin
     if (offer_record) begin
-      word = {1'b0, offer_data};
+      word = {1'b0, offer_data[61:46], 1'b0, offer_data[45:0]};
     end else if (offer_kind == ROW_END) begin
       word = {2'b10, offer_y, row_delivered, offer_count, row_drops, row_cut, 16'd0};
     end else begin

@@ -107,25 +107,29 @@ module zel_correction (
   assign row_low = row_upper ? 3'b010 : 3'b001;
   assign row_high = row_upper ? 3'b100 : 3'b010;
 
+  // The weight u is xs less the start of the clamped cell. For any 11-bit x and 14-bit dx, xs
+  // lies in [-2^13, 2^21 + 2^16), so u is {xs[22], xs[21], xs[15:0]} and is taken from xs in
+  // stage 2. The low 16 bits of ys are those of v, so each stage keeps only ys[22:16] beside v.
+  // The low nodes lie in window rows 0 and 1, and the high nodes in rows 1 and 2.
   logic signed [22:0] s1_xs;
-  logic signed [22:0] s1_ys;
-  logic signed [17:0] s1_u;
+  logic [22:16] s1_ys_upper;
   logic signed [17:0] s1_v;
-  logic [2:0][4:0] s1_select_00;
-  logic [2:0][4:0] s1_select_10;
-  logic [2:0][4:0] s1_select_01;
-  logic [2:0][4:0] s1_select_11;
+  logic [1:0][4:0] s1_select_00;
+  logic [1:0][4:0] s1_select_10;
+  logic [2:1][4:0] s1_select_01;
+  logic [2:1][4:0] s1_select_11;
   logic [11:0] s1_angle;
   logic [9:0] s1_step;
 
   always_ff @(posedge stage_clk[1]) begin
     s1_xs <= xs;
-    s1_ys <= ys;
-    s1_u <= {xs[17:16] - cell_x[1:0], xs[15:0]};
+    s1_ys_upper <= ys[22:16];
     s1_v <= {ys[17:16] - cell_y[1:0], ys[15:0]};
-    for (int row = 0; row < 3; row++) begin
+    for (int row = 0; row < 2; row++) begin
       s1_select_00[row] <= row_low[row] ? column_left : '0;
       s1_select_10[row] <= row_low[row] ? column_right : '0;
+    end
+    for (int row = 1; row < 3; row++) begin
       s1_select_01[row] <= row_high[row] ? column_left : '0;
       s1_select_11[row] <= row_high[row] ? column_right : '0;
     end
@@ -145,10 +149,14 @@ module zel_correction (
     node_10 = '0;
     node_01 = '0;
     node_11 = '0;
-    for (int row = 0; row < 3; row++) begin
+    for (int row = 0; row < 2; row++) begin
       for (int column = 0; column < 5; column++) begin
         node_00 = node_00 | ({32{s1_select_00[row][column]}} & window[row][column]);
         node_10 = node_10 | ({32{s1_select_10[row][column]}} & window[row][column]);
+      end
+    end
+    for (int row = 1; row < 3; row++) begin
+      for (int column = 0; column < 5; column++) begin
         node_01 = node_01 | ({32{s1_select_01[row][column]}} & window[row][column]);
         node_11 = node_11 | ({32{s1_select_11[row][column]}} & window[row][column]);
       end
@@ -156,7 +164,7 @@ module zel_correction (
   end
 
   logic signed [22:0] s2_xs;
-  logic signed [22:0] s2_ys;
+  logic [22:16] s2_ys_upper;
   logic signed [17:0] s2_u;
   logic signed [17:0] s2_v;
   logic signed [15:0] s2_low [2];
@@ -168,8 +176,7 @@ module zel_correction (
 
   always_ff @(posedge stage_clk[2]) begin
     s2_xs <= s1_xs;
-    s2_ys <= s1_ys;
-    s2_u <= s1_u;
+    s2_ys_upper <= s1_ys_upper;
     s2_v <= s1_v;
     for (int axis = 0; axis < 2; axis++) begin
       s2_low[axis] <= node_00[16*axis+:16];
@@ -186,18 +193,21 @@ module zel_correction (
   logic signed [9:0] u_upper;
   logic signed [8:0] u_lower;
 
+  assign s2_u = {s2_xs[22:21], s2_xs[15:0]};
+
   assign u_upper = s2_u[17:8];
   assign u_lower = signed'({1'b0, s2_u[7:0]});
 
   logic signed [22:0] s3_xs;
-  logic signed [22:0] s3_ys;
+  logic [22:16] s3_ys_upper;
   logic signed [17:0] s3_v;
   logic signed [15:0] s3_low [2];
   logic signed [15:0] s3_high [2];
   logic signed [26:0] s3_low_upper [2];
-  logic signed [25:0] s3_low_lower [2];
+  // A lower product, at most 255 times a 17-bit step, takes 25 bits.
+  logic signed [24:0] s3_low_lower [2];
   logic signed [26:0] s3_high_upper [2];
-  logic signed [25:0] s3_high_lower [2];
+  logic signed [24:0] s3_high_lower [2];
   logic s3_low_negative [2];
   logic s3_high_negative [2];
   logic [11:0] s3_angle;
@@ -205,7 +215,7 @@ module zel_correction (
 
   always_ff @(posedge stage_clk[3]) begin
     s3_xs <= s2_xs;
-    s3_ys <= s2_ys;
+    s3_ys_upper <= s2_ys_upper;
     s3_v <= s2_v;
     for (int axis = 0; axis < 2; axis++) begin
       s3_low[axis] <= s2_low[axis];
@@ -238,7 +248,7 @@ module zel_correction (
   end
 
   logic signed [22:0] s4_xs;
-  logic signed [22:0] s4_ys;
+  logic [22:16] s4_ys_upper;
   logic signed [17:0] s4_v;
   logic signed [19:0] s4_low [2];
   logic signed [19:0] s4_high [2];
@@ -247,7 +257,7 @@ module zel_correction (
 
   always_ff @(posedge stage_clk[4]) begin
     s4_xs <= s3_xs;
-    s4_ys <= s3_ys;
+    s4_ys_upper <= s3_ys_upper;
     s4_v <= s3_v;
     for (int axis = 0; axis < 2; axis++) begin
       s4_low[axis] <= edge_low[axis];
@@ -270,7 +280,7 @@ module zel_correction (
       s5_span[axis] <= 21'(s4_high[axis]) - 21'(s4_low[axis]);
     end
     s5_base[0] <= 26'(signed'({s4_xs, 2'b00})) + 26'(s4_low[0]);
-    s5_base[1] <= 26'(signed'({s4_ys, 2'b00})) + 26'(s4_low[1]);
+    s5_base[1] <= 26'(signed'({s4_ys_upper, s4_v[15:0], 2'b00})) + 26'(s4_low[1]);
     s5_angle <= s4_angle;
     s5_step <= s4_step;
   end
@@ -283,7 +293,8 @@ module zel_correction (
   assign v_lower = signed'({1'b0, s5_v[7:0]});
 
   logic signed [30:0] s6_upper [2];
-  logic signed [29:0] s6_lower [2];
+  // A lower product, at most 255 times a 21-bit span, takes 29 bits.
+  logic signed [28:0] s6_lower [2];
   logic s6_negative [2];
   logic signed [25:0] s6_base [2];
   logic [11:0] s6_angle;

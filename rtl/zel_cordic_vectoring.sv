@@ -127,16 +127,41 @@ module zel_cordic_vectoring #(
       end
     end
 
-    always_ff @(posedge stage_clk) begin
-      x_q <= x_out[END - 1][WIDTH-2:0];
-    end
+    // After three iterations on inputs with at least three guard bits, |y| is below half the
+    // larger input and bit 0 of x equals bit 0 of y, so the first stage keeps y at IN_BITS + GUARD
+    // bits and takes bit 0 of x from y.
+    localparam bit SHORT = (s == 0) && (FIRST == 3) && (GUARD >= 3) && (STAGES > 1);
 
     // The last y is never read.
     if (s < STAGES - 1) begin : g_y
       logic signed [WIDTH-1:0] y_q;
 
+      if (SHORT) begin : g_short
+        logic signed [IN_BITS+GUARD-1:0] y_short;
+
+        always_ff @(posedge stage_clk) begin
+          y_short <= y_out[END - 1][IN_BITS+GUARD-1:0];
+        end
+
+        assign y_q = WIDTH'(y_short);
+      end else begin : g_full
+        always_ff @(posedge stage_clk) begin
+          y_q <= y_out[END - 1];
+        end
+      end
+    end
+
+    if (SHORT) begin : g_x_short
+      logic [WIDTH-2:1] x_upper;
+
       always_ff @(posedge stage_clk) begin
-        y_q <= y_out[END - 1];
+        x_upper <= x_out[END - 1][WIDTH-2:1];
+      end
+
+      assign x_q = {x_upper, g_y.y_q[0]};
+    end else begin : g_x
+      always_ff @(posedge stage_clk) begin
+        x_q <= x_out[END - 1][WIDTH-2:0];
       end
     end
   end

@@ -42,50 +42,89 @@ module zel_gradient (
 
   // COLUMN SUMS AND DIFFERENCES
   // Rows 0 to 2 here are y-1 to y+1; index 0 is the even column of a pair.
+  // Bit 0 of a difference c - a equals bit 0 of the sum a + 2 b + c, so the differences keep
+  // bits 12 to 1 only; gy and gx, and |gy| and |gx|, share bit 0 in the same way.
   logic [2:0][1:0][13:0] sum_cur;
   logic [2:0][1:0][13:0] sum_prev;
   logic [2:0][1:0][12:0] diff_cur;
   logic [2:0][1:0][12:0] diff_prev;
+  logic [2:0][1:0][12:0] diff_next;
+  logic [2:0][1:0][12:1] diff_cur_upper;
+  logic [2:0][1:0][12:1] diff_prev_upper;
+
+  always_comb begin
+    for (int r = 0; r < 3; r++) begin
+      for (int h = 0; h < 2; h++) begin
+        diff_next[r][h] = {1'b0, newest[r+2][12*h +: 12]} - {1'b0, newest[r][12*h +: 12]};
+        diff_cur[r][h] = {diff_cur_upper[r][h], sum_cur[r][h][0]};
+        diff_prev[r][h] = {diff_prev_upper[r][h], sum_prev[r][h][0]};
+      end
+    end
+  end
 
   always_ff @(posedge data_clk) begin
     for (int r = 0; r < 3; r++) begin
       for (int h = 0; h < 2; h++) begin
         sum_cur[r][h] <= 14'(newest[r][12*h +: 12]) + {1'b0, newest[r+1][12*h +: 12], 1'b0} + 14'(newest[r+2][12*h +: 12]);
-        diff_cur[r][h] <= {1'b0, newest[r+2][12*h +: 12]} - {1'b0, newest[r][12*h +: 12]};
+        diff_cur_upper[r][h] <= diff_next[r][h][12:1];
       end
     end
     sum_prev <= sum_cur;
-    diff_prev <= diff_cur;
+    diff_prev_upper <= diff_cur_upper;
   end
 
   // GX AND GY
   // Column 0 is 2p-1 and column 1 is 2p, for the newest pair p.
   logic [2:0][1:0][14:0] gx;
   logic [2:0][1:0][14:0] gy;
+  logic [2:0][1:0][14:0] gy_next;
+  logic [2:0][1:0][14:1] gy_upper;
 
   function automatic logic [14:0] extend(input logic [12:0] value);
     return {{2{value[12]}}, value};
   endfunction
 
+  always_comb begin
+    for (int r = 0; r < 3; r++) begin
+      gy_next[r][0] = extend(diff_prev[r][0]) + (extend(diff_prev[r][1]) << 1) + extend(diff_cur[r][0]);
+      gy_next[r][1] = extend(diff_prev[r][1]) + (extend(diff_cur[r][0]) << 1) + extend(diff_cur[r][1]);
+      for (int c = 0; c < 2; c++) begin
+        gy[r][c] = {gy_upper[r][c], gx[r][c][0]};
+      end
+    end
+  end
+
   always_ff @(posedge data_clk) begin
     for (int r = 0; r < 3; r++) begin
       gx[r][0] <= {1'b0, sum_cur[r][0]} - {1'b0, sum_prev[r][0]};
       gx[r][1] <= {1'b0, sum_cur[r][1]} - {1'b0, sum_prev[r][1]};
-      gy[r][0] <= extend(diff_prev[r][0]) + (extend(diff_prev[r][1]) << 1) + extend(diff_cur[r][0]);
-      gy[r][1] <= extend(diff_prev[r][1]) + (extend(diff_cur[r][0]) << 1) + extend(diff_cur[r][1]);
+      for (int c = 0; c < 2; c++) begin
+        gy_upper[r][c] <= gy_next[r][c][14:1];
+      end
     end
   end
 
   // ABSOLUTE VALUES
   logic [2:0][1:0][13:0] abs_x;
   logic [2:0][1:0][13:0] abs_y;
+  logic [2:0][1:0][13:0] abs_y_next;
+  logic [2:0][1:0][13:1] abs_y_upper;
   logic [1:0] same_sign;
+
+  always_comb begin
+    for (int r = 0; r < 3; r++) begin
+      for (int c = 0; c < 2; c++) begin
+        abs_y_next[r][c] = gy[r][c][14] ? 14'(-gy[r][c]) : gy[r][c][13:0];
+        abs_y[r][c] = {abs_y_upper[r][c], abs_x[r][c][0]};
+      end
+    end
+  end
 
   always_ff @(posedge data_clk) begin
     for (int r = 0; r < 3; r++) begin
       for (int c = 0; c < 2; c++) begin
         abs_x[r][c] <= gx[r][c][14] ? 14'(-gx[r][c]) : gx[r][c][13:0];
-        abs_y[r][c] <= gy[r][c][14] ? 14'(-gy[r][c]) : gy[r][c][13:0];
+        abs_y_upper[r][c] <= abs_y_next[r][c][13:1];
       end
     end
     for (int c = 0; c < 2; c++) begin

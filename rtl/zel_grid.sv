@@ -56,6 +56,8 @@ module zel_grid (
   logic [2:0] fill_slot;
   logic [1:0] fill_row;
   logic [2:0][9:0] row_address;
+  logic [1:0][9:0] row_address_q;
+  logic [9:1] row_address_top;
   logic fill_busy;
   logic read_issue;
   logic row_done;
@@ -72,16 +74,17 @@ module zel_grid (
       fill_slot <= '0;
       fill_row <= '0;
       row_base <= '0;
-      row_address <= '0;
+      row_address_q <= '0;
+      row_address_top <= '0;
     end else if (row_start) begin
       fill_column <= '0;
       fill_last <= 6'd1;
       fill_slot <= '0;
       fill_row <= '0;
       row_base <= next_row_base;
-      row_address[0] <= 10'(next_row_base * NODE_COLUMNS);
-      row_address[1] <= 10'(next_row_base * NODE_COLUMNS + NODE_COLUMNS);
-      row_address[2] <= 10'(next_row_base * NODE_COLUMNS + 2 * NODE_COLUMNS);
+      row_address_q[0] <= 10'(next_row_base * NODE_COLUMNS);
+      row_address_q[1] <= 10'(next_row_base * NODE_COLUMNS + NODE_COLUMNS);
+      row_address_top <= 9'((next_row_base * NODE_COLUMNS + 2 * NODE_COLUMNS) >> 1);
     end else begin
       if (column_trigger) begin
         fill_last <= trigger_column;
@@ -97,6 +100,9 @@ module zel_grid (
       end
     end
   end
+
+  // The third row starts 66 nodes after the first, so bit 0 of its address is that of the first.
+  assign row_address = {row_address_top, row_address_q[0][0], row_address_q};
 
   // GRID SRAM
   // A grid write takes the port, and a waiting refill read goes out in the next free cycle.

@@ -156,15 +156,25 @@ module zel_gradient (
   end
 
   // Columns 0 to 3 are 2k-1 to 2k+2 of slot k once this stage holds pair k+1.
+  // |gx| and |gy| have the same bit 0, so a magnitude is even and its bit 0 is not kept.
   logic [2:0][3:0][14:0] magnitude;
+  logic [2:0][3:0][14:1] magnitude_upper;
   logic [3:0][1:0] direction;
+
+  always_comb begin
+    for (int r = 0; r < 3; r++) begin
+      for (int c = 0; c < 4; c++) begin
+        magnitude[r][c] = {magnitude_upper[r][c], 1'b0};
+      end
+    end
+  end
 
   always_ff @(posedge data_clk) begin
     for (int r = 0; r < 3; r++) begin
-      magnitude[r][0] <= magnitude[r][2];
-      magnitude[r][1] <= magnitude[r][3];
-      magnitude[r][2] <= magnitude_next[r][0];
-      magnitude[r][3] <= magnitude_next[r][1];
+      magnitude_upper[r][0] <= magnitude_upper[r][2];
+      magnitude_upper[r][1] <= magnitude_upper[r][3];
+      magnitude_upper[r][2] <= magnitude_next[r][0][14:1];
+      magnitude_upper[r][3] <= magnitude_next[r][1][14:1];
     end
     direction[0] <= direction[2];
     direction[1] <= direction[3];

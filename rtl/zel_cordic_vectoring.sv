@@ -35,6 +35,17 @@ module zel_cordic_vectoring #(
     return (stage == 0) ? 0 : stage_end(stage - 1);
   endfunction
 
+  // After n >= 3 iterations on 15-bit inputs with three guard bits, |y| < 2^(21 - n) and
+  // |y| < 2^17 (checked for every pair of inputs), so a stage keeps y at the bits of that bound.
+  function automatic int y_bits(int last);
+    int bits;
+    bits = IN_BITS + GUARD + 4 - last;
+    if (bits > IN_BITS + GUARD) begin
+      bits = IN_BITS + GUARD;
+    end
+    return (IN_BITS == 15 && GUARD == 3 && FIRST >= 3) ? bits : WIDTH;
+  endfunction
+
   // MICRO-ROTATIONS
   logic signed [WIDTH-1:0] x_in [ITERATIONS];
   logic signed [WIDTH-1:0] y_in [ITERATIONS];
@@ -127,28 +138,22 @@ module zel_cordic_vectoring #(
       end
     end
 
-    // After three iterations on inputs with at least three guard bits, |y| is below half the
-    // larger input and bit 0 of x equals bit 0 of y, so the first stage keeps y at IN_BITS + GUARD
-    // bits and takes bit 0 of x from y.
+    // After three iterations on inputs with at least three guard bits, bit 0 of x equals bit 0
+    // of y, so the first stage takes bit 0 of x from y.
     localparam bit SHORT = (s == 0) && (FIRST == 3) && (GUARD >= 3) && (STAGES > 1);
 
     // The last y is never read.
     if (s < STAGES - 1) begin : g_y
+      localparam int Y_BITS = y_bits(END);
+
       logic signed [WIDTH-1:0] y_q;
+      logic signed [Y_BITS-1:0] y_kept;
 
-      if (SHORT) begin : g_short
-        logic signed [IN_BITS+GUARD-1:0] y_short;
-
-        always_ff @(posedge stage_clk) begin
-          y_short <= y_out[END - 1][IN_BITS+GUARD-1:0];
-        end
-
-        assign y_q = WIDTH'(y_short);
-      end else begin : g_full
-        always_ff @(posedge stage_clk) begin
-          y_q <= y_out[END - 1];
-        end
+      always_ff @(posedge stage_clk) begin
+        y_kept <= y_out[END - 1][Y_BITS-1:0];
       end
+
+      assign y_q = WIDTH'(y_kept);
     end
 
     if (SHORT) begin : g_x_short

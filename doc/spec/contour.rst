@@ -298,8 +298,9 @@ without candidates sends no event.
 The queue's banks are built from plain flops with one clock gate per record
 entry, enabled by that entry's write. The capture registers, the link word
 and record stage, the window words, the offer register and the FIFO word
-register are gated by their valid bits. The record drops bit 16 of x, which is
-always 0, so an entry holds 63 bits.
+register are gated by their valid bits. The record drops bit 16 of x and of
+y, which the correction's saturation always leaves 0, so an entry holds 62
+bits, and the writer puts the two zeros back.
 
 Results
 -------

@@ -257,6 +257,10 @@ zero.
    * - 8
      - rounding to U12.5, saturation, output register
 
+In stages 1 to 4, ys keeps only bits 22 to 16 beside v, whose low 16 bits
+are those of ys, and u is taken from xs as {xs[22], xs[21], xs[15:0]},
+which holds for every 11-bit x and 14-bit dx.
+
 Each stage's data registers sit behind a clock gate enabled by the valid
 bit of the stage before. Each window word has its own clock gate, enabled
 when a refill read returns for that word. Valid bits and the refill

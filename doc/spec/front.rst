@@ -261,8 +261,9 @@ suppression of slot k sees columns 2k-1 to 2k+2 of rows y-1 to y+1.
 
 Note that gx + gy is always even, because every pixel enters it with an even
 weight or twice with weight 1. So m is even, bit 0 of every magnitude
-register is constant (synthesis removes it), and an odd ``threshold`` acts
-like the next even value.
+register is constant (the RTL does not keep it), and an odd ``threshold``
+acts like the next even value. For the same reason each column difference,
+gy and \|gy\| take their bit 0 from the column sum, gx and \|gx\|.
 
 Every gradient value is exact, so nothing in the gradient rounds or
 saturates:

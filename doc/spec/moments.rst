@@ -193,10 +193,14 @@ an odd coefficient, so none has a constant low bit.
      - work, registered at its end
    * - 1
      - pre-adds: 11 + 11 differences of up to four pixels (14 bits signed)
-       and 9 sums of up to eight pixels (15 bits unsigned)
+       and 9 sums of up to eight pixels (15 bits unsigned); the Im class
+       (a, b) holds the pixels of the Re class (b, a), and the Z20 class
+       (a, a) those of the Re class (a, a), so they take bit 0, the pixels'
+       parity, from that register
    * - 2
      - constant products, added into three partial sums per moment
-       (27 bits signed)
+       (27 bits signed, registered at the width of each sum's bounds: 24 to
+       26 bits)
    * - 3
      - sum of the three groups and the rounding to Q16.4
 

@@ -280,7 +280,9 @@ input.
        three signs
    * - 2
      - vectoring iterations 0 to 2; while the guard bits are still zero
-       these are short, and no register holds a constant bit
+       these are short, and no register holds a constant bit; bit 0 of x
+       equals bit 0 of y here, and from here on \|y\| < 2\ :sup:`21-n` after
+       n iterations, so each cycle keeps y at the bits of that bound
    * - 3 to 8
      - vectoring, two iterations per cycle (the last cycle one)
    * - 9

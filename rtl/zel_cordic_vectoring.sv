@@ -35,6 +35,17 @@ module zel_cordic_vectoring #(
     return (stage == 0) ? 0 : stage_end(stage - 1);
   endfunction
 
+  // After n >= 3 iterations on 15-bit inputs with three guard bits, |y| < 2^(21 - n) and
+  // |y| < 2^17 (checked for every pair of inputs), so a stage keeps y at the bits of that bound.
+  function automatic int y_bits(int last);
+    int bits;
+    bits = IN_BITS + GUARD + 4 - last;
+    if (bits > IN_BITS + GUARD) begin
+      bits = IN_BITS + GUARD;
+    end
+    return (IN_BITS == 15 && GUARD == 3 && FIRST >= 3) ? bits : WIDTH;
+  endfunction
+
   // MICRO-ROTATIONS
   logic signed [WIDTH-1:0] x_in [ITERATIONS];
   logic signed [WIDTH-1:0] y_in [ITERATIONS];
@@ -127,16 +138,35 @@ module zel_cordic_vectoring #(
       end
     end
 
-    always_ff @(posedge stage_clk) begin
-      x_q <= x_out[END - 1][WIDTH-2:0];
-    end
+    // After three iterations on inputs with at least three guard bits, bit 0 of x equals bit 0
+    // of y, so the first stage takes bit 0 of x from y.
+    localparam bit SHORT = (s == 0) && (FIRST == 3) && (GUARD >= 3) && (STAGES > 1);
 
     // The last y is never read.
     if (s < STAGES - 1) begin : g_y
+      localparam int Y_BITS = y_bits(END);
+
       logic signed [WIDTH-1:0] y_q;
+      logic signed [Y_BITS-1:0] y_kept;
 
       always_ff @(posedge stage_clk) begin
-        y_q <= y_out[END - 1];
+        y_kept <= y_out[END - 1][Y_BITS-1:0];
+      end
+
+      assign y_q = WIDTH'(y_kept);
+    end
+
+    if (SHORT) begin : g_x_short
+      logic [WIDTH-2:1] x_upper;
+
+      always_ff @(posedge stage_clk) begin
+        x_upper <= x_out[END - 1][WIDTH-2:1];
+      end
+
+      assign x_q = {x_upper, g_y.y_q[0]};
+    end else begin : g_x
+      always_ff @(posedge stage_clk) begin
+        x_q <= x_out[END - 1][WIDTH-2:0];
       end
     end
   end

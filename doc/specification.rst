@@ -237,11 +237,10 @@ pin no later than the register's.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit 4a9ef5f. From there on an RTL change needs a
-reason from a report, a review or a failing test, written in its commit and
-in the run records. The outline that 63% utilization yields from the frozen
-netlist (2,028,254 um2 of cells and 323,718 um2 more for the scan flops,
-22,302 flops) is fixed:
+Release 1.1 freezes the RTL at commit 9818ec7. From there on an RTL change needs a reason from
+a report, a review or a failing test, written in its commit and in the run records. The outline
+that 63% utilization yields from the frozen netlist (1,884,583 um2 of cells and 303,643 um2
+more for the scan flops, 20,919 flops) is fixed:
 
 .. list-table::
    :header-rows: 1
@@ -251,13 +250,21 @@ netlist (2,028,254 um2 of cells and 323,718 um2 more for the scan flops,
      - y (um)
      - area (um2)
    * - die
-     - 1,932.48
-     - 2,899.26
-     - 5,602,762
+     - 1,886.88
+     - 2,831.22
+     - 5,342,172
    * - core
-     - 1,917.12 (7.68 to 1,924.80)
-     - 2,884.14 (7.56 to 2,891.70)
-     - 5,529,242
+     - 1,871.52 (7.68 to 1,879.20)
+     - 2,816.10 (7.56 to 2,823.66)
+     - 5,270,387
+
+The sign-off configuration holds release 1.1 to this die and to 2,451,000 um2 of placed
+standard cells: the frozen netlist with its scan flops and 12% for the clock trees, ties and
+repair buffers. The specification's die-area limit stays at release 1.0's outline as a ceiling.
+
+Release 1.0 froze the RTL at commit 4a9ef5f, with 2,028,254 um2 of cells, 323,718 um2 more for
+the scan flops and 22,302 flops, on a die of 1,932.48 x 2,899.26 um (5,602,762 um2) and a core
+of 1,917.12 (7.68 to 1,924.80) x 2,884.14 (7.56 to 2,891.70) um (5,529,242 um2).
 
 Record format
 -------------

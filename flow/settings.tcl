@@ -38,7 +38,7 @@ set clock_wire_rc {2.48603e-03 1.44812e-04}
 set planned_cell_area 2.1e6
 set target_utilization 0.63
 set aspect_ratio 1.5             ;# height over width
-set frozen_core_width 1917.12   ;# the outline at RTL freeze: die 1,932.48 x 2,899.26 um
+set frozen_core_width 1871.52   ;# the outline at the RTL freeze of release 1.1: die 1,886.88 x 2,831.22 um
 set core_margin_x 7.68           ;# die edge to core, 16 sites
 set core_margin_y 7.56           ;# die edge to core, 2 rows
 set macro_halo 10.0

@@ -47,3 +47,13 @@ reason = "asynchronous reset pins, asserted at once and released through a reset
 [[rebuilt]]
 committed = "signoff/zel.power.toml"
 built = "build/zel/final/power_sources.toml"
+
+# Release 1.1's own size, from the RTL freeze of the specification: the die of its outline, and
+# the frozen netlist's cells with scan flops plus 12% for clock trees, ties and repair buffers.
+[[goal]]
+figure = "die_area_um2"
+max = 5342173.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 2451000.0

@@ -17,7 +17,8 @@ west edge to the record pins on the east edge.
            corridor: pass_in_ pins, stage 1 ............ stage 2, pass_out_ pins
 
 The scripts find every macro by its master and the end of its instance path, so the figures
-below follow from the settings and the netlist. They were taken from the first full synthesis.
+below follow from the settings and the netlist. They are those of release 1.1's RTL freeze
+(commit 9818ec7), from the floorplan stage's log.
 
 Outline
 -------
@@ -26,38 +27,62 @@ The die is 1.5 times as tall as it is wide. The utilization counts the standard-
 floorplan, with every flop already counted as a scan flop, against the core area less the macros
 with their 10 um halos and less the pass-through corridor. The floorplan script bisects the core
 width until that ratio reaches 63%, then snaps the width to the site grid and the height to whole
-rows.
+rows. At the RTL freeze the width is fixed in the settings (``frozen_core_width``), so later
+netlists keep the outline.
 
 .. list-table::
    :header-rows: 1
 
    * - quantity
-     - value
+     - release 1.1
+     - release 1.0
    * - cells of the synthesized netlist
-     - 1,984,542 um2
-   * - scan flops over plain flops (22,302 flops)
-     - 323,718 um2
+     - 1,884,583 um2
+     - 2,028,254 um2
+   * - scan flops over plain flops
+     - 303,643 um2 (20,919 flops)
+     - 323,718 um2 (22,302 flops)
    * - cell area at the floorplan
-     - 2,308,260 um2
+     - 2,188,226 um2
+     - 2,351,972 um2
    * - core
-     - 1,905.12 x 2,865.24 um
+     - 1,871.52 x 2,816.10 um
+     - 1,917.12 x 2,884.14 um
    * - die (7.68 um and 7.56 um margins)
-     - 1,920.48 x 2,880.36 um, height/width 1.4998
+     - 1,886.88 x 2,831.22 um (5,342,172 um2), height/width 1.5005
+     - 1,932.48 x 2,899.26 um (5,602,762 um2), height/width 1.5003
    * - macros and halos inside the core
      - 1,671,399 um2
+     - 1,671,399 um2
    * - corridor (17 rows)
-     - 122,423 um2
+     - 120,264 um2
+     - 123,194 um2
    * - free area by geometry
-     - 3,664,804 um2, utilization 0.630
-   * - free area in rows after cutting
-     - 3,649,876 um2, utilization 0.632
+     - 3,478,724 um2, utilization 0.629
+     - 3,734,649 um2, utilization 0.630
+   * - free area in rows after cutting, less the corridor
+     - 3,463,797 um2, utilization 0.632
+     -
 
-The plan's figure of 2.1 mm2 of cells was exceeded by 10%, so the core grew from the planned
-1,845 x 2,770 um. The RTL was still changing, and these figures move with every netlist. The row figure is slightly lower than the geometric one because the halos are
-rounded to whole rows.
+The outline's width does not go below about 1,827 um while its arrangement stands: the south row
+holds four 1024x32 macros of 416.64 um, the three 20 um gaps between them and the opening of at
+least 120 um that the pass-through stages' clock, scan and tie nets need, and the east column's
+60 um of clearance lies beyond it. Release 1.1's width leaves the opening at 164.64 um.
+
+The arrangement is that of release 1.0, scaled to the smaller core. The data still flows from
+the pixel pins at mid-height on the west edge through the window, gradient and lanes to the
+correction, contour and FIFO memories in the east column and the record pins on the east edge.
+The line store's seven macros are read together on every active cycle by the window at the west
+and middle of the core, so they stay in the two long rows along the south and north edges, with
+their pins facing the core; the east column keeps the grid above the link pair and the FIFO pair
+at the record pins; the corridor stays under the south row. A narrower core shortens the rows'
+reach to the window and the column's reach to the lanes by the same 45.6 um, and moved no macro
+past another.
 
 Macros
 ------
+
+Release 1.1's positions, from the floorplan stage's log:
 
 .. list-table::
    :header-rows: 1
@@ -72,27 +97,27 @@ Macros
      - south row, west group, pins up
    * - LS2, LS3
      - MX
-     - (1,059.36, 83.16), (1,496.16, 83.16)
+     - (1,025.76, 83.16), (1,462.56, 83.16)
      - south row, east group, LS3 flush with the east edge
    * - LS4, LS5
      - R0
-     - (7.68, 2,532.60), (444.48, 2,532.60)
+     - (7.68, 2,483.46), (444.48, 2,483.46)
      - north row, pins down
    * - LS6
      - R0
-     - (1,496.16, 2,532.60)
+     - (1,462.56, 2,483.46)
      - north row, flush with the east edge
    * - GRID
      - R0
-     - (1,496.16, 2,075.22)
+     - (1,462.56, 2,026.08)
      - top of the east column
    * - LINK1, LINK0
      - R0, MX
-     - (1,496.16, 1,632.96), (1,496.16, 1,391.04)
+     - (1,462.56, 1,606.50), (1,462.56, 1,364.58)
      - facing pair, 123 um shared channel
    * - FIFO1, FIFO0
      - R0, MX
-     - (1,226.88, 880.74), (1,226.88, 540.54)
+     - (1,193.28, 880.74), (1,193.28, 540.54)
      - facing pair, 120 um shared channel, record pins at its mouth
 
 - Every macro's lower edge lies a whole number of rows from the core edge and its x on the site
@@ -106,7 +131,7 @@ Macros
   first placement.
 - The east column stands at least 60 um clear of the channels of the south and north rows, so
   the nets of LS3 and LS6 can leave their channels along the whole row.
-- The south row keeps an opening of 198 um between LS1 and LS2. The clock, scan and tie
+- The south row keeps an opening of 164.64 um between LS1 and LS2 (198 um in release 1.0). The clock, scan and tie
   nets of the pass-through stages reach the corridor through it, since Metal1 to Metal4 are
   blocked over the macros.
 - The north row keeps its gap between LS5 and LS6 for the clock, reset, scan, test and BIST pins.
@@ -293,6 +318,14 @@ Stitched by location alone, 15,736 of the 22,286 scan hops crossed from one leaf
 and about a third of all hops drew a hold buffer, every one of them such a crossing; ordered by
 leaf, 4,406 hops cross. The clock tree stage records the new order in its ``scan_chains.txt``.
 
+Behind a clock gate that holds at most 64 of a chain's flops, such as a record-queue entry, the
+chain takes all of the gate's flops as soon as its course meets one of them, a leaf net at a
+time from the latest clock arrival to the earliest (the timer's early arrival once the trees are
+built). The gate's 63 flops hang on up to eight leaf nets, and the entries' flops are
+interleaved in placement, so a chain used to pass from an entry's leaf to a leaf of another
+entry, often a later one. A shift between two leaves of one gate now never goes to a later
+clock.
+
 .. list-table::
    :header-rows: 1
 
@@ -312,8 +345,13 @@ leaf, 4,406 hops cross. The clock tree stage records the new order in its ``scan
 Placement
 ---------
 
-Global placement is timing-driven at a target density of 0.72. Tie cells are spread after
-stitching. The design repair and the setup repair then run at the slow corner with the
+Global placement is timing-driven at a target density of 0.72. The netlist has one tie cell for
+each constant, and 20,005 reset pins of flops without a reset hang on the high one (release 1.1;
+20,557 in release 1.0). The tie
+nets are held whole through global placement, which would buffer them like any other net. After
+stitching, the loads of each tie net are taken in bands of 20 um across the core, east and west
+in turn, and shared out in groups of eight, the kit's fanout limit, each with a tie of its own
+at its middle. The design repair adds ties where a group spans too much wire. The design repair and the setup repair then run at the slow corner with the
 functional constraints (5% derates, 3% setup uncertainty), each followed by detailed placement.
 The clocks are still ideal. A global route at the end gives the congestion.
 
@@ -347,7 +385,10 @@ Clock trees
 
 ``clk_pix`` and ``clk_fab`` each get a tree from the placed design (``flow/cts.tcl``), with leaf
 clusters of at most eight sinks (the kit's fanout limit binds the leaves), no buffer distance, a
-skew bound of 0.3 ns for the builder, and its nets priced and routed on Metal3 to Metal5. With a
+skew bound of 0.3 ns for the builder, and its nets priced and routed on Metal3 to Metal5. The
+builder sees the nominal wire capacitance. With the slow RC corner's, 12% higher, the
+``clk_pix`` trunk and branch levels took twice the buffers of run 06 and about 2 mW more (the
+run records); timing and repair after the tree still see each corner's capacitance. With a
 buffer distance of 160 um the builder had chained buffers across the die in 54 levels and
 5.6 ns of latency (see the run records); without one the ``clk_pix`` tree has 12 to 15 levels
 of buffers from the port to a flop on the layout of run 10 (10 to 14 on a trial layout of run

@@ -14,8 +14,17 @@ set period [get_property [get_clocks $clock] period]
 
 # LOOP REGISTERS
 # The flat netlist keeps the window's words as entry[48 j + 47 : 48 j], so the head word's pair
-# index is entry[47:38]. A record is 63 bits, so lane l's link field is stage_record[63 l + 7 : 63 l].
+# index is entry[47:38]. The contour writer stores a record in RECORD_WIDTH bits (read from its
+# RTL), so lane l's link field is stage_record[w l + 7 : w l] for that width w.
 # Bit 0 of a candidate's 12-bit angle plays no part in the 10-bit angle, so it is left out.
+set contour_rtl [file join [file dirname [info script]] .. rtl zel_contour.sv]
+set rtl_file [open $contour_rtl]
+set text [read $rtl_file]
+close $rtl_file
+if {![regexp {localparam\s+int\s+RECORD_WIDTH\s*=\s*(\d+)\s*;} $text -> record_width]} {
+  puts "FAIL: no RECORD_WIDTH in $contour_rtl"
+  exit 1
+}
 set head_cells {}
 set queue_cells {}
 set window_cells {}
@@ -39,8 +48,8 @@ foreach lane {0 1} {
 }
 foreach cell [get_cells -regexp {u_contour\.stage_record\[[0-9]+\].*}] {
   regexp {stage_record\[(\d+)\]} [get_full_name $cell] -> bit
-  if {[get_property $cell is_sequential] && $bit % 63 < 8} {
-    lappend link_cells([expr {$bit / 63}]) $cell
+  if {[get_property $cell is_sequential] && $bit % $record_width < 8} {
+    lappend link_cells([expr {$bit / $record_width}]) $cell
   }
 }
 foreach cell [get_cells -regexp {u_contour\.g_capture\[[0-9]\]\.angle\[[0-9]+\].*}] {

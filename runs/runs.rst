@@ -151,3 +151,15 @@ standard-cell area as the run reports it, macros excluded unless stated.
      - not routed
      - not routed
      - top level 916 to 110 flops, 47,167 to 9,608 um2 (units synthesis); mutants 28/30, 16/20
+   * - :doc:`15-release-1.1`
+     - 8b22c69 (layout of d3d85de)
+     - whole sign-off run with ``--record`` on release 1.1's outline; each commit from release
+       1.0 to the freeze laid out and its power judged; the tree builder on the slow RC corner
+       tried again
+     - +0.487 / +1.262 (flow); +0.524 sign-off worst
+     - 0
+     - +0.053 (sign-off, fast)
+     - none
+     - 0 (router), 0 (kit deck)
+     - 3.94 mm2 with macros, 75%; 2,421,725 um2 of cells, 131,879 cells; 78.3 mW, clock
+       14.9 mW; IR 0.11%; port skew 0.15 / 0.27 ns

@@ -3,13 +3,43 @@ Integration notes
 
 These notes are for the chip's integration of the ``zel`` block. The ports
 and their behaviour are in :doc:`interface`, and the physical plan is in
-:doc:`floorplan`. Figures come from the signed-off layout, whole sign-off
-run 10 in the run records, unless a row names another source.
+:doc:`floorplan`. Figures come from the signed-off layout of release 1.1,
+whole sign-off run 15 in the run records (layout of commit 8b22c69), unless
+a row names another source.
+
+What changed against release 1.0
+--------------------------------
+
+Release 1.1 does what release 1.0 does, with the same ports, formats,
+latencies, clocks, budgets and pin edges. For a chip team:
+
+- The outline is smaller: 1,886.88 x 2,831.22 um (5,342,172 um2) in place
+  of 1,932.48 x 2,899.26 um (5,602,762 um2), 45.60 um narrower and 68.04 um
+  lower. Every pin and every supply strap has a new position (the tables
+  below), and a chip floorplan made for release 1.0 must be redrawn.
+- The pins keep their edges and layers. ``pix_*`` stay 120 um long centred
+  on mid-height of the west edge (now 1,355.61 to 1,475.61 um),
+  ``pass_in_*`` and ``pass_out_*`` at the south end of the west and east
+  edges, ``rec_*`` at the FIFO channel of the east edge (762.31 to
+  878.74 um), and the clock, reset, scan, test and BIST pins in the north
+  gap (871.12 to 1,452.56 um).
+- The TopMetal1 supply straps keep their pitch of 75.6 um; there are 25 of
+  each net, with 475 landing points each.
+- Power at the ``workload`` run falls from 86.2 to 78.3 mW, 14.9 mW of it in
+  the clock network (17.5 in release 1.0).
+- The clock trees reach the flops slightly earlier (``clk_pix`` mean
+  2.202 ns in place of 2.222 ns at the slow corner, ``clk_fab`` 1.850 ns in
+  place of 1.966 ns); the chip balances its sinks against the new figures
+  below and the new timing models.
+- The block keeps less margin: setup +0.524 ns (was +0.781 ns), hold
+  +0.053 ns (was +0.066 ns).
+- All hand-off views are new and hold for release 1.1's layout only; the
+  hand-off constraints name registers of its netlist.
 
 Placement and pins
 ------------------
 
-The block is a rectangle of 1,932.48 x 2,899.26 um, with its long edges on
+The block is a rectangle of 1,886.88 x 2,831.22 um, with its long edges on
 the west and east. It sits between the sensor interface on the west and the
 frame store on the east.
 
@@ -73,42 +103,42 @@ Signed-off figures
      - source
    * - static drop on VDD from the landing points, the block's share
      - 0.114% (1.37 mV)
-     - sign-off run 10
+     - sign-off run 15
    * - static drop on VSS from the landing points, the block's share
-     - 0.095% (1.14 mV)
-     - sign-off run 10
+     - 0.098% (1.17 mV)
+     - sign-off run 15
    * - left to the chip's grid, VDD and VSS
-     - 2.886%, 2.905%
+     - 2.886%, 2.902%
      - 3% less the block's share
    * - power on the bench run ``workload``, typical corner (1.2 V, 25 C)
-     - 86.2 mW
-     - sign-off run 10
+     - 78.3 mW
+     - sign-off run 15
    * - ``clk_pix`` insertion delay at the flops, slow corner: least, mean,
        greatest
-     - 2.079, 2.222, 2.463 ns
-     - ``make clock-report``, run 10
+     - 2.051, 2.202, 2.437 ns
+     - ``make clock-report``, run 15
    * - ``clk_pix`` insertion delay at the flops, fast corner
-     - 0.885, 0.950, 1.114 ns
-     - ``make clock-report``, run 10
+     - 0.873, 0.935, 1.007 ns
+     - ``make clock-report``, run 15
    * - ``clk_pix`` insertion delay at the SRAM clock pins, slow and fast
        corner (mean)
-     - 1.686 ns, 0.719 ns
-     - ``make clock-report``, run 10
+     - 1.613 ns, 0.688 ns
+     - ``make clock-report``, run 15
    * - ``clk_fab`` insertion delay at the flops, slow corner: least, mean,
        greatest
-     - 1.782, 1.966, 2.185 ns
-     - ``make clock-report``, run 10
+     - 1.575, 1.850, 2.031 ns
+     - ``make clock-report``, run 15
    * - ``clk_fab`` insertion delay at the flops, fast corner
-     - 0.804, 0.942, 1.097 ns
-     - ``make clock-report``, run 10
+     - 0.664, 0.845, 0.964 ns
+     - ``make clock-report``, run 15
    * - ``clk_fab`` insertion delay at the FIFO macros' port B, slow and fast
        corner
-     - 1.192 ns, 0.534 ns
-     - ``make clock-report``, run 10
+     - 1.111 ns, 0.497 ns
+     - ``make clock-report``, run 15
    * - port registers against the mean arrival, ``clk_pix`` and ``clk_fab``,
        slow corner
-     - 0.240 ns, 0.184 ns (limit 0.5 ns)
-     - sign-off run 10
+     - 0.151 ns, 0.273 ns (limit 0.5 ns)
+     - sign-off run 15
 
 Timing at the boundary
 ----------------------
@@ -267,13 +297,14 @@ bench run ``bist`` does this.
 Hold margin inside the block
 ----------------------------
 
-The worst hold slack inside the block is +0.066 ns at the fast corner
-(1.32 V, -40 C), on the write data of LINK1 (``stage_link_word[2]`` of the
-contour writer to ``A_DIN[2]`` of LINK1), in sign-off run 10. It is counted
-after the constraints' hold uncertainty of 0.05 ns. The SRAM clock pins come
-about 0.5 ns ahead of the registers for the read paths, which makes the
-macros' write data the tightest hold paths; the other register paths keep
-more.
+The worst hold slack inside the block is +0.053 ns at the fast corner
+(1.32 V, -40 C), from FIFO0's read register into the FIFO's held data
+(``u_fifo.u_fifo0.rdata[28]`` to ``u_fifo.u_read.g_held[1].held_data[28]``),
+in sign-off run 15 (release 1.0: +0.066 ns on the write data of LINK1). It
+is counted after the constraints' hold uncertainty of 0.05 ns. The SRAM
+clock pins come about 0.5 ns ahead of the registers for the read paths,
+which makes the paths at the macros the tightest hold paths; the other
+register paths keep more.
 
 Flat timing at the chip reads a block's internal hold a few picoseconds
 worse than the block alone. The chip's tree above the clock pins is common
@@ -281,7 +312,7 @@ to launch and capture, so its delay cancels and its derate is removed as
 reconvergence pessimism. Only the slew at the clock pins and the parasitics
 at the boundary move the internal paths, and the block's clock pins are
 driven by its own root buffers. We have not timed the block flat inside a
-chip. The 66 ps that the block keeps, with the 0.05 ns uncertainty on top of
+chip. The 53 ps that the block keeps, with the 0.05 ns uncertainty on top of
 it, is several times such a shift, so no hold repair inside the block is
 expected at the chip.
 
@@ -292,11 +323,12 @@ These points were not checked, or hold the least margin:
 
 - The sign-off configuration leaves out the kit's extra DRC rules
   (``extra_rules = false``, as the command does for a release of over
-  10,000 cells). They were run once on the layout of sign-off run 10
-  (``make drc-extra``, run 12): 862 rules, no marker.
+  10,000 cells). They were run once on release 1.0's layout (sign-off run
+  10, ``make drc-extra``, run 12): 862 rules, no marker. They were not run
+  on release 1.1's layout.
 - The block carries no metal fill, and its timing was signed off without
-  fill. The kit's density rules, run once on the same layout
-  (``make drc-density``, run 12), fail on the global minimum of every metal:
+  fill. The kit's density rules, run once on release 1.0's layout
+  (``make drc-density``, run 12; not run on release 1.1's), fail on the global minimum of every metal:
   Metal1 32.2%, Metal2 17.5%, Metal3 22.1%, Metal4 21.5%, Metal5 12.5%
   against 35%, TopMetal1 8.4% and TopMetal2 0% against 25%; and on the
   minimum of 25% in 800 x 800 um windows on Metal2 (27 windows), Metal3
@@ -304,13 +336,14 @@ These points were not checked, or hold the least margin:
   pass, and no maximum is broken. The chip's fill must bring the block's
   area to these densities. Fill next to the block's wires adds coupling
   capacitance that its timing has not seen; the margins that it has
-  (setup +0.781 ns, hold +0.066 ns) were not measured with fill.
-- Sign-off's own RTL match rests 1,947 of 69,428 compare points (moment lane
-  registers) on random simulation. The project's own equivalence proof of
-  the routed netlist against the RTL is complete.
-- The least margins are the hold of the macros' write data at the fast
-  corner (+0.066 ns) and the FIFO macros' BIST read at the slow corner
-  (+0.781 ns).
+  (setup +0.524 ns, hold +0.053 ns) were not measured with fill.
+- Sign-off's own RTL match rests 1,989 of 65,195 compare points (moment lane
+  registers) on random simulation in run 15; the number moves from run to
+  run (1,947 of 69,428 in release 1.0's run 10). The project's own
+  equivalence proof of the routed netlist against the RTL is complete.
+- The least margins are the hold at the FIFO0 read register at the fast
+  corner (+0.053 ns) and the FIFO macros' BIST read at the slow corner
+  (+0.524 ns).
 - The block is one flat level, so no flat timing across levels was run
   inside it, and no flat timing of a chip that holds it.
 - Only the static drop was checked, fed at landing points every 150 um. The
@@ -387,13 +420,14 @@ these to its own wire into the pin. The views check recounts each pin's gate
 and diffusion areas from the routed DEF, which names the cells on the pin's
 net, and from the antenna areas of those cells' pins in the kit's cell and
 SRAM LEFs, and requires them equal within 0.0005 um2. The partial metal
-areas are not recounted. The largest are on the scan outputs, up to
-489 um2 of Metal4 and Metal5 together (``scan_out[2]``), since a chain's
-last register lies where its clock leaf is; each output pin is driven by a
-cell whose diffusion (at least 0.7 um2) the chip's check counts. Among the
-inputs, the clock pins reach the most gate area (1.45 um2 each), and
-``pass_in_data[80]`` the most metal (180 um2, with a diode on its net).
-These figures are from the views of the run 10 layout, rebuilt in run 12.
+areas are not recounted. The largest are on the record and scan outputs, up
+to 431 um2 over all layers (``rec_data[5]``, driven by a cell with 1.41 um2
+of diffusion) and 415 um2 (``scan_out[0]``), since a chain's last register
+lies where its clock leaf is; the chip's check counts each output driver's
+diffusion. Among the inputs, ``clk_pix`` reaches the most gate area
+(1.45 um2) and the most metal (133 um2). These figures are from the views
+of release 1.1's layout (run 15); on release 1.0's the largest was
+``scan_out[2]`` with 489 um2.
 
 The models leave out the block's port drivers, derates and clock
 uncertainty, which the chip's own constraints bring. ``scan_enable`` and
@@ -478,11 +512,11 @@ the check is loose there.
 Check on the current layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make check-views`` passed on the layout of sign-off run 10 (commit
-7c2095d), with 227 PASS lines and no failure, and in run 12, on the same
-layout with the pins' antenna figures recounted, with 229. The hand-off constraints gave
-every port group's worst setup and hold slack exactly as the project's did
-(88 comparisons, 0.00 ps). The models against the flat block:
+``make check-views`` passed on release 1.1's layout (run 15, commit
+8b22c69) with 229 PASS lines and no failure, as on release 1.0's (run 12).
+The hand-off constraints gave every port group's worst setup and hold slack
+exactly as the project's did (88 comparisons, 0.00 ps). The models against
+the flat block:
 
 .. list-table::
    :header-rows: 1
@@ -493,20 +527,20 @@ every port group's worst setup and hold slack exactly as the project's did
      - least distance to a bound
    * - ``func``, slow
      - 22
-     - +87.3 to +273.4 ps
-     - 57.9 ps (``bist_rdata`` hold)
+     - +87.6 to +315.0 ps
+     - 50.9 ps (``pass_out`` hold)
    * - ``func``, fast
      - 22
-     - +32.9 to +130.4 ps
-     - 22.8 ps (``pass_out`` hold)
+     - +36.3 to +127.9 ps
+     - 20.9 ps (``bist_rdata`` hold)
    * - ``shift``, slow
      - 22
-     - +87.3 to +273.4 ps
-     - 57.9 ps (``bist_rdata`` hold)
+     - +87.6 to +315.0 ps
+     - 50.9 ps (``pass_out`` hold)
    * - ``shift``, fast
      - 22
-     - +32.9 to +130.4 ps
-     - 22.8 ps (``pass_out`` hold)
+     - +36.3 to +127.9 ps
+     - 20.9 ps (``bist_rdata`` hold)
 
 The comparisons are the same in both modes because every port group is
 constrained in both, with the shift budgets at 40% of 40 ns. With two

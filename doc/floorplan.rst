@@ -212,7 +212,8 @@ only join that rail by vias along its whole length, which would close Metal2 to 
 The rails therefore reach the TopMetal1 straps directly, through one via stack at each crossing,
 and Metal5 is used only over the macros, where it crosses their Metal4 supply pins.
 
-The built grid was judged on the layout of run 06 with the chip's landing points as sources and
+On release 1.1's layout sign-off read a static drop of 0.114% on VDD and 0.098% on VSS (run 15).
+The built grid was judged in detail on the layout of run 06 with the chip's landing points as sources and
 the workload's power (82.9 mW at the typical corner):
 
 .. list-table::
@@ -386,9 +387,12 @@ Clock trees
 ``clk_pix`` and ``clk_fab`` each get a tree from the placed design (``flow/cts.tcl``), with leaf
 clusters of at most eight sinks (the kit's fanout limit binds the leaves), no buffer distance, a
 skew bound of 0.3 ns for the builder, and its nets priced and routed on Metal3 to Metal5. The
-builder sees the nominal wire capacitance. With the slow RC corner's, 12% higher, the
-``clk_pix`` trunk and branch levels took twice the buffers of run 06 and about 2 mW more (the
-run records); timing and repair after the tree still see each corner's capacitance. With a
+builder sees the nominal wire capacitance; timing and repair after the tree still see each
+corner's capacitance. On release 1.1's netlist a tree built on the slow RC corner's
+capacitance, 12% higher, took 5,623 um2 more of clock buffers and 0.61 mW more, and left four
+hold misses at the slow corner (run 15). On release 1.0's RTL the same comparison went the other
+way by about 1 mW, within the spread of the clock power from one placement to the next; release
+1.0's rise of the clock power over run 06 went with its buffered tie nets (run 15). With a
 buffer distance of 160 um the builder had chained buffers across the die in 54 levels and
 5.6 ns of latency (see the run records); without one the ``clk_pix`` tree has 12 to 15 levels
 of buffers from the port to a flop on the layout of run 10 (10 to 14 on a trial layout of run

@@ -445,8 +445,8 @@ Trial: the tree builder on the slow RC corner again
 ---------------------------------------------------
 
 Since the chain showed the nominal-wire tree costing area and power on release 1.0's RTL, the
-change was reverted on top of commit 1ffd7c5 (branch ``trial-rc-tree``, not merged) and
-release 1.1's netlist laid out again on the same outline at four threads, with the same power
+change was reverted on top of commit 1ffd7c5 (``git revert 8569af3``, a trial that was not
+kept) and release 1.1's netlist laid out again on the same outline at four threads, with the same power
 check:
 
 .. list-table::

@@ -163,3 +163,14 @@ standard-cell area as the run reports it, macros excluded unless stated.
      - 0 (router), 0 (kit deck)
      - 3.94 mm2 with macros, 75%; 2,421,725 um2 of cells, 131,879 cells; 78.3 mW, clock
        14.9 mW; IR 0.11%; port skew 0.15 / 0.27 ns
+   * - :doc:`16-release-1.1-rebuild`
+     - 1ffd7c5
+     - release 1.1: clean checkout, make signoff SIGNOFF_ARGS=--release with the views check,
+       make digests
+     - as run 15
+     - 0
+     - as run 15
+     - none
+     - 0 (router), 0 (kit deck)
+     - as run 15; SIGNOFF PASS with the release bars and the record check; DEF, netlist and GDS
+       equal byte for byte

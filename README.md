@@ -9,61 +9,101 @@ and step height, corrects the position through a 33 x 25 calibration grid,
 links it to the contour of the row above, and writes 64-bit records into a
 dual-clock FIFO that the fabric drains at 75 MHz. A 145-bit frame-store write
 bus crosses the block with exactly two register stages. The block is one flat
-level, `zel`, with twelve SRAM macros and about 142,000 placed cells.
+level, `zel`, with twelve SRAM macros and about 132,000 placed cells.
 
 ![Routed layout](runs/routed.png)
 
-The picture is the routed design (run 10, commit 7c2095d, frozen RTL): line-store
-SRAMs in rows along the north and south edges, the grid, link and FIFO
-macros in the east column, and the pass-through corridor along the south
-edge.
+The picture is the routed design of release 1.1 (run 15, commit 8b22c69):
+line-store SRAMs in rows along the north and south edges, the grid, link and
+FIFO macros in the east column, and the pass-through corridor along the
+south edge.
 
 ## Status
 
-Release 1.0, commit 87f7981. A clean checkout of that commit, with an empty
+Release 1.1, commit 1ffd7c5. It keeps release 1.0's function,
+targets and units at full size, and takes out area and power that release
+1.0 did not need; its RTL is frozen at commit 9818ec7 and its outline sized
+again from that netlist. A clean checkout of commit 1ffd7c5, with an empty
 build folder and an empty HOME, rebuilt the block from the RTL with
 `make signoff SIGNOFF_ARGS=--release`, which also writes and checks the
-hand-off views, and gave SIGNOFF PASS with the release bars: 31 checks in
-both modes at the slow, typical and fast corners, with DRC, LVS, gate-level
-simulation, equivalence, power, IR drop, the locked goals (the die area
-among them) and the record of run 10, whose figures it found again (run 11).
-The table's figures come from the whole sign-off run 10 on the layout of
-commit 7c2095d, which the release rebuild reproduced byte for byte, and
-from the project's own checks on the same layout. The RTL is frozen
-(commit 4a9ef5f). Run 12 rebuilt commit 4b29c88 the same way on a new
-build machine, with the views check that also recounts the pins' antenna
-figures, and again gave SIGNOFF PASS with the release bars and every
-figure of run 10; on the same GDS the kit's extra DRC rules found no
-marker, and its density rules fail, since the block has no fill. Later
-commits change only documents and a Makefile target outside `make ci`
-and `make signoff`.
+hand-off views, and gave SIGNOFF PASS with the release bars against the
+lock, the locked testbench included (run 16). The table's figures for
+release 1.1 come from the whole sign-off run 15 with `--record` on the
+layout of commit 8b22c69, which the clean rebuild reproduced byte for byte
+(DEF, routed netlist and GDS), and from the project's own checks on the
+same layout. Later commits change only documents and `.ci/run`, which
+now takes pytest and NumPy from the distribution where its Python refuses
+pip.
 
-| target | specification | measured | run, commit |
+Release 1.0 is commit 87f7981 (sign-off run 10 on the layout of 7c2095d,
+rebuilt in runs 11 and 12). To rebuild it, clone the repository, check out
+87f7981 and run `make signoff SIGNOFF_ARGS=--release` with an empty build
+folder; that commit passes `signoff lock` against the current lock, the
+testbench included (checked in this release's work), and the locked
+die-area goal is its outline. Commit 88cc74f, whose design files are
+release 1.0's, rebuilt its routed DEF, netlist and GDS byte for byte in run
+15; release 1.0's whole sign-off was not run again against the current
+lock.
+
+| figure | release 1.0 (run 10, 7c2095d) | release 1.1 (run 15, 8b22c69) |
+|---|---|---|
+| placed cells | 142,061 | 131,879 |
+| standard-cell area | 2,588,420 um2 | 2,421,725 um2 |
+| die area | 5,602,762 um2 (1,932.48 x 2,899.26 um) | 5,342,172 um2 (1,886.88 x 2,831.22 um) |
+| flops | 22,302 | 20,919 |
+| power, `workload` run, typical corner | 86.15 mW, clock network 17.46 mW (20%) | 78.26 mW, clock network 14.94 mW (19%) |
+| setup, slow corner, 5% OCV | +0.781 ns (FIFO0 BIST read) | +0.524 ns (FIFO1 BIST read) |
+| hold, fast corner | +0.066 ns (LINK1 write data) | +0.053 ns (FIFO0 read data into the FIFO's held data) |
+| link loop, single cycle, no exception (slow, fast) | +2.225 ns, +6.105 ns | +2.289 ns, +6.109 ns |
+| `clk_pix` insertion at the flops, slow (least, mean, greatest) | 2.079, 2.222, 2.463 ns | 2.051, 2.202, 2.437 ns |
+| `clk_fab` insertion at the flops, slow | 1.782, 1.966, 2.185 ns | 1.575, 1.850, 2.031 ns |
+| `clk_pix` insertion at the flops, fast | 0.885, 0.950, 1.114 ns | 0.873, 0.935, 1.007 ns |
+| `clk_fab` insertion at the flops, fast | 0.804, 0.942, 1.097 ns | 0.664, 0.845, 0.964 ns |
+| SRAM clock pins, mean, slow / fast | clk_pix 1.686 / 0.719 ns; clk_fab 1.192 / 0.534 ns | clk_pix 1.613 / 0.688 ns; clk_fab 1.111 / 0.497 ns |
+| clock skew as the command reports it, slew (typical) | 0.41 ns, 69 ps | 0.45 ns, 74 ps |
+| port skew against the mean arrival, slow (limit 0.5 ns) | 0.240 ns clk_pix, 0.184 ns clk_fab | 0.151 ns clk_pix, 0.273 ns clk_fab |
+| static IR drop, VDD / VSS | 0.114% / 0.095% | 0.114% / 0.098% |
+| hold buffers, clock tree buffers, other repair buffers | 4,452, 5,113, 19,772 | 2,204, 4,518, 16,229 |
+
+The figures of each column come from its run's sign-off report, `make
+clock-report` and `make link-loop` on that layout, and
+`scripts/area_power.py` for the buffer counts (runs 13 and 15). Release
+1.1 spends 0.257 ns of setup and 0.013 ns of hold; run 15 says which change
+bought what.
+
+The requirements estimate about 1.8 mm2 of cells and about 4.5 mm2 as
+placed. Release 1.1's best figures are 2.42 mm2 of cells and a die of
+5.34 mm2. What limits them: the 20,919 scan flops take 1.33 mm2 (55%), since
+the specification requires full scan and the kit's only scan flop has a
+reset pin (63.5 um2); by unit, the record queue's 7,936 entry flops
+(0.50 mm2 with its logic 0.59 mm2), each moment lane with its solver
+(0.39 mm2, 2,275 flops for the latency that the model fixes), the
+correction with the grid window (0.45 mm2), the front (0.28 mm2) and the
+contour writer (0.20 mm2); and the die cannot be narrower than about
+1,827 um while the south row holds four line-store macros and the opening
+for the pass-through corridor's nets. Run 15 gives the breakdown.
+
+| target | specification | release 1.1 | run, commit |
 |---|---|---|---|
-| pixel rate | 224 Mpixel/s | 224.0 Mpixel/s, no record lost | bench `workload`, sign-off run 10, 7c2095d |
-| record overflows over a 32-row dense band | 0 | 0; all 7,695 words equal the model | bench `workload`, sign-off run 10, 7c2095d |
-| die area of the frozen outline | at most 5,602,762 um2 | 5,602,762 um2 (1,932.48 x 2,899.26 um) | sign-off run 10 goals, 7c2095d |
-| setup, slow corner, 5% OCV, both clocks | WNS >= 0 at 8.928 and 13.333 ns | +0.781 ns (FIFO0 BIST read, clk_pix); clock-gate enables +2.28 ns in the flow | sign-off run 10, 7c2095d |
-| hold, all corners, both modes | >= 0 | +0.066 ns (fast, LINK1 write data) | sign-off run 10, 7c2095d |
-| link loop, single cycle, no exception | positive at both corners | +2.225 ns slow, +6.105 ns fast, 25 cells deep; no exception on it | `make link-loop`, run 10, 7c2095d |
-| clock insertion delay at the flops, slow (least, mean, greatest) | | clk_pix 2.079, 2.222, 2.463 ns; clk_fab 1.782, 1.966, 2.185 ns | `make clock-report`, run 10, 7c2095d |
-| clock insertion delay at the flops, fast | | clk_pix 0.885, 0.950, 1.114 ns; clk_fab 0.804, 0.942, 1.097 ns | `make clock-report`, run 10, 7c2095d |
-| clock insertion delay at the SRAM clock pins, slow / fast (mean) | | clk_pix 1.686 / 0.719 ns; clk_fab 1.192 / 0.534 ns | `make clock-report`, run 10, 7c2095d |
-| clock skew, slew | | 0.41 ns as the command reports it; 69 ps slew (typical) | sign-off run 10, 7c2095d |
-| port skew against the mean arrival | 0.5 ns | 0.240 ns clk_pix, 0.184 ns clk_fab | sign-off run 10, 7c2095d |
-| utilization at the floorplan | 63% | 63.0% (frozen outline); 74.3% routed with repairs and tree | sign-off run 10, 7c2095d |
-| outline | 1.5:1, west and east long | 1,932.48 x 2,899.26 um (1.5003) | RTL freeze, 8cd16df |
-| scan chains | 16, at most 2,000 flops | 16, longest 1,462; all shift in simulation of the routed netlist | own checks, 7c2095d |
-| pass-through latency | exactly 2 cycles | 2 cycles in all 11 RTL bench runs, on both netlists, and in simulation of the routed netlist (8,046 samples) | bench, gatesim, `passthrough-check`, run 10 |
-| each reset alone and both together at the minimum length | one cycle of the reset's clock | 25 minimum pulses in each `resets` run, 17 staggered in `reset_minimum`, all frames exact | bench `resets`, `reset_minimum`, run 08 |
-| router and antenna violations | 0 | 0 | sign-off run 10, 7c2095d |
-| static IR drop, fed at the chip's TopMetal2 landing points | 3% per rail | 0.114% VDD, 0.095% VSS | sign-off run 10, 7c2095d |
-| DRC, LVS | clean | 0 DRC markers (590 rules), LVS clean | sign-off run 10, 7c2095d |
-| power, `workload` run, typical corner | | 86.2 mW | sign-off run 10, 7c2095d |
-| coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 | 98.6% lines, 97.3% branches; 28 of 30, 16 of 20 | sign-off run 10, 7c2095d |
-| hand-off views | GDS, LEF, Liberty at both corners, netlist with SPEF, SDC | all written and checked, 229 checks (pins' antenna figures among them), 0 failures | `make check-views`, run 12, layout of 7c2095d |
-| kit's extra DRC rules | | 0 markers of 862 rules (not in the sign-off configuration, as at a release) | `make drc-extra`, run 12, layout of 7c2095d |
-| metal density | the kit's rules | fails: no fill; Metal1 to Metal5 at 12.5 to 32.2% against 35%, TopMetal1 8.4% against 25% | `make drc-density`, run 12, layout of 7c2095d |
+| pixel rate | 224 Mpixel/s | 224.0 Mpixel/s, no record lost | bench `workload`, sign-off run 15, 8b22c69 |
+| record overflows over a 32-row dense band | 0 | 0; all 7,695 words equal the model | bench `workload`, sign-off run 15, 8b22c69 |
+| die area | at most 5,602,762 um2 (locked); release 1.1's own goal 5,342,173 um2 | 5,342,172 um2 (1,886.88 x 2,831.22 um) | sign-off run 15 goals, 8b22c69 |
+| standard-cell area, release 1.1's own goal | at most 2,451,000 um2 | 2,421,725 um2 | sign-off run 15 goals, 8b22c69 |
+| setup, slow corner, 5% OCV, both clocks | WNS >= 0 at 8.928 and 13.333 ns | +0.524 ns (FIFO1 BIST read, clk_pix) | sign-off run 15, 8b22c69 |
+| hold, all corners, both modes | >= 0 | +0.053 ns (fast, FIFO0 read data) | sign-off run 15, 8b22c69 |
+| link loop, single cycle, no exception | positive at both corners | +2.289 ns slow, +6.109 ns fast, 24 cells deep; no exception on it | `make link-loop`, run 15, 8b22c69 |
+| port skew against the mean arrival | 0.5 ns | 0.151 ns clk_pix, 0.273 ns clk_fab | sign-off run 15, 8b22c69 |
+| utilization at the floorplan | 63% | 62.9% (frozen outline); 74.8% routed with repairs and tree | sign-off run 15, 8b22c69 |
+| outline | 1.5:1, west and east long | 1,886.88 x 2,831.22 um (1.5005) | RTL freeze of release 1.1, d3d85de |
+| scan chains | 16, at most 2,000 flops | 16, longest 1,370; all shift in simulation of the routed netlist | own checks, run 15, 8b22c69 |
+| pass-through latency | exactly 2 cycles | 2 cycles in all 11 RTL bench runs, on both netlists, and in simulation of the routed netlist | bench, gatesim, `passthrough-check`, run 15 |
+| each reset alone and both together at the minimum length | one cycle of the reset's clock | 25 minimum pulses in each `resets` run, 17 staggered in `reset_minimum`, all frames exact | bench `resets`, `reset_minimum`, run 08; the bench passes again in run 15 |
+| router and antenna violations | 0 | 0 | sign-off run 15, 8b22c69 |
+| static IR drop, fed at the chip's TopMetal2 landing points | 3% per rail | 0.114% VDD, 0.098% VSS | sign-off run 15, 8b22c69 |
+| DRC, LVS | clean | 0 DRC markers, LVS clean | sign-off run 15, 8b22c69 |
+| coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 | 98.7% lines, 96.9% branches; 28 of 30, 17 of 20 | sign-off run 15, 8b22c69 |
+| hand-off views | GDS, LEF, Liberty at both corners, netlist with SPEF, SDC | all written and checked, 229 checks (pins' antenna figures among them), 0 failures | `make check-views`, run 15, 8b22c69 |
+| kit's extra DRC rules, metal density | | not run on release 1.1; on release 1.0, 0 markers of 862 extra rules, and density fails without fill | `make drc-extra`, `make drc-density`, run 12 |
 
 What is closed: the specification, its format tables and the model, which
 runs on any bench case (below); the RTL of every unit at full size
@@ -75,19 +115,23 @@ merge; the flow timed at the sign-off RC corners, with every check that
 sign-off times in its summary and in CI; the equivalence of the routed
 netlist with the RTL; the project's own scan shift, four-state reset,
 pass-through, clock figure and link loop checks on the routed design; the
-hand-off views and their check; and the integration notes.
+hand-off views and their check; the integration notes; and two builds of
+the same sources equal byte for byte in the routed DEF, the routed netlist
+and the GDS (`make digests` against `runs/layout.sha256`).
 
 What is open: the block has no metal fill, so the kit's density rules
-fail on it (run 12), and its timing was signed off without fill; the
-chip's fill must bring the block's area to the kit's densities (the
-integration notes give the figures). The sign-off configuration leaves out
-the kit's extra DRC rules, as a release of over 10,000 cells does; they
-were run once on the final GDS with no marker. The command's RTL match rests
-1,947 of 69,428 compare points on random simulation; the project's own
-equivalence proof of the routed netlist is complete. Six mutants of the
-standard draw survive, with their arguments in the mutant record. The block
-is one flat level, so there is no flat-timing script across levels, and it
-was not timed flat inside a chip. The tools are listed in
+fail on it (run 12, release 1.0), and its timing was signed off without
+fill; the chip's fill must bring the block's area to the kit's densities
+(the integration notes give the figures). The kit's extra DRC rules and
+its density rules were not run on release 1.1's GDS. The command's RTL
+match rests some compare points on random simulation, and the number moves
+from run to run: 1,947 of 69,428 in run 10 and 1,955 in a clean rebuild of
+d46c680 (release 1.0's RTL), 1,989 of 65,195 in run 15 (release 1.1's); the
+project's own equivalence proof of the routed netlist is complete. Five
+mutants of the standard draw survive, with their arguments in the mutant
+record. The cell area stays above the requirements' estimate (above). The
+block is one flat level, so there is no flat-timing script across levels,
+and it was not timed flat inside a chip. The tools are listed in
 `tools/README.rst`.
 
 ## Running the model
@@ -178,6 +222,10 @@ gate enables, at both RC corners), reports the clock figures and the link
 loop, runs the scan shift, four-state reset and pass-through checks on the
 routed netlist, runs the sign-off command's placement, macro, grid, routing
 and antenna checks on it, and proves the routed netlist equal to the RTL.
+
+`make digests` writes the SHA-256 digests of the routed DEF, the routed
+netlist and the GDS and compares them with `runs/layout.sha256`, the
+digests of the signed-off layout; it fails on any difference.
 
 `make drc-extra` and `make drc-density` run the kit's extra DRC rules and
 its density rules on the routed GDS, outside `make ci` and `make signoff`.

@@ -36,3 +36,7 @@ exception on it.
 beside it: 257 unit and model tests, the sign-off command's lock, design, bench, coverage and
 mutant checks, its early checks on the placed design, the routed layout with its own checks,
 and the equivalence proof of the routed netlist.
+
+``.ci/run`` on a clean clone of commit 10d3494, alone on the machine, with an empty HOME and a
+bare PATH, passed in 55.9 minutes. Release 1.0's CI took 30.1 minutes (run 12); where the
+extra time goes was not traced.

@@ -96,6 +96,7 @@ $(LAYOUT_DIR)/route/zel.odb: $(LAYOUT_DIR)/route/inputs.sha256
 # ECO ON THE ROUTED DATABASE
 eco: $(LAYOUT_DIR)/eco/zel.odb
 
+ifneq ($(RELEASE),1.2)
 $(LAYOUT_DIR)/eco/inputs.sha256: $(LAYOUT_DIR)/route/zel.odb FORCE
 	$(call stamp_recipe,$(LAYOUT_DIR)/route/zel.odb flow/eco.tcl $(TIMING_COMMON))
 
@@ -104,6 +105,21 @@ $(LAYOUT_DIR)/eco/zel.odb: $(LAYOUT_DIR)/eco/inputs.sha256
 	$(LAYOUT_ENV) $(TIMING_ENV) $(LAYOUT_TOOL) -log $(LAYOUT_DIR)/eco.log flow/eco.tcl > /dev/null
 	test -f $@
 	cat $(LAYOUT_DIR)/eco/timing_before_repair.txt $(LAYOUT_DIR)/eco/eco_summary.txt
+else
+# Release 1.2: the functional ECO and the spare cells on release 1.1's routed database before
+# fill. The patch of the netlist comes from the synthesis of the patched copy.
+$(LAYOUT_DIR)/eco/inputs.sha256: FORCE
+	$(call stamp_recipe,$(BASE_LAYOUT_DIR)/eco/zel.odb $(BASE_LAYOUT_DIR)/cts/scan_chains.txt $(SYNTH_NETLIST) eco/release-1.2.toml scripts/eco_patch.py flow/release_eco.tcl $(TIMING_COMMON))
+
+$(LAYOUT_DIR)/eco/zel.odb: $(LAYOUT_DIR)/eco/inputs.sha256
+	rm -f $@
+	python3 scripts/eco_patch.py --base $(BASE_LAYOUT_DIR)/eco/zel.v --base-synth $(BASE_SYNTH_NETLIST) \
+	  --synth $(SYNTH_NETLIST) --config eco/release-1.2.toml --out $(LAYOUT_DIR)/eco/patch.tcl
+	$(LAYOUT_ENV) $(TIMING_ENV) ZEL_BASE=$(BASE_LAYOUT_DIR) ZEL_ECO_CONFIG=eco/release-1.2.toml \
+	  $(LAYOUT_TOOL) -log $(LAYOUT_DIR)/eco.log flow/release_eco.tcl > /dev/null
+	test -f $@
+	cat $(LAYOUT_DIR)/eco/timing_before_repair.txt $(LAYOUT_DIR)/eco/eco_summary.txt
+endif
 
 # FILL AND FINAL VIEWS
 final: $(LAYOUT_DIR)/final/zel.odb
@@ -193,6 +209,38 @@ power-sources: $(LAYOUT_DIR)/final/power_sources.toml
 
 $(LAYOUT_DIR)/final/power_sources.toml: $(LAYOUT_DIR)/final/zel.odb flow/power_sources.py
 	python3 flow/power_sources.py $(LAYOUT_DIR)/final/zel.def $@
+
+# RELEASE 1.2
+# Release 1.2 is a functional ECO on release 1.1's routed database. Release 1.1's RTL and design
+# file stay as committed: eco/release-1.2.patch changes a copy of them, which the release's
+# synthesis, checks and sign-off configuration read. The layout stages of release 1.2 run in a
+# second make with RELEASE=1.2, from the ECO stage on.
+ECO_COPY := $(BUILD_DIR)/eco12
+ECO_SYNTH_DIR := $(ECO_COPY)/synth
+ECO_LAYOUT_DIR := $(BUILD_DIR)/zel12
+ECO_FILES = $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_COPY)/design.json)
+ECO_MAKE = $(MAKE) RELEASE=1.2 LAYOUT_DIR=$(ECO_LAYOUT_DIR) SYNTH_DIR=$(ECO_SYNTH_DIR) \
+  BASE_LAYOUT_DIR=$(LAYOUT_DIR) BASE_SYNTH_NETLIST=$(SYNTH_NETLIST) RTL_FILES="$(ECO_FILES)"
+
+.PHONY: eco-copy eco-synth release-1.2
+eco-copy: $(ECO_COPY)/design.json
+
+$(ECO_COPY)/inputs.sha256: FORCE
+	$(call stamp_recipe,eco/release-1.2.patch design.json $(RTL_FILES) scripts/eco_design.py)
+
+$(ECO_COPY)/design.json: $(ECO_COPY)/inputs.sha256
+	rm -rf $(ECO_COPY)/src $@
+	mkdir -p $(ECO_COPY)/src
+	cp -r rtl design.json $(ECO_COPY)/src/
+	patch -d $(ECO_COPY)/src -p1 --no-backup-if-mismatch -s < eco/release-1.2.patch
+	python3 scripts/eco_design.py $(ECO_COPY)/src/design.json $(ECO_COPY)/src $@
+
+eco-synth: eco-copy
+	$(MAKE) synth SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_FILES)"
+
+# The routed release 1.2 before its views: the ECO stage, fill and GDS.
+release-1.2: eco eco-synth
+	$(ECO_MAKE) gds
 
 # SIGN-OFF
 # The whole run of the sign-off command on the routed design, with the project's own checks.

@@ -6,7 +6,7 @@ import sys
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
-from zel import program  # noqa: E402
+from zel import front, program  # noqa: E402
 
 
 def main():
@@ -14,10 +14,12 @@ def main():
     parser.add_argument("case", help="case folder holding program.hex and rows.hex")
     parser.add_argument("out", help="folder for fifo.hex, frames.txt and records.txt")
     parser.add_argument("--lanes", type=int, choices=(1, 2), default=2, help="moment lanes of the build")
+    parser.add_argument("--release", choices=sorted(front.RELEASES), default=front.DEFAULT_RELEASE,
+                        help="register map of the release (1.2 adds step_min)")
     parser.add_argument("--expect", help="FIFO words to compare with, such as the case's expect.hex")
     args = parser.parse_args()
 
-    frames = program.run_case(args.case, args.lanes)
+    frames = program.run_case(args.case, args.lanes, args.release)
     words = program.write_results(frames, args.out)
     records = sum(1 for word in words if not word >> 63)
     print(f"{len(frames)} frames, {len(words)} words, {records} candidate records")

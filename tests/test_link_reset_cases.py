@@ -49,7 +49,7 @@ def test_link_memories_swap_at_every_centre_row():
     frames = [{'rows': {y: [contour.candidate(value) for value in row] for y, row in first.items()}, 'last_y': 6},
               {'rows': {3: [contour.candidate((40, 0, 0, 0, 0))]}, 'last_y': 3}]
     original = stream.frames
-    stream.frames = lambda words, lanes=2: frames
+    stream.frames = lambda words, lanes=2, release=None: frames
     try:
         link0, link1 = stream.link_memories([])
         held = stream.link_memories([], memories=({7: 1}, {}))

@@ -132,9 +132,14 @@ def check_row(candidates, lanes):
     return row
 
 
-def number_row(candidates):
-    """Numbered candidates (the first 255 in raster order) and the count dropped by the cap."""
-    return candidates[:ROW_CAP], max(0, len(candidates) - ROW_CAP)
+def number_row(candidates, step_floor=0):
+    """Numbered candidates (the first 255 in raster order) and the count dropped by the cap.
+
+    A candidate whose step is below step_floor is removed first. It takes no number and no link,
+    and the cap does not count it.
+    """
+    passed = [value for value in candidates if value.step >= step_floor]
+    return passed[:ROW_CAP], max(0, len(passed) - ROW_CAP)
 
 
 def link_of(value, previous):
@@ -202,7 +207,7 @@ class ContourWriter:
         self.sticky = 0
 
     def frame(self, rows, short=False, last_y=None, delivered=None, lost_markers=(),
-              interrupted=False, frame_end_lost=False):
+              interrupted=False, frame_end_lost=False, step_floor=0):
         """Words of one frame in FIFO order.
 
         rows: {y: candidates} or [(y, candidates)], candidates in raster
@@ -216,6 +221,8 @@ class ContourWriter:
         interrupted: records of the frame were lost to a reset (the frame-end
         marker's flag).
         frame_end_lost: the frame-end marker itself was refused.
+        step_floor: the frame's step_min. Candidates below it are removed
+        before numbering, so a row left without any has no marker.
         """
         delivered = delivered or {}
         lost_markers = set(lost_markers)
@@ -231,12 +238,12 @@ class ContourWriter:
         previous = {}
         for y, candidates in pairs:
             row = check_row(candidates, self.lanes)
-            numbered, cap_dropped = number_row(row)
+            numbered, cap_dropped = number_row(row, step_floor)
             if previous_y != y - 1:
                 previous = {}
             links, previous = link_row(numbered, previous)
             previous_y = y
-            if not row:
+            if not numbered:
                 continue
 
             count = delivered.get(y, len(numbered))
@@ -265,15 +272,16 @@ class ContourWriter:
         return words
 
 
-def frame_words(rows, lanes=2, short=False, last_y=None, sticky=0):
+def frame_words(rows, lanes=2, short=False, last_y=None, sticky=0, step_floor=0):
     """Words that the FIFO receives for one frame with no FIFO pressure.
 
-    rows, short and last_y as for ContourWriter.frame; sticky is the drop
-    count still waiting for a row marker from earlier frames (0 after reset).
+    rows, short, last_y and step_floor as for ContourWriter.frame; sticky is
+    the drop count still waiting for a row marker from earlier frames (0
+    after reset).
     """
     writer = ContourWriter(lanes)
     writer.sticky = sticky
-    return writer.frame(rows, short=short, last_y=last_y)
+    return writer.frame(rows, short=short, last_y=last_y, step_floor=step_floor)
 
 
 def frame_words_cut(rows, delivered, lost_markers=(), interrupted=False, frame_end_lost=False,

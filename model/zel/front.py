@@ -22,8 +22,13 @@ X0 = 1
 X1 = 2
 Y0 = 3
 Y1 = 4
-REGISTER_RESET = (0, 0, WIDTH - 1, 0, HEIGHT - 1)
-REGISTER_MASK = (0xFFFF, 0x7FF, 0x7FF, 0x7FF, 0x7FF)
+STEP_MIN = 5
+REGISTER_RESET = (0, 0, WIDTH - 1, 0, HEIGHT - 1, 0)
+REGISTER_MASK = (0xFFFF, 0x7FF, 0x7FF, 0x7FF, 0x7FF, 0x3FF)
+
+# Register addresses that each release takes; a packet skips the others.
+RELEASES = {"1.1": 5, "1.2": 6}
+DEFAULT_RELEASE = "1.1"
 
 # Cycles from a port word to the parser's registered events, and to the tag sequencer.
 EVENT_DELAY = 7
@@ -73,16 +78,25 @@ def _new_frame(shadow, grid):
         'partial': None,
         'threshold': shadow[THRESHOLD],
         'roi': (shadow[X0], shadow[X1], shadow[Y0], shadow[Y1]),
+        'step_min': shadow[STEP_MIN],
         'grid': list(grid),
         'short': True,
         'ended': False,
     }
 
 
+def register_count(release):
+    """Register addresses that a release takes, from 0 up."""
+    if release not in RELEASES:
+        raise ValueError(f"release {release!r} is not one of {', '.join(RELEASES)}")
+    return RELEASES[release]
+
+
 class StreamParser:
     """Input unit state, stepped once per clk_pix cycle from reset."""
 
-    def __init__(self):
+    def __init__(self, release=DEFAULT_RELEASE):
+        self.registers = register_count(release)
         self.pending = list(REGISTER_RESET)
         self.shadow = list(REGISTER_RESET)
         self.grid = [None] * GRID_NODES
@@ -131,7 +145,7 @@ class StreamParser:
         packet = self.packet
         address = packet['address']
         if packet['kind'] == PACKET_REGISTERS:
-            if address < len(REGISTER_RESET):
+            if address < self.registers:
                 self.pending[address] = data & REGISTER_MASK[address]
             packet['address'] = address + 1
             packet['left'] -= 1
@@ -193,8 +207,8 @@ class StreamParser:
         return events
 
 
-def parse_stream(words):
-    parser = StreamParser()
+def parse_stream(words, release=DEFAULT_RELEASE):
+    parser = StreamParser(release)
     for word in words:
         parser.step(word)
     return parser.frames
@@ -394,7 +408,7 @@ def front_trace(words):
             if not slot_suppressed:
                 key = (id(frame), active)
                 if key not in maps:
-                    maps[key] = candidate_map(frame, active[THRESHOLD], active[X0:])
+                    maps[key] = candidate_map(frame, active[THRESHOLD], active[X0:Y1 + 1])
                 magnitude, candidate = maps[key]
                 x = 2 * tag['k']
                 y = tag['y']

@@ -107,7 +107,7 @@ def _frame_starts(result, low, high):
             if i not in result.ignored and result.words[i][0] and result.words[i][1] and result.words[i][2]]
 
 
-def expected_frames(result, lanes=2):
+def expected_frames(result, lanes=2, release=front.DEFAULT_RELEASE):
     """The model's frames in delivery order, each with its FIFO words under no FIFO pressure.
 
     After a reset of rst_pix_n the model starts again from reset, with the GRID content that the
@@ -126,7 +126,7 @@ def expected_frames(result, lanes=2):
             nodes = [node if node is not None else (0, 0) for node in parser.grid]
             prefix = front.grid_packet(0, nodes)
         taken = _frame_starts(result, start, end)
-        model = stream.run_frames(prefix + result.words[start:], lanes)
+        model = stream.run_frames(prefix + result.words[start:], lanes, release)
         if number + 1 < len(segments):
             model = model[:len(taken)]
         for frame in model:
@@ -136,11 +136,11 @@ def expected_frames(result, lanes=2):
     return frames
 
 
-def run_case(folder, lanes=2):
+def run_case(folder, lanes=2, release=front.DEFAULT_RELEASE):
     """FIFO words of a case folder (program.hex and rows.hex), split by frame."""
     folder = pathlib.Path(folder)
     rows = row_table(read_hex(folder / "rows.hex"))
-    return expected_frames(replay(read_hex(folder / "program.hex"), rows), lanes)
+    return expected_frames(replay(read_hex(folder / "program.hex"), rows), lanes, release)
 
 
 # OUTPUT

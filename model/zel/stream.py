@@ -53,44 +53,52 @@ def frame_rows(frame, lanes=2):
     return {y: [measure(frame, x, y) for x in positions[y]] for y in sorted(positions)}
 
 
-def frames(words, lanes=2):
+def frames(words, lanes=2, release=front.DEFAULT_RELEASE):
     """Frames of a stream that starts after reset, each as a dict.
 
     A frame holds its rows of measured candidates ('rows'), whether it ended
-    ('ended'), its 'short' flag and the centre row of its last slot
-    ('last_y', 0 when it presented no slot).
+    ('ended'), its 'short' flag, the centre row of its last slot ('last_y', 0
+    when it presented no slot) and the step_min taken at its frame start
+    ('step_floor', always 0 under release 1.1). The rows keep the candidates
+    below the floor, which the contour writer removes.
     """
     result = []
-    for frame in front.parse_stream(words):
+    for frame in front.parse_stream(words, release):
         last = last_centre_row(frame)
         result.append({
             'rows': frame_rows(frame, lanes),
             'ended': frame['ended'],
             'short': frame['short'],
             'last_y': 0 if last is None else last,
+            'step_floor': frame['step_min'],
         })
     return result
+
+
+def step_floor(frame):
+    return frame.get('step_floor', 0)
 
 
 def frame_words(writer, frame):
     """Words of one frame from a ContourWriter; an unended frame has no frame-end marker."""
     return writer.frame(frame['rows'], short=frame['short'], last_y=frame['last_y'],
-                        frame_end_lost=not frame['ended'])
+                        frame_end_lost=not frame['ended'], step_floor=step_floor(frame))
 
 
-def run(words, lanes=2):
+def run(words, lanes=2, release=front.DEFAULT_RELEASE):
     """Expected FIFO words of a stream that starts after reset, with no FIFO pressure.
 
     words: one (valid, frame_start, row_start, data) tuple per clk_pix cycle.
+    release: "1.1" or "1.2", which decides whether register 5 is step_min.
     """
     writer = contour.ContourWriter(lanes)
     result = []
-    for frame in frames(words, lanes):
+    for frame in frames(words, lanes, release):
         result.extend(frame_words(writer, frame))
     return result
 
 
-def link_memories(words, lanes=2, memories=None):
+def link_memories(words, lanes=2, memories=None, release=front.DEFAULT_RELEASE):
     """LINK0 and LINK1 after a stream that starts after reset, as two {address: word} dicts.
 
     The first centre row after reset writes LINK0, and the two swap at the end of every presented
@@ -100,39 +108,42 @@ def link_memories(words, lanes=2, memories=None):
     """
     result = tuple(dict(memory) for memory in memories) if memories else ({}, {})
     bank = 0
-    for frame in frames(words, lanes):
+    for frame in frames(words, lanes, release):
         for y in range(FIRST_CENTRE_ROW, frame['last_y'] + 1):
-            numbered, _ = contour.number_row(frame['rows'].get(y, []))
+            numbered, _ = contour.number_row(frame['rows'].get(y, []), step_floor(frame))
             for address, word in enumerate(contour.link_words(numbered)):
                 result[bank][address] = word
             bank ^= 1
     return result
 
 
-def run_frames(words, lanes=2):
+def run_frames(words, lanes=2, release=front.DEFAULT_RELEASE):
     """Expected FIFO words of the stream split by frame, each with its rows.
 
     Each entry holds 'words' (the frame's words with no FIFO pressure) and
     'rows', a list of (y, records, numbered, cap_dropped) per row that had
     candidates, where records are the row's candidate records in number
-    order. A row cut by a full FIFO delivers a prefix of its records.
+    order. A row cut by a full FIFO delivers a prefix of its records. A row
+    whose candidates all lie below the frame's step floor is left out.
     """
     writer = contour.ContourWriter(lanes)
     result = []
-    for frame in frames(words, lanes):
+    for frame in frames(words, lanes, release):
         rows = []
         previous_y = None
         previous = {}
         for y, candidates in frame['rows'].items():
-            numbered, cap_dropped = contour.number_row(candidates)
+            numbered, cap_dropped = contour.number_row(candidates, step_floor(frame))
             if previous_y != y - 1:
                 previous = {}
             links, previous = contour.link_row(numbered, previous)
             previous_y = y
+            if not numbered:
+                continue
             records = [contour.record_word(value.cx, value.cy, value.angle, value.step, link)
                        for value, link in zip(numbered, links)]
             rows.append((y, records, len(numbered), cap_dropped))
         result.append({'words': frame_words(writer, frame), 'rows': rows,
                        'short': frame['short'], 'last_y': frame['last_y'],
-                       'ended': frame['ended']})
+                       'ended': frame['ended'], 'step_floor': step_floor(frame)})
     return result

@@ -11,6 +11,7 @@ from zel import program  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
 NAMES = sorted(path.parent.name for path in CASES.glob("*/program.hex"))
+RELEASES = {"step_floor": "1.2"}
 
 
 # COMMITTED CASES
@@ -22,7 +23,7 @@ def test_every_case_folder_is_found():
 @pytest.mark.parametrize("name", NAMES)
 def test_program_reproduces_the_expected_words(name):
     """The model run from a case's program and row table gives its expect.hex, frame by frame."""
-    frames = program.run_case(CASES / name)
+    frames = program.run_case(CASES / name, release=RELEASES.get(name, "1.1"))
     words = [word for frame in frames for word in frame['words']]
     assert program.compare(words, program.read_hex(CASES / name / "expect.hex")) is None
     counts = [entry & 0xFFFFF for entry in program.read_hex(CASES / name / "frames.hex") if entry >> 28 != 0xF]

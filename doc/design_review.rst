@@ -3,9 +3,11 @@ Design review
 
 The plan was reviewed against the requirements before design work, by
 working concrete cases through it. A second review of the plan found five
-more cases. Each row gives the case that fails, its severity, the fix now in
-the specification, and the test or run that covers it. Rows marked *open*
-are not covered yet.
+more cases. The plan of release 1.2, a functional ECO on release 1.1's
+routed layout that adds ``step_min``, was reviewed in the same way (E1 to
+E3). Each row gives the case that fails, its severity, the fix now in the
+specification, and the test or run that covers it. Rows marked *open* are
+not covered yet.
 
 .. list-table::
    :header-rows: 1
@@ -152,3 +154,48 @@ are not covered yet.
        ``pix_row_start``, which no pixel row uses; packets are accepted
        only on that mark.
      - Front model and unit tests; bench run ``resets``.
+   * - E1
+     - Spare scan flops and the 30 flops of ``step_min`` (pending, shadow
+       and the contour writer's copy) placed by the ECO without a clock-tree
+       leaf, ``scan_enable`` or a place in a chain stay unclocked or out of
+       scan, and release 1.1's stitch record no longer describes the chains.
+     - serious
+     - Every spare scan flop and every new chain member takes a clock leaf
+       and ``scan_enable`` and sits in a chain. The ECO writes its own
+       stitch record.
+     - The ECO's scan shift, clock report and stitch checks on its routed
+       netlist; *open*: not run yet.
+   * - E2
+     - Sizing the ECO by the free sites of release 1.1's rows, with spare
+       groups and hold buffers added until they fill, passes the die but
+       breaks the cell-area goal that sign-off holds release 1.1 to.
+     - serious
+     - The cell-area goal of 2,451,000 um2, not the free sites, bounds the
+       ECO: about 150 to 180 spare groups, and hold repaired only at the
+       endpoints that fail.
+     - The goals check of the ECO's sign-off configuration; *open*: not run
+       yet.
+   * - E3
+     - One register map cannot serve both releases. Release 1.1 skips
+       address 5 and release 1.2 takes it as ``step_min``, so a stream that
+       writes address 5 has other words in each release. The ``framing``
+       case does so: its last frame has a floor of 77 under release 1.2,
+       which its steps of 538 and more all pass.
+     - serious
+     - A register map per release in the interface notes, the floor's rule
+       and frame rule in the specification, and a model with the release as
+       a parameter (1.1 unless given).
+     - Model tests in ``tests/test_step_floor.py``:
+       ``test_release_1_1_skips_register_5``,
+       ``test_release_1_2_removes_candidates_below_register_5``,
+       ``test_addresses_past_step_min_are_skipped_by_release_1_2``,
+       ``test_unknown_release_is_refused``,
+       ``test_committed_case_gives_the_same_words_under_release_1_2``,
+       ``test_markers_count_only_passing_candidates``,
+       ``test_removed_candidates_are_not_capped``,
+       ``test_removed_candidates_are_left_out_of_the_previous_row``,
+       ``test_floor_change_applies_from_the_next_frame``,
+       ``test_frame_below_the_floor_has_only_its_frame_end``,
+       ``test_step_floor_case_matches_its_generator`` and
+       ``test_step_floor_case_differs_between_releases``; bench run
+       ``step_floor`` on release 1.2's RTL.

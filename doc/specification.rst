@@ -55,7 +55,8 @@ follow the data:
      - bilinear interpolation from the 33 x 25 offset grid
      - GRID
    * - contour writer (``zel_contour``)
-     - numbers, links and queues records, writes row and frame markers
+     - removes candidates below the step floor (release 1.2), numbers,
+       links and queues records, writes row and frame markers
      - LINK0, LINK1
    * - record FIFO (``zel_record_fifo``)
      - dual-clock FIFO of 512 x 64 bits and the record port
@@ -122,6 +123,36 @@ word of pair k + 1 of row y + 3. A lane takes 24 cycles (``LAT_LANE``: 3 in
 the moment sums and 21 in the solver) and the correction 8
 (``LAT_CORRECTION``). ``zel_pkg`` holds both, and the top's tag delay uses
 them.
+
+Step-height floor
+~~~~~~~~~~~~~~~~~
+
+Release 1.2 adds a floor on the step height, the register ``step_min``
+(interface notes, Registers). Release 1.1 skips its address, so it never
+removes a candidate. The rules:
+
+* A candidate whose step height, as the solver saturates it to the
+  record's 10-bit step field, is below the floor in force for its frame is
+  removed before the contour writer numbers it. It takes no number and no
+  link, is not stored in the previous-row list, is not written, and is not
+  counted as a drop of the row cap.
+* Row and frame-end markers count only the candidates that pass. A row
+  whose candidates are all removed is a row without candidates, so it has
+  no row marker.
+* The floor in force for a candidate is its own frame's, the shadow value
+  taken at that frame's start. A floor written by a packet applies from the
+  next frame start on.
+* With the floor at 0 every candidate passes, and the records and markers
+  are those of release 1.1.
+
+The front loads its shadow copy when the frame-start word arrives, while
+the previous frame's last candidates are still in the lanes and the
+correction. The contour writer therefore keeps a third copy, loaded when
+``tag.frame_start`` reaches it, which is after the previous frame's last
+slot. The compare is registered into the candidates' valid bits ahead of
+the numbering, so the link loop gains no logic. The record and marker
+formats, the ports and the latencies are those of release 1.1. The model
+takes the release as a parameter, 1.1 unless it is given.
 
 Number formats
 ~~~~~~~~~~~~~~

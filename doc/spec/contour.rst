@@ -32,6 +32,10 @@ Ports
      - in
      - valid, odd, corrected x and y (U12.5), angle (U12), step (U10),
        aligned with ``tag``
+   * - ``step_min[9:0]``
+     - in
+     - release 1.2 only: the front's shadow ``step_min``, copied into the
+       writer's own floor on ``tag.frame_start``
    * - ``fifo_write``, ``fifo_wdata[63:0]``
      - out
      - one word into the record FIFO, both driven from registers
@@ -57,7 +61,10 @@ Numbering
 The candidates of a centre row are numbered 0 to 254 in raster order, the
 even pixel of a slot before the odd one. Candidates after the 255th are
 dropped at once and counted as drops of the row. A row "had candidates"
-when at least one candidate arrived in it, numbered or not.
+when at least one candidate arrived in it, numbered or not. In release 1.2
+the candidates below the frame's step floor are removed first (see the
+specification, Step-height floor), so that only those that pass arrive
+here.
 
 Links
 -----

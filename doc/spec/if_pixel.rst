@@ -81,8 +81,9 @@ never be mistaken for a row, also after a reset in mid-frame.
      - count of registers or grid nodes, 0 to 1,023
 
 A register packet has one payload word per register, and writes the
-registers from the first address upwards. Addresses above 4 are skipped
-without effect.
+registers from the first address upwards. Release 1.1 takes addresses 0 to
+4 and release 1.2 addresses 0 to 5 (see Registers). Higher addresses are
+skipped without effect.
 
 A grid packet has two payload words per node, first the x offset and then
 the y offset. Node (i, j) of the 33 x 25 grid is at address 33 j + i.
@@ -103,6 +104,10 @@ the y offset. Node (i, j) of the 33 x 25 grid is at address 33 j + i.
      - 10:0
      - value
      - U11.0, pixel column or row; bits 15:11 are ignored
+   * - register, ``step_min``
+     - 9:0
+     - value
+     - U10.0, step height in units of 4 grey levels; bits 15:10 are ignored
    * - grid node, first word
      - 15:0
      - x offset
@@ -128,40 +133,54 @@ Registers
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 16 10 14 50
+   :widths: 9 14 8 10 13 46
 
    * - address
      - register
      - bits
      - reset
+     - releases
      - function
    * - 0
      - ``threshold``
      - 16
      - 0
+     - 1.1, 1.2
      - lowest gradient magnitude of a candidate
    * - 1
      - ``x0``
      - 11
      - 0
+     - 1.1, 1.2
      - first column of the region of interest
    * - 2
      - ``x1``
      - 11
      - 2,047
+     - 1.1, 1.2
      - last column of the region of interest
    * - 3
      - ``y0``
      - 11
      - 0
+     - 1.1, 1.2
      - first row of the region of interest
    * - 4
      - ``y1``
      - 11
      - 1,535
+     - 1.1, 1.2
      - last row of the region of interest
+   * - 5
+     - ``step_min``
+     - 10
+     - 0
+     - 1.2
+     - lowest step height of a candidate, in the record's step units (see
+       the specification, Step-height floor); release 1.1 skips this
+       address
 
-The reset values let the whole image through. A packet writes the pending
+The reset values let the whole image and every candidate through. A packet writes the pending
 copy of a register. Every frame-start word copies all pending registers into
 the shadow registers, and the frame is processed with the shadow values. A
 reset of ``clk_pix`` sets the pending and shadow registers to their reset

@@ -8,7 +8,7 @@ sys.path.insert(0, os.path.dirname(HERE))
 
 import generate  # noqa: E402
 from generate import CHECK_EXACT, DENSE_ROTATION, DENSE_THRESHOLD, Case  # noqa: E402
-from model.zel import contour, front, stream  # noqa: E402
+from model.zel import front, stream  # noqa: E402
 
 RELEASE = "1.2"
 NAME = "step_floor"
@@ -16,8 +16,9 @@ FRAME_ROWS = 10
 STEP_LIMIT = (1 << 10) - 1
 
 # Rotations of a frame's first row that put candidates up to x = 2,044 into the last centre row (6),
-# so that the frame's last candidates leave the front at the end of its last row. Those of the
-# first have steps of 538 to 545, below the band's median, and those of the second 598 to 616.
+# so that the frame's last candidates leave the front at the end of its last row. The last
+# candidates of the first have steps of 538 to 545, below the band's median, and those of the
+# second 598 to 616.
 LOW_END = 704
 HIGH_END = 192
 
@@ -54,9 +55,11 @@ def band_steps(case):
 
 
 def check_flight(case):
-    """Candidates that leave the front after the next frame's floor is taken, and that the old and
-    new floors decide differently. Without the contour writer's own copy of the floor these would
-    come out wrong."""
+    """Count per frame of the candidates that leave the front after the next frame's floor is taken
+    and that the two floors decide differently.
+
+    Without the contour writer's own copy of the floor, these would come out wrong.
+    """
     frames = stream.frames(case.words, case.lanes, RELEASE)
     starts = [i for i, word in enumerate(case.words) if word[0] and word[1] and word[2]]
     order = {}

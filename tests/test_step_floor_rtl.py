@@ -464,3 +464,356 @@ def test_contour_reset_mid_frame_returns_the_floor_to_zero(contour_run):
     after, words = frames["after_reset"]
     assert after["floor"] == 0
     compare(expected["after_reset"], words)
+
+
+# WHOLE BLOCK: THE TOP-LEVEL TESTBENCH ON THE PATCHED COPY
+
+THRESHOLD = 600
+
+
+class FloorCase(cases.Case):
+    """A bench case whose expected words hold only the candidates at or above each frame's floor."""
+
+    def expected(self):
+        segments = [0] + self.restarts
+        frames = []
+        for number, start in enumerate(segments):
+            end = segments[number + 1] if number + 1 < len(segments) else len(self.words)
+            prefix = []
+            if start:
+                # GRID keeps its content through a reset; the model's parser starts empty.
+                parser = front.StreamParser()
+                for word in self.words[:start]:
+                    parser.step(word)
+                prefix = front.grid_packet(0, [node if node is not None else (0, 0) for node in parser.grid])
+            taken = self.frame_starts(start, end)
+            words = prefix + self.words[start:]
+            writer = ContourWriter(self.lanes)
+            model = []
+            for frame, floor in zip(stream.frames(words, self.lanes), frame_floors(words)):
+                kept = passing(frame['rows'], floor)
+                model.append({'words': writer.frame(kept, short=frame['short'], last_y=frame['last_y'],
+                                                    frame_end_lost=not frame['ended']),
+                              'ended': frame['ended'], 'floor': floor, 'rows': frame['rows'],
+                              'last_y': frame['last_y']})
+            if number + 1 < len(segments):
+                model = model[:len(taken)]
+            for index, frame in enumerate(model):
+                frames.append((taken[index] if index < len(taken) else None, frame))
+
+        result = []
+        starts = [first for first, _ in frames]
+        for index, (first, frame) in enumerate(frames):
+            if not frame['ended']:
+                raise ValueError(f"{self.name}: frame {index} never ends; end the stream with a packet")
+            following = starts[index + 1] if index + 1 < len(starts) and starts[index + 1] is not None \
+                else len(self.words)
+            mode = cases.CHECK_EXACT
+            for position, value in self.marks.items():
+                if first is not None and first <= position < following:
+                    mode = value
+            frame['mode'] = mode
+            result.append((mode, frame))
+        return result
+
+    def setup(self, seed):
+        rng = np.random.default_rng(seed)
+        self.grid(cases.smooth_grid(rng, 1.0))
+        self.registers(THRESHOLD)
+        self.blank(64)
+        return rng
+
+    def floor(self, value, first=STEP_MIN):
+        self.stream_words(front.register_packet(first, [value]))
+        self.blank(64)
+
+    def image(self, image, last_blanking=cases.BLANKING):
+        for y, pixels in enumerate(image):
+            self.row(self.base(pixels), 0, y == 0, cases.BLANKING if y < len(image) - 1 else last_blanking)
+
+    def end(self):
+        self.registers(THRESHOLD)
+        self.blank(64)
+
+
+def strip_image(rng, rows, left=400, right=1880):
+    """Smooth texture in a strip at each end of the row, flat between them."""
+    texture = cases.texture(rng, rows, 2.0, 600)
+    image = np.full((rows, front.WIDTH), 2000)
+    image[:, :left] = texture[:, :left]
+    image[:, right:] = texture[:, right:]
+    return image
+
+
+def model_steps(image, seed):
+    """Sorted steps of the candidates of one frame of the image, as the model measures them."""
+    case = FloorCase("scratch")
+    case.setup(seed)
+    case.image(image)
+    case.end()
+    return sorted(value.step for row in stream.frames(case.words)[0]['rows'].values() for value in row)
+
+
+def parse_probe(path):
+    events = {"F": [], "W": [], "C": [], "V": []}
+    for line in path.read_text().splitlines():
+        kind, *values = line.split()
+        # The step of a lane without a candidate may be unknown.
+        events[kind].append(tuple(int(value) if value.isdigit() else None for value in values))
+    return events
+
+
+def frame_floors_at_writer(events):
+    """Each frame start at the contour writer with the floor its own front start copied, checked for
+    every candidate that the writer judged by it.
+
+    The frame start that leaves the slot sequencer belongs to the latest frame start taken at the front
+    before it: a frame whose start is still waiting there when the next one comes is dropped.
+    """
+    latency = events["C"][0][0] - events["W"][0][0]
+    waits = {cycle for (cycle,) in events["W"]}
+    fronts = events["F"]
+    frames = []
+    for index, (cycle, taken) in enumerate(events["C"]):
+        assert cycle - latency in waits, f"frame start at the writer in cycle {cycle} has no sequencer start"
+        own = [number for number, (start, _) in enumerate(fronts) if start < cycle - latency][-1]
+        following = events["C"][index + 1][0] if index + 1 < len(events["C"]) else None
+        candidates = [value for value in events["V"] if value[0] > cycle and (following is None or value[0] < following)]
+        frames.append({"front": fronts[own][0], "floor": fronts[own][1], "writer": cycle, "taken": taken,
+                       "next_front": fronts[own + 1][0] if own + 1 < len(fronts) else None,
+                       "candidates": candidates})
+    for frame in frames:
+        if frame["candidates"]:
+            assert frame["taken"] == frame["floor"], frame
+            assert all(value[1] == frame["floor"] for value in frame["candidates"]), frame
+    return frames
+
+
+def run_bench(patched, case):
+    files, _ = patched
+    folder = BUILD / "cases"
+    frames = case.write(str(folder))
+    trace = BUILD / f"probe_{case.name}.txt"
+    if trace.exists():
+        trace.unlink()
+    output = simulate([*files, ROOT / "tb" / "zel_tb.sv", UNIT / "floor_probe.sv", "--top", "zel_tb",
+                       "--top", "floor_probe", f"+test={case.name}", f"+cases={folder}", f"+probe={trace}"],
+                      BUILD / f"bench_{case.name}.log")
+    assert "BENCH PASS" in output, output[-3000:]
+    assert f"in {len(frames)} of {len(frames)} frames" in output, output[-3000:]
+    events = parse_probe(trace)
+    return [frame for _, frame in frames], events, frame_floors_at_writer(events)
+
+
+def records(frame):
+    return [decode_word(word) for word in frame['words'] if not word >> 63]
+
+
+def kept_and_removed(frame):
+    steps = [value.step for row in frame['rows'].values() for value in row]
+    return sum(step >= frame['floor'] for step in steps), sum(step < frame['floor'] for step in steps)
+
+
+def test_block_floor_levels(patched):
+    seed = 31
+    case = FloorCase("step_floor_levels")
+    rng = case.setup(seed)
+    images = [strip_image(rng, 12) for _ in range(3)]
+    images[2][:, 1000:1040] = 4095
+    images[2][:, 1040:1080] = 0
+    median = model_steps(images[1], seed)[len(model_steps(images[1], seed)) // 2]
+
+    case.image(images[0])
+    case.stream_words(front.register_packet(0, [THRESHOLD, 0, 2047, 0, 1535, median]))
+    case.blank(64)
+    case.image(images[1])
+    case.floor(1023)
+    case.image(images[2])
+    case.end()
+    frames, _, writer = run_bench(patched, case)
+
+    assert [frame['floor'] for frame in frames] == [0, median, 1023]
+    assert kept_and_removed(frames[0])[1] == 0 and len(records(frames[0])) > 200
+    kept, gone = kept_and_removed(frames[1])
+    assert kept > 100 and gone > 100
+    assert any(record['step'] == median for record in records(frames[1]))
+    top = records(frames[2])
+    assert top and all(record['step'] == 1023 for record in top) and kept_and_removed(frames[2])[1] > 100
+    assert all(frame["candidates"] for frame in writer)
+
+
+def test_block_register_decode(patched):
+    seed = 32
+    case = FloorCase("step_floor_decode")
+    rng = case.setup(seed)
+    images = [strip_image(rng, 10) for _ in range(4)]
+    steps = [model_steps(image, seed) for image in images]
+    levels = [values[len(values) * share // 8] for values, share in zip(steps, (3, 3, 5, 2))]
+
+    case.floor(levels[0])
+    case.image(images[0])
+    # Writes to 6 and above, to 4 alone, an unknown type and a count of 0 at 5 all leave the floor.
+    case.stream_words(front.register_packet(6, [0, 0, 0]) + front.register_packet(4, [1535]))
+    case.stream_words([(1, 1, 0, front.header_word(3, 5, 1)), (1, 0, 0, 0), (1, 1, 0, front.header_word(1, 5, 0)),
+                       (1, 0, 0, 0)])
+    case.blank(64)
+    case.image(images[1])
+    case.stream_words(front.register_packet(0, [THRESHOLD, 0, 2047, 0, 1535, levels[2]]))
+    case.blank(64)
+    case.image(images[2])
+    case.stream_words(front.register_packet(5, [levels[3], 0, 0]))
+    case.blank(64)
+    case.image(images[3])
+    case.end()
+    frames, _, _ = run_bench(patched, case)
+
+    assert [frame['floor'] for frame in frames] == [levels[0], levels[0], levels[2], levels[3]]
+    for frame in frames:
+        kept, gone = kept_and_removed(frame)
+        assert kept > 50 and gone > 50
+
+
+def test_block_floor_change_with_candidates_in_flight(patched):
+    seed = 33
+    case = FloorCase("step_floor_in_flight")
+    rng = case.setup(seed)
+    images = [strip_image(rng, 12) for _ in range(3)]
+    high, low, middle = 420, 0, 300
+
+    # Each frame's last row is followed at once by the packet and the next frame start.
+    case.floor(high)
+    case.image(images[0], last_blanking=0)
+    case.stream_words(front.register_packet(STEP_MIN, [low]))
+    case.image(images[1], last_blanking=0)
+    case.stream_words(front.register_packet(STEP_MIN, [middle]))
+    case.image(images[2])
+    case.end()
+    frames, events, writer = run_bench(patched, case)
+
+    assert [frame['floor'] for frame in frames] == [high, low, middle]
+    for frame, later in zip(writer, (low, middle)):
+        late = [value for value in frame["candidates"] if value[0] > frame["next_front"]]
+        judged_apart = [step for value in late for valid, step in (value[2:4], value[4:6])
+                        if valid and min(frame["floor"], later) <= step < max(frame["floor"], later)]
+        assert len(judged_apart) >= 3, f"only {len(judged_apart)} late candidates that the two floors judge apart"
+
+
+def test_block_reset_clears_the_floor(patched):
+    seed = 34
+    case = FloorCase("step_floor_reset")
+    rng = case.setup(seed)
+    images = [strip_image(rng, 10) for _ in range(3)]
+
+    # A reset in row 8 of a frame with a floor; the next frame is written no floor.
+    case.floor(450)
+    for y, pixels in enumerate(images[0]):
+        if y == 8:
+            case.reset(cases.RESET_PIX, 0, 500)
+        case.row(case.base(pixels), 0, y == 0)
+    case.mark(cases.CHECK_RESET)
+    case.registers(THRESHOLD)
+    case.blank(64)
+    case.image(images[1])
+    # A floor left pending by a long reset in the vertical blanking is cleared too.
+    case.floor(700)
+    case.hold(cases.RESET_PIX, 60, 0)
+    case.blank(2)
+    case.registers(THRESHOLD)
+    case.blank(64)
+    case.image(images[2])
+    case.end()
+    frames, _, _ = run_bench(patched, case)
+
+    assert [frame['floor'] for frame in frames] == [450, 0, 0]
+    assert frames[0]['mode'] == cases.CHECK_RESET
+    assert any(record['step'] < 450 for record in records(frames[1]))
+    assert any(record['step'] < 700 for record in records(frames[2]))
+
+
+def test_block_removed_candidates_are_not_capped(patched):
+    seed = 35
+    case = FloorCase("step_floor_cap")
+    rng = case.setup(seed)
+    image = cases.texture(rng, 10, 2.0, 600)
+    steps = model_steps(image, seed)
+    # Rows hold about 560 candidates: the lower floor leaves the cap biting, the higher one not.
+    lower, higher = steps[len(steps) * 2 // 5], steps[len(steps) * 7 // 10]
+
+    for floor in (0, lower, higher):
+        case.floor(floor)
+        case.image(image)
+    case.end()
+    frames, _, _ = run_bench(patched, case)
+
+    def markers(frame):
+        return [fields for fields in map(decode_word, frame['words']) if fields['kind'] == 'row']
+
+    def capped(frame):
+        return decode_word(frame['words'][-1])['dropped']
+
+    everything, biting, free = frames
+    assert all(row['numbered'] == ROW_CAP for row in markers(everything))
+    assert all(row['numbered'] == ROW_CAP for row in markers(biting))
+    assert all(row['numbered'] < ROW_CAP for row in markers(free)) and capped(free) == 0
+    assert capped(everything) > capped(biting) > 0
+    assert capped(biting) == sum(max(0, sum(value.step >= lower for value in row) - ROW_CAP)
+                                 for row in biting['rows'].values())
+
+
+def boundary_case(name, full_rows):
+    """Five frames whose starts follow each other as closely as the stream allows.
+
+    The first frame's last row is cut at pair 4, just after its last run began, by the packet and the
+    second frame start, which then waits in the sequencer for the whole run. The second frame has
+    full_rows rows and a cut one, whose packet and the third frame start follow at once. The fourth
+    frame ends after ten words, so the fifth frame start overtakes it.
+    """
+    seed = 36
+    case = FloorCase(name)
+    rng = case.setup(seed)
+    images = [strip_image(rng, rows) for rows in (13, full_rows + 1, 10, 10)]
+    floors = [600, 0, 1023, 0, 800]
+
+    case.floor(floors[0])
+    case.image(images[0][:12])
+    case.partial_row(case.base(images[0][12]), 0, 4)
+    case.stream_words(front.register_packet(STEP_MIN, [floors[1]]))
+    case.image(images[1][:full_rows])
+    case.partial_row(case.base(images[1][full_rows]), 0, 300)
+    case.stream_words(front.register_packet(STEP_MIN, [floors[2]]))
+    case.image(images[2])
+    case.floor(floors[3])
+    case.partial_row(case.base(images[3][0]), 0, 10, frame_start=True)
+    case.stream_words(front.register_packet(STEP_MIN, [floors[4]]))
+    case.image(images[3])
+    case.end()
+    return case, floors
+
+
+def check_boundary(patched, case, floors):
+    frames, _, writer = run_bench(patched, case)
+    assert [frame['floor'] for frame in frames] == floors
+    assert [frame["floor"] for frame in writer] == floors
+    waited = writer[1]
+    assert waited["writer"] - waited["front"] > 1000, "the second frame start did not wait for the last run"
+    assert waited["candidates"] and waited["next_front"] > waited["writer"]
+    assert any(record['step'] < floors[2] for record in records(frames[1]))
+    overtaken = writer[3]
+    assert overtaken["next_front"] < overtaken["writer"] and overtaken["taken"] == floors[4]
+    assert not overtaken["candidates"]
+    margins = [frame["next_front"] - frame["writer"] for frame in writer if frame["candidates"] and frame["next_front"]]
+    print(f"latest frame start at the writer {max(f['writer'] - f['front'] for f in writer)} cycles after the front; "
+          f"least margin before the next front start {min(margins)} cycles")
+
+
+def test_block_frame_boundary_at_close_spacing(patched):
+    """A frame start reaches the front before the previous one reaches the contour writer only when that
+    previous frame has no slots: a frame with candidates spans at least six rows at the front."""
+    check_boundary(patched, *boundary_case("step_floor_boundary", 7))
+
+
+@pytest.mark.xfail(strict=True, reason="model: front.candidate_map finds no candidates in a frame of fewer than "
+                   "seven full rows, but a frame of six full rows and a seventh cut after pair 3 presents centre "
+                   "row 3, and the block delivers its candidates")
+def test_block_frame_boundary_at_the_closest_spacing(patched):
+    check_boundary(patched, *boundary_case("step_floor_boundary_six", 6))

@@ -21,6 +21,8 @@ STEP_MIN = 5
 STEP_MASK = 0x3FF
 # Cycles from a port word to the shadow register that it loads
 SHADOW_LATENCY = 2
+# Cycles that the front bench runs past the last word
+FRONT_TAIL = 20
 
 FRONT_RTL = ["zel_pkg.sv", "zel_clock_gate.sv", "zel_delay.sv", "zel_sram_1p1024.sv", "zel_input.sv",
              "zel_line_store.sv", "zel_window.sv", "zel_gradient.sv", "zel_front.sv"]
@@ -131,7 +133,7 @@ def expected_shadow(words, resets=(), reset_cycles=3):
     values = []
     parser = FloorParser()
     taken = 0
-    for cycle in range(len(words) + SHADOW_LATENCY + 20):
+    for cycle in range(len(words) + SHADOW_LATENCY + FRONT_TAIL):
         if cycle in resets:
             parser = None
             taken = cycle + reset_cycles
@@ -179,10 +181,10 @@ def test_front_decodes_register_5_into_the_shadow_at_frame_start(patched):
     _, files = patched
     words, floors = decode_stream()
     changes = simulate_front(files, "front_decode", words)
-    expected = changes_of(expected_shadow(words), changes[-1][0] + 1)
-    assert changes == expected
     assert frame_floors(words) == floors
-    # Every value of the plan appears in the shadow, and only at a frame start.
+    assert changes == changes_of(expected_shadow(words), len(words) + FRONT_TAIL + 1)
+    # The shadow takes every value of the plan in turn, and only at a frame start.
+    assert [value for _, value in changes] == [value for i, value in enumerate(floors) if i == 0 or value != floors[i - 1]]
     starts = {i + SHADOW_LATENCY for i, word in enumerate(words) if word[0] and word[1] and word[2]}
     assert all(cycle in starts for cycle, _ in changes[1:])
 
@@ -198,9 +200,9 @@ def test_front_reset_clears_pending_and_shadow(patched):
     words += front.idle_words(10) + frame_marker() + front.idle_words(10)
     changes = simulate_front(files, "front_reset", words, (first_reset, second_reset))
     values = expected_shadow(words, (first_reset, second_reset))
-    assert changes == changes_of(values, changes[-1][0] + 1)
-    assert values[first_reset - 1] == 300 and values[first_reset] == 0
-    assert 40 in values[first_reset:second_reset] and values[-1] == 0
+    assert changes == changes_of(values, len(words) + FRONT_TAIL + 1)
+    assert [value for _, value in changes] == [0, 300, 0, 40, 0]
+    assert changes[2][0] == first_reset and changes[4][0] == second_reset
 
 
 # CONTOUR WRITER: THE FILTER

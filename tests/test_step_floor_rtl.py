@@ -12,8 +12,8 @@ ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT))
 
 from model.zel import front, stream  # noqa: E402
-from model.zel.contour import ROW_CAP, Candidate, ContourWriter, decode_word  # noqa: E402
-from test_contour_rtl import ROW_GAP, Stimulus, frame_a, make, random_row, split_frames  # noqa: E402
+from model.zel.contour import ROW_CAP, ContourWriter, decode_word  # noqa: E402
+from test_contour_rtl import Stimulus, frame_a, make, random_row, split_frames  # noqa: E402
 
 BUILD = ROOT / "build" / "step_floor"
 UNIT = ROOT / "tests" / "unit" / "step_floor"
@@ -184,7 +184,8 @@ def test_front_decodes_register_5_into_the_shadow_at_frame_start(patched):
     assert frame_floors(words) == floors
     assert changes == changes_of(expected_shadow(words), len(words) + FRONT_TAIL + 1)
     # The shadow takes every value of the plan in turn, and only at a frame start.
-    assert [value for _, value in changes] == [value for i, value in enumerate(floors) if i == 0 or value != floors[i - 1]]
+    distinct = [value for i, value in enumerate(floors) if i == 0 or value != floors[i - 1]]
+    assert [value for _, value in changes] == distinct
     starts = {i + SHADOW_LATENCY for i, word in enumerate(words) if word[0] and word[1] and word[2]}
     assert all(cycle in starts for cycle, _ in changes[1:])
 
@@ -580,7 +581,8 @@ def frame_floors_at_writer(events):
         assert cycle - latency in waits, f"frame start at the writer in cycle {cycle} has no sequencer start"
         own = [number for number, (start, _) in enumerate(fronts) if start < cycle - latency][-1]
         following = events["C"][index + 1][0] if index + 1 < len(events["C"]) else None
-        candidates = [value for value in events["V"] if value[0] > cycle and (following is None or value[0] < following)]
+        candidates = [value for value in events["V"]
+                      if value[0] > cycle and (following is None or value[0] < following)]
         frames.append({"front": fronts[own][0], "floor": fronts[own][1], "writer": cycle, "taken": taken,
                        "next_front": fronts[own + 1][0] if own + 1 < len(fronts) else None,
                        "candidates": candidates})

@@ -431,7 +431,8 @@ The floor of the cell area
 --------------------------
 
 The requirements estimate about 1.8 mm2 of cells; release 1.1 has 2.42 mm2. 20,919 scan flops
-take 1.33 mm2 (55%) by themselves: the kit's only scan flop has a reset pin (63.5 um2), a plain
+take 1.33 mm2 (55%) by themselves: every scan flop of the kit has a reset pin and the smallest
+is 63.5 um2, a plain
 flop and a multiplexer take 67.1 um2, and the specification requires full scan. The record
 queue's 7,936 entry flops (two banks of 64 entries of 62 bits) are 0.50 mm2, and the depth is
 derived in the specification. The lanes hold 4,550 flops for the 24-cycle lane latency that the

@@ -74,8 +74,8 @@ bought what.
 The requirements estimate about 1.8 mm2 of cells and about 4.5 mm2 as
 placed. Release 1.1's best figures are 2.42 mm2 of cells and a die of
 5.34 mm2. What limits them: the 20,919 scan flops take 1.33 mm2 (55%), since
-the specification requires full scan and the kit's only scan flop has a
-reset pin (63.5 um2); by unit, the record queue's 7,936 entry flops
+the specification requires full scan, every scan flop of the kit has a
+reset pin and the smallest is 63.5 um2; by unit, the record queue's 7,936 entry flops
 (0.50 mm2 with its logic 0.59 mm2), each moment lane with its solver
 (0.39 mm2, 2,275 flops for the latency that the model fixes), the
 correction with the grid window (0.45 mm2), the front (0.28 mm2) and the

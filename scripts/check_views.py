@@ -780,8 +780,20 @@ def run_sessions(sessions, jobs):
     return errors
 
 
+def connected_pins(netlist):
+    """Instance pins that a net joins in a netlist; an open output (a spare cell's) is not among them."""
+    pins = set()
+    for name, body in re.findall(r"^\s*\w+\s+(\\\S+|\S+)\s*\((.*?)\);", read_text(netlist), re.S | re.M):
+        name = name.lstrip("\\")
+        for pin, net in re.findall(r"\.(\w+)\(\s*([^()]*?)\s*\)", body):
+            if net:
+                pins.add(f"{name}/{pin}")
+    return pins
+
+
 def check_annotation(report, args, work):
     part = "netlist"
+    connected = connected_pins(Path(args.views) / "zel_final.v")
     for mode in args.modes:
         for corner in args.corners:
             folder = work / f"flat_project_{mode}_{corner}"
@@ -789,10 +801,16 @@ def check_annotation(report, args, work):
             counts = re.findall(r"Found (\d+) (unannotated|partially unannotated) drivers", text)
             if len(counts) != 2:
                 raise ValueError(f"unreadable annotation report in {folder}")
-            unannotated = sum(int(count) for count, _ in counts)
+            listed = re.findall(r"^ (\S+/\S+)$", text, re.M)
+            if len(listed) != sum(int(count) for count, _ in counts):
+                raise ValueError(f"annotation report in {folder} lists {len(listed)} pins for its counts")
+            # An output that no net joins carries no parasitics; it is counted apart.
+            open_outputs = [pin for pin in listed if pin.replace("\\", "") not in connected]
+            unannotated = len(listed) - len(open_outputs)
             messages = message_lines(folder / "spef.txt")
             report.line(part, unannotated == 0 and not messages,
                         f"SPEF on the netlist at {corner} ({mode} session): {unannotated} drivers not fully annotated"
+                        + f", {len(open_outputs)} open outputs"
                         + (f"; read messages: {messages[:3]}" if messages else ""))
 
 

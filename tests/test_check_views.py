@@ -367,6 +367,15 @@ def test_spef_without_a_net_fails(block, tmp_path):
     assert code == 1 and "FAIL netlist: SPEF on the netlist at slow" in out, out
 
 
+def test_open_output_is_counted_apart(block, tmp_path):
+    def add_open_cell(copy):
+        replace_in(copy / "views" / "zel_final.v", "endmodule", " sg13g2_inv_1 spare_inv ();\nendmodule")
+        replace_in(copy / "views" / "zel_final_pg.v", "endmodule",
+                   " sg13g2_inv_1 spare_inv (.VDD(VDD), .VSS(VSS));\nendmodule")
+    code, out = run_check(block, tmp_path, "netlist", edit=add_open_cell)
+    assert code == 0 and "0 drivers not fully annotated, 1 open outputs" in out, out
+
+
 # LIBERTY
 def test_models_pass(block, tmp_path):
     code, out = run_check(block, tmp_path, "liberty", corners="slow,fast")

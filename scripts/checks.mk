@@ -9,6 +9,7 @@ CHECK_NETLIST ?= $(LAYOUT_DIR)/place/zel.v
 CHECK_DEF ?= $(LAYOUT_DIR)/place/zel.def
 SCAN_RECORD ?= $(LAYOUT_DIR)/place/scan_chains.txt
 CHECK_SEED ?= 1
+DESIGN_FILE ?= design.json
 
 .PHONY: scan-check x-check passthrough-check
 
@@ -17,12 +18,12 @@ scan-check: $(CHECK_NETLIST) $(CHECK_DEF)
 	  --record $(SCAN_RECORD) --work $(CHECK_DIR)/scan --seed $(CHECK_SEED)
 
 x-check: $(CHECK_NETLIST)
-	$(PIN) python3 scripts/reset_x_check.py --rtl --work $(CHECK_DIR)/x_rtl --seed $(CHECK_SEED)
+	$(PIN) python3 scripts/reset_x_check.py --rtl --design $(DESIGN_FILE) --work $(CHECK_DIR)/x_rtl --seed $(CHECK_SEED)
 	$(PIN) python3 scripts/reset_x_check.py --netlist $(CHECK_NETLIST) --work $(CHECK_DIR)/x_netlist \
 	  --seed $(CHECK_SEED)
 
 passthrough-check: $(CHECK_NETLIST)
-	$(PIN) python3 scripts/passthrough_netlist.py --rtl --work $(CHECK_DIR)/pass_rtl --seed $(CHECK_SEED)
+	$(PIN) python3 scripts/passthrough_netlist.py --rtl --design $(DESIGN_FILE) --work $(CHECK_DIR)/pass_rtl --seed $(CHECK_SEED)
 	$(PIN) python3 scripts/passthrough_netlist.py --netlist $(CHECK_NETLIST) --work $(CHECK_DIR)/pass_netlist \
 	  --seed $(CHECK_SEED)
 

@@ -15,6 +15,7 @@ def main():
     source = parser.add_mutually_exclusive_group(required=True)
     source.add_argument("--rtl", action="store_true", help="simulate the RTL of the design file")
     source.add_argument("--netlist", help="simulate this netlist")
+    parser.add_argument("--design", default="design.json", help="design file that lists the RTL")
     parser.add_argument("--work", required=True)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=110)
@@ -23,7 +24,7 @@ def main():
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
     if args.rtl:
-        sources = [ROOT / name for name in json.loads((ROOT / "design.json").read_text())["files"]]
+        sources = [ROOT / name for name in json.loads((ROOT / args.design).read_text())["files"]]
     else:
         sources = [Path(args.netlist)]
     missing = [str(name) for name in sources if not name.is_file()]

@@ -26,9 +26,9 @@ DATA_OUTPUTS = {
 }
 
 
-def rtl_files(rtl_dir):
+def rtl_files(rtl_dir, design):
     """The design file's RTL list, taken from rtl_dir when one is given."""
-    files = json.loads((ROOT / "design.json").read_text())["files"]
+    files = json.loads((ROOT / design).read_text())["files"]
     if rtl_dir is None:
         return [ROOT / name for name in files]
     return [Path(rtl_dir) / Path(name).name for name in files]
@@ -40,6 +40,7 @@ def main():
     source.add_argument("--rtl", action="store_true", help="simulate the RTL of the design file")
     source.add_argument("--netlist", help="simulate this netlist")
     parser.add_argument("--rtl-dir", help="folder with a copy of the RTL files")
+    parser.add_argument("--design", default="design.json", help="design file that lists the RTL")
     parser.add_argument("--work", required=True)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=110)
@@ -47,7 +48,7 @@ def main():
 
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
-    sources = rtl_files(args.rtl_dir) if args.rtl else [Path(args.netlist)]
+    sources = rtl_files(args.rtl_dir, args.design) if args.rtl else [Path(args.netlist)]
     missing = [str(name) for name in sources if not name.is_file()]
     if missing:
         print("XCHECK FAIL: missing " + ", ".join(missing))

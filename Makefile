@@ -242,9 +242,23 @@ eco-synth: eco-copy
 release-1.2: eco eco-synth
 	$(ECO_MAKE) gds
 
+# Release 1.2's views, the project's own checks on its routed netlist with the ECO's stitch
+# record, and its sign-off configuration.
+ECO_ROUTED_CHECKS := CHECK_NETLIST=$(ECO_LAYOUT_DIR)/final/zel_final.v CHECK_DEF=$(ECO_LAYOUT_DIR)/final/zel.def \
+  SCAN_RECORD=$(ECO_LAYOUT_DIR)/eco/scan_chains.txt CHECK_DIR=$(BUILD_DIR)/dft-routed-1.2 DESIGN_FILE=$(ECO_COPY)/design.json
+
+.PHONY: checks-1.2 signoff-1.2
+checks-1.2: release-1.2
+	$(ECO_MAKE) power-sources check-route clock-report link-loop check-views equiv-layout \
+	  LAYOUT_NETLIST=$(ECO_LAYOUT_DIR)/final/zel_final.v
+	$(ECO_MAKE) scan-check x-check passthrough-check $(ECO_ROUTED_CHECKS)
+
+signoff-1.2: checks-1.2
+	signoff run signoff/zel_eco.toml $(SIGNOFF_ARGS)
+
 # SIGN-OFF
-# The whole run of the sign-off command on the routed design, with the project's own checks.
-# The own checks run on the routed netlist here.
+# The whole run of the sign-off command on the routed design, with the project's own checks,
+# for release 1.1 and then for release 1.2. The own checks run on the routed netlist here.
 ROUTED_CHECKS := CHECK_NETLIST=$(LAYOUT_DIR)/final/zel_final.v CHECK_DEF=$(LAYOUT_DIR)/final/zel.def \
   SCAN_RECORD=$(LAYOUT_DIR)/cts/scan_chains.txt CHECK_DIR=$(BUILD_DIR)/dft-routed
 
@@ -254,6 +268,7 @@ SIGNOFF_ARGS ?=
 signoff: gds power-sources check-route clock-report link-loop check-views equiv-layout
 	$(MAKE) scan-check x-check passthrough-check $(ROUTED_CHECKS)
 	signoff run signoff/zel.toml $(SIGNOFF_ARGS)
+	$(MAKE) signoff-1.2
 
 # EXTRA DRC RULES
 # The kit's extra rules on the same GDS, which the sign-off configuration leaves out as a release

@@ -21,6 +21,7 @@ foreach {layer adjustment} $route_adjustments {
 
 set fanout_limit 8                ;# the kit's fanout limit
 set leaf_penalty 40.0             ;# um of wire that a new leaf buffer is worth
+set clock_reach 40.0              ;# farthest flop from a clock leaf's driver; beyond, the slew limit binds
 set leaf_buffers {}
 set branch_buffer sg13g2_buf_2    ;# a new branch of a data or scan enable tree
 set spare_halo 12.0               ;# from a macro's edge to the nearest spare group
@@ -72,12 +73,15 @@ proc load_count {net} {
   return $loads
 }
 
-# The nets of a buffer tree below its root, through buffers and inverters. Each entry gives the
-# net, whether it carries the root's polarity, whether it drives only sinks, and for a net that
-# drives only leaf buffers, their master.
-proc tree_nets {root} {
-  if {[info exists ::tree_cache([$root getName])]} {
-    return $::tree_cache([$root getName])
+# The nets of a buffer tree below its root, through buffers and inverters, and with gated set,
+# through clock gates too. Each entry gives the net, whether it carries the root's polarity,
+# whether it is a clock leaf (it drives flop clock pins alone; the nets ahead of clock gates are
+# earlier), and the masters of the buffers on a path from the net down to such a leaf, one or
+# two levels deep.
+proc tree_nets {root {gated 0}} {
+  set key "[$root getName] $gated"
+  if {[info exists ::tree_cache($key)]} {
+    return $::tree_cache($key)
   }
   set found {}
   set queue [list [list $root 1]]
@@ -85,6 +89,8 @@ proc tree_nets {root} {
     lassign [lindex $queue 0] net even
     set queue [lrange $queue 1 end]
     set below {}
+    set flop_loads 0
+    set other_loads 0
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
@@ -97,41 +103,62 @@ proc tree_nets {root} {
           lappend below [list $out [$inst getMaster] $kind]
           lappend queue [list $out [expr {$kind eq "buf" ? $even : !$even}]]
         }
+      } elseif {$gated && [regexp {gcp} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set out [[$inst findITerm GCLK] getNet]
+        if {$out ne "NULL"} {
+          lappend below [list $out [$inst getMaster] gate]
+          lappend queue [list $out $even]
+        }
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && [$inst findITerm Q] ne "NULL"} {
+        incr flop_loads
+      } else {
+        incr other_loads
       }
     }
-    dict set found [$net getName] [list $net $even $below]
+    set leaf [expr {[llength $below] == 0 && $other_loads == 0 && $flop_loads > 0}]
+    dict set found [$net getName] [list $net $even $below $leaf]
   }
   set nets {}
   dict for {name entry} $found {
-    lassign $entry net even below
-    set leaf_master ""
-    if {[llength $below] > 0} {
-      set leaf_master [lindex $below 0 1]
-      foreach item $below {
-        lassign $item out master kind
-        if {$kind ne "buf" || [llength [lindex [dict get $found [$out getName]] 2]] > 0} {
-          set leaf_master ""
+    lassign $entry net even below leaf
+    set down ""
+    foreach item $below {
+      lassign $item out master kind
+      if {$kind ne "buf"} {
+        continue
+      }
+      lassign [dict get $found [$out getName]] - - next_below next_leaf
+      if {$next_leaf} {
+        set down [list $master]
+        break
+      }
+      foreach next $next_below {
+        lassign $next next_out next_master next_kind
+        if {$next_kind eq "buf" && [lindex [dict get $found [$next_out getName]] 3]} {
+          set down [list $master $next_master]
+          break
         }
       }
     }
-    lappend nets [list $net $even [expr {[llength $below] == 0}] $leaf_master]
+    lappend nets [list $net $even $leaf $down]
   }
-  set ::tree_cache([$root getName]) $nets
+  set ::tree_cache($key) $nets
   return $nets
 }
 
 # A new load on a start net takes the nearest net of the net's tree with a free load and the
-# root's polarity. Where a net with a free load lies nearer by more than the penalty, a new
-# buffer on it takes the load. On a clock (leaves_only), loads go only on leaves, and new
-# buffers, like the leaf buffers, only on nets that drive leaf buffers alone.
-proc attach_tree {inst pin root leaves_only} {
+# root's polarity. Where a net with a free load lies nearer by more than the penalty for each
+# new buffer, new buffers on it take the load. On a clock (leaves_only), loads go only on leaves
+# within reach, and new buffers copy a path from the net down to a leaf, so that the new leaf
+# sits as deep as the others; a movable load (a spare flop) goes to the nearest leaf instead.
+proc attach_tree {inst pin root leaves_only {movable 0} {gated 0}} {
   lassign [$inst getLocation] x y
   set best ""
   set best_cost -1
-  foreach entry [tree_nets $root] {
-    lassign $entry net even leaf leaf_master
+  foreach entry [tree_nets $root $gated] {
+    lassign $entry net even leaf down
     if {!$leaves_only} {
-      set leaf_master [$::db findMaster $::branch_buffer]
+      set down [list [$::db findMaster $::branch_buffer]]
     }
     if {!$even || [load_count $net] >= $::fanout_limit} {
       continue
@@ -139,25 +166,36 @@ proc attach_tree {inst pin root leaves_only} {
     lassign [driver_location $net] dx dy
     set distance [dbu_to_um [expr {abs($dx - $x) + abs($dy - $y)}]]
     set options {}
-    if {$leaf || !$leaves_only} {
-      lappend options [list $distance 0 ""]
+    if {!$leaves_only || ($leaf && ($movable || $distance <= $::clock_reach))} {
+      lappend options [list $distance {}]
     }
-    if {$leaf_master ne ""} {
-      lappend options [list [expr {$distance + $::leaf_penalty}] 1 $leaf_master]
+    if {[llength $down] > 0 && !$movable} {
+      lappend options [list [expr {$distance + $::leaf_penalty * [llength $down]}] $down]
     }
     foreach option $options {
-      lassign $option cost branch master
+      lassign $option cost chain
       if {$best_cost < 0 || $cost < $best_cost} {
-        set best [list $net $branch $master]
+        set best [list $net $chain]
         set best_cost $cost
       }
     }
   }
+  if {$best eq "" && $leaves_only && !$movable} {
+    puts "[$inst getName]: no clock leaf or path to one with a free load; moved to a leaf"
+    attach_tree $inst $pin $root $leaves_only 1 $gated
+    return
+  }
   if {$best eq ""} {
     error "[$inst getName]/$pin: no net of the tree of [$root getName] has a free load"
   }
-  lassign $best net branch master
-  if {$branch} {
+  lassign $best net chain
+  if {$movable && $best_cost > $::clock_reach} {
+    lassign [driver_location $net] dx dy
+    $inst setLocation $dx $dy
+    $inst setPlacementStatus PLACED
+  }
+  set added {}
+  foreach master $chain {
     set parent $net
     set name eco_leaf_[llength $::leaf_buffers]
     set buffer [odb::dbInst_create $::block $master $name]
@@ -170,7 +208,13 @@ proc attach_tree {inst pin root leaves_only} {
     lappend ::leaf_buffers $buffer
     lappend ::new_cells $buffer
     lappend ::touched_nets $parent
-    set ::tree_cache([$root getName]) [concat [tree_nets $root] [list [list $net 1 1 {}]]]
+    lappend added $net
+  }
+  set key "[$root getName] $gated"
+  for {set level 0} {$level < [llength $added]} {incr level} {
+    set rest [lrange $chain [expr {$level + 1}] end]
+    set ::tree_cache($key) [concat [tree_nets $root $gated] \
+      [list [list [lindex $added $level] 1 [expr {[llength $rest] == 0}] $rest]]]
   }
   set iterm [$inst findITerm $pin]
   if {[$iterm getNet] ne "NULL"} {
@@ -179,6 +223,21 @@ proc attach_tree {inst pin root leaves_only} {
   }
   $iterm connect $net
   lappend ::touched_nets $net
+}
+
+# A cell held by the scan order (dont_touch) is released for the change of one of its pins.
+proc reconnect {term net} {
+  set held 0
+  if {[string match *dbITerm* $term]} {
+    set inst [$term getInst]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+  }
+  $term disconnect
+  $term connect $net
+  if {$held} {
+    $inst setDoNotTouch 1
+  }
 }
 
 # PATCH PROCEDURES
@@ -519,14 +578,13 @@ foreach entry $connections {
   }
   set iterm [$inst findITerm $pin]
   set old [$iterm getNet]
+  reconnect $iterm $net
   if {$old ne "NULL"} {
-    $iterm disconnect
     lappend touched_nets $old
     if {[load_count $old] == 0} {
       error "[$old getName]: left without a load when [$inst getName]/$pin moved"
     }
   }
-  $iterm connect $net
   lappend touched_nets $net
 }
 
@@ -553,7 +611,9 @@ proc chain_clock {chain} {
   return [expr {$chain < $::scan_pix_chains ? "clk_pix" : "clk_fab"}]
 }
 
-# A spare flop belongs to the clock of the nearest chain flop.
+# A spare flop belongs to the clock of the nearest chain flop, and takes the nearest clock leaf
+# of that clock with a free load, behind a clock gate or not; beyond the reach it moves to that
+# leaf. Its clock pin is metal, so a later fix can move it to any clock net.
 set flop_clock {}
 foreach entry $clock_pins {
   lassign $entry inst port
@@ -576,7 +636,7 @@ foreach flop $spare_flops {
       set nearest_clock $clock
     }
   }
-  attach_clock $flop $nearest_clock
+  attach_tree $flop CLK [[$block findBTerm $nearest_clock] getNet] 1 1 1
   dict set flop_clock [$flop getName] $nearest_clock
 }
 if {[llength $leaf_buffers] > 0} {
@@ -588,31 +648,14 @@ if {[llength $leaf_buffers] > 0} {
 # the chain of its clock whose flop lies nearest, behind that flop.
 set enable_root [[$block findBTerm scan_enable] getNet]
 
-# The load on a flop's Q net that leads to the next flop of its chain, or the scan output port
-proc scan_hop {inst} {
-  set net [[$inst findITerm Q] getNet]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    if {[[$iterm getMTerm] getName] eq "SCD"} {
-      return [list iterm $iterm]
-    }
-    set load [$iterm getInst]
-    if {[regexp {^sg13g2_(buf|inv|dlygate\w*)_\d+$} [[$load getMaster] getName]]} {
-      foreach out [$load getITerms] {
-        if {[$out isOutputSignal] && [$out getNet] ne "NULL" && [scan_successor [$out getNet]] ne ""} {
-          return [list iterm $iterm]
-        }
-      }
-    }
+# The scan input of the flop that follows in the chain, or the chain's scan output port. A new
+# flop goes in ahead of it, so that no functional load of the previous flop moves.
+proc scan_next {chain position} {
+  set flops [dict get $::chains $chain]
+  if {$position + 1 < [llength $flops]} {
+    return [[lindex $flops [expr {$position + 1}]] findITerm SCD]
   }
-  foreach bterm [$net getBTerms] {
-    if {[string match scan_out* [$bterm getName]]} {
-      return [list bterm $bterm]
-    }
-  }
-  error "[$inst getName]: no scan successor found"
+  return [$::block findBTerm "scan_out\[$chain\]"]
 }
 
 set scan_flops [concat $new_registers $spare_flops]
@@ -637,12 +680,12 @@ foreach flop $scan_flops {
     }
   }
   lassign $best chain previous
-  lassign [scan_hop $previous] kind term
-  set q_net [scan_output_net $flop]
+  set position [lsearch -exact [dict get $chains $chain] $previous]
+  set term [scan_next $chain $position]
   set old [$term getNet]
-  $term disconnect
-  $term connect $q_net
-  [$flop findITerm SCD] connect [[$previous findITerm Q] getNet]
+  set q_net [scan_output_net $flop]
+  reconnect $term $q_net
+  [$flop findITerm SCD] connect $old
   lappend touched_nets $old $q_net
   set flops [dict get $chains $chain]
   set position [lsearch -exact $flops $previous]

@@ -256,6 +256,20 @@ checks-1.2: release-1.2
 signoff-1.2: checks-1.2
 	signoff run signoff/zel_eco.toml $(SIGNOFF_ARGS)
 
+# A rebuild of release 1.2 must give the digests in runs/layout-1.2.sha256, byte for byte.
+.PHONY: digests-1.2 spare-table picture-1.2
+digests-1.2: release-1.2
+	cd $(ECO_LAYOUT_DIR)/final && sha256sum zel.def zel_final.v zel.gds > digests.txt
+	cat $(ECO_LAYOUT_DIR)/final/digests.txt
+	diff runs/layout-1.2.sha256 $(ECO_LAYOUT_DIR)/final/digests.txt
+
+# The integration notes' table of spare cells
+spare-table: release-1.2
+	python3 scripts/spare_table.py $(ECO_LAYOUT_DIR)/final/zel.def doc/spare_cells.csv
+
+picture-1.2: release-1.2
+	$(ECO_MAKE) picture-final
+
 # SIGN-OFF
 # The whole run of the sign-off command on the routed design, with the project's own checks,
 # for release 1.1 and then for release 1.2. The own checks run on the routed netlist here.
@@ -286,6 +300,18 @@ drc-density: gds
 	grep -q '^extra_rules = false$$' signoff/zel.toml
 	sed 's/^extra_rules = false$$/extra_rules = false\ndensity = true/' signoff/zel.toml > $(BUILD_DIR)/zel_density.toml
 	signoff run $(BUILD_DIR)/zel_density.toml --only drc --out $(BUILD_DIR)/signoff/drc-density
+
+# Release 1.2's GDS under the same extra and density rules
+.PHONY: drc-extra-1.2 drc-density-1.2
+drc-extra-1.2: release-1.2
+	grep -q '^extra_rules = false$$' signoff/zel_eco.toml
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/zel_eco.toml > $(BUILD_DIR)/zel_eco_extra.toml
+	signoff run $(BUILD_DIR)/zel_eco_extra.toml --only drc --out $(BUILD_DIR)/signoff/drc-extra-1.2
+
+drc-density-1.2: release-1.2
+	grep -q '^extra_rules = false$$' signoff/zel_eco.toml
+	sed 's/^extra_rules = false$$/extra_rules = false\ndensity = true/' signoff/zel_eco.toml > $(BUILD_DIR)/zel_eco_density.toml
+	signoff run $(BUILD_DIR)/zel_eco_density.toml --only drc --out $(BUILD_DIR)/signoff/drc-density-1.2
 
 # ROUTED DESIGN CHECK
 check-route: $(LAYOUT_DIR)/final/zel.odb

@@ -15,3 +15,19 @@ zel,setup_slack_ns,0.523685
 zel,synth_cells,108546
 zel,timed_endpoints,88565
 zel,wire_length_um,8.64466e+06
+zel_eco,bench_cycles,48015
+zel_eco,bench_pixel_rate_mpps,224
+zel_eco,bench_record_overflows,0
+zel_eco,cell_area_um2,2.44627e+06
+zel_eco,core_area_um2,5.27039e+06
+zel_eco,die_area_um2,5.34217e+06
+zel_eco,excepted_endpoints,2006
+zel_eco,exceptions,12
+zel_eco,hold_slack_ns,0.05135
+zel_eco,max_delays_ns,13.392
+zel_eco,period_ns,8.928
+zel_eco,power_mw,78.7056
+zel_eco,setup_slack_ns,0.524582
+zel_eco,synth_cells,108312
+zel_eco,timed_endpoints,89051
+zel_eco,wire_length_um,8.69811e+06

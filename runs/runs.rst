@@ -174,3 +174,14 @@ standard-cell area as the run reports it, macros excluded unless stated.
      - 0 (router), 0 (kit deck)
      - as run 15; SIGNOFF PASS with the release bars and the record check; DEF, netlist and GDS
        equal byte for byte
+   * - :doc:`17-release-1.2-eco`
+     - 359bc38 (ECO on the layout of 8b22c69)
+     - release 1.2: the step_min ECO and 153 spare groups on release 1.1's routed database,
+       fill, GDS; whole sign-off run of zel_eco with ``--record``; two ECO builds equal
+     - +0.488 / +1.260 (flow); +0.525 sign-off worst
+     - 0
+     - +0.051 (sign-off, fast)
+     - none
+     - 0 (router), 0 (kit deck)
+     - 2.45 mm2 of cells (+24,545 um2: change 2,950, clock 307, spares 19,155, repair 2,134);
+       no start cell moved, resized or removed

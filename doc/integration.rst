@@ -3,9 +3,58 @@ Integration notes
 
 These notes are for the chip's integration of the ``zel`` block. The ports
 and their behaviour are in :doc:`interface`, and the physical plan is in
-:doc:`floorplan`. Figures come from the signed-off layout of release 1.1,
-whole sign-off run 15 in the run records (layout of commit 8b22c69), unless
+:doc:`floorplan`. Figures come from the signed-off layout of release 1.2,
+whole sign-off run 17 in the run records (layout of commit 359bc38), unless
 a row names another source.
+
+What changed against release 1.1
+--------------------------------
+
+Release 1.2 adds one configuration register and seeds spare cells, by an ECO
+on release 1.1's routed database. For a chip team:
+
+- Register 5 of a register packet is ``step_min`` (10 bits, in the record's
+  step units of 4 grey levels, reset 0). A candidate whose step height is
+  below the floor of its frame is dropped before it is numbered. Release 1.1
+  skips address 5, so software that writes it must know the release; the
+  register map by release is in :doc:`interface`. At a floor of 0 the block
+  writes exactly what release 1.1 writes.
+- No pin, pin order, layer, outline, supply strap or landing point changes.
+  Every cell of release 1.1 keeps its place, size and orientation; 1,612
+  cells are added in free sites, and 2,192 nets are routed again.
+- The ports' timing, the clock insertion delays and the power are within a
+  few picoseconds and 0.5 mW of release 1.1's (the table below). The
+  hand-off views are new and hold for release 1.2's layout only: the
+  timing models, netlists and SPEF include the new cells, and the hand-off
+  constraints name registers of its netlist.
+- 153 groups of spare cells sit in free sites over the core, for a later
+  fix in metal alone (below).
+
+Spare cells
+-----------
+
+Each group holds an inverter, a NAND2, a NOR2, an AOI21 (``a21oi``), a MUX2,
+a scan flop (``sg13g2_sdfrbpq_1``), a tie-low and a tie-high cell, eight
+cells of 125 um2 in all. The groups lie on a grid of 149 um over the core,
+off the macros with a 12 um margin and off the pass-through corridor;
+``doc/spare_cells.csv`` gives every cell with its position (written by
+``scripts/spare_table.py`` from the routed DEF, ``make spare-table``).
+
+- Names are ``spare_NNN_KIND`` (for example ``spare_017_nand2``), so that an
+  ECO script finds them with ``get_cells spare_*`` or by the group number.
+- The gates' inputs are tied, the MUX2's to the group's tie-high and the
+  others to its tie-low, and their outputs are open. They carry
+  ``dont_touch``, so that a repair leaves them alone.
+- Each spare flop has its data and reset on the tie-high, takes its clock
+  from a leaf of ``clk_pix`` (8 on the free-running tree, 145 behind clock
+  gates, since the free-running leaves had about 60 free loads), takes
+  ``scan_enable`` from its buffer tree, and sits in a scan chain, so the
+  scan and clock checks hold for it.
+- A metal-only fix takes the gates and flops it needs from the nearest
+  groups, disconnects their inputs from the ties, connects them to the
+  fix's nets and routes again; a spare flop used in the function moves its
+  clock pin to a free-running leaf of the right clock if it hangs behind a
+  gate, and stays in its chain. The base layers then stay as they are.
 
 What changed against release 1.0
 --------------------------------
@@ -103,42 +152,42 @@ Signed-off figures
      - source
    * - static drop on VDD from the landing points, the block's share
      - 0.114% (1.37 mV)
-     - sign-off run 15
+     - sign-off run 17
    * - static drop on VSS from the landing points, the block's share
      - 0.098% (1.17 mV)
-     - sign-off run 15
+     - sign-off run 17
    * - left to the chip's grid, VDD and VSS
      - 2.886%, 2.902%
      - 3% less the block's share
    * - power on the bench run ``workload``, typical corner (1.2 V, 25 C)
-     - 78.3 mW
-     - sign-off run 15
+     - 78.7 mW
+     - sign-off run 17
    * - ``clk_pix`` insertion delay at the flops, slow corner: least, mean,
        greatest
-     - 2.051, 2.202, 2.437 ns
-     - ``make clock-report``, run 15
+     - 2.051, 2.204, 2.438 ns
+     - ``make clock-report``, run 17
    * - ``clk_pix`` insertion delay at the flops, fast corner
      - 0.873, 0.935, 1.007 ns
-     - ``make clock-report``, run 15
+     - ``make clock-report``, run 17
    * - ``clk_pix`` insertion delay at the SRAM clock pins, slow and fast
        corner (mean)
-     - 1.613 ns, 0.688 ns
-     - ``make clock-report``, run 15
+     - 1.614 ns, 0.688 ns
+     - ``make clock-report``, run 17
    * - ``clk_fab`` insertion delay at the flops, slow corner: least, mean,
        greatest
-     - 1.575, 1.850, 2.031 ns
-     - ``make clock-report``, run 15
+     - 1.575, 1.851, 2.036 ns
+     - ``make clock-report``, run 17
    * - ``clk_fab`` insertion delay at the flops, fast corner
      - 0.664, 0.845, 0.964 ns
-     - ``make clock-report``, run 15
+     - ``make clock-report``, run 17
    * - ``clk_fab`` insertion delay at the FIFO macros' port B, slow and fast
        corner
      - 1.111 ns, 0.497 ns
-     - ``make clock-report``, run 15
+     - ``make clock-report``, run 17
    * - port registers against the mean arrival, ``clk_pix`` and ``clk_fab``,
        slow corner
-     - 0.151 ns, 0.273 ns (limit 0.5 ns)
-     - sign-off run 15
+     - 0.152 ns, 0.274 ns (limit 0.5 ns)
+     - sign-off run 17
 
 Timing at the boundary
 ----------------------
@@ -297,10 +346,11 @@ bench run ``bist`` does this.
 Hold margin inside the block
 ----------------------------
 
-The worst hold slack inside the block is +0.053 ns at the fast corner
+The worst hold slack inside the block is +0.051 ns at the fast corner
 (1.32 V, -40 C), from FIFO0's read register into the FIFO's held data
 (``u_fifo.u_fifo0.rdata[28]`` to ``u_fifo.u_read.g_held[1].held_data[28]``),
-in sign-off run 15 (release 1.0: +0.066 ns on the write data of LINK1). It
+in sign-off run 17 (release 1.1: +0.053 ns on the same path; release 1.0:
++0.066 ns on the write data of LINK1). It
 is counted after the constraints' hold uncertainty of 0.05 ns. The SRAM
 clock pins come about 0.5 ns ahead of the registers for the read paths,
 which makes the paths at the macros the tightest hold paths; the other
@@ -312,7 +362,7 @@ to launch and capture, so its delay cancels and its derate is removed as
 reconvergence pessimism. Only the slew at the clock pins and the parasitics
 at the boundary move the internal paths, and the block's clock pins are
 driven by its own root buffers. We have not timed the block flat inside a
-chip. The 53 ps that the block keeps, with the 0.05 ns uncertainty on top of
+chip. The 51 ps that the block keeps, with the 0.05 ns uncertainty on top of
 it, is several times such a shift, so no hold repair inside the block is
 expected at the chip.
 
@@ -336,14 +386,15 @@ These points were not checked, or hold the least margin:
   pass, and no maximum is broken. The chip's fill must bring the block's
   area to these densities. Fill next to the block's wires adds coupling
   capacitance that its timing has not seen; the margins that it has
-  (setup +0.524 ns, hold +0.053 ns) were not measured with fill.
-- Sign-off's own RTL match rests 1,989 of 65,195 compare points (moment lane
-  registers) on random simulation in run 15; the number moves from run to
-  run (1,947 of 69,428 in release 1.0's run 10). The project's own
+  (setup +0.525 ns, hold +0.051 ns) were not measured with fill.
+- Sign-off's own RTL match rests 1,987 of 65,285 compare points (moment lane
+  registers) on random simulation in run 17; the number moves from run to
+  run (1,989 of 65,195 in release 1.1's run 15, 1,947 of 69,428 in release
+  1.0's run 10). The project's own
   equivalence proof of the routed netlist against the RTL is complete.
 - The least margins are the hold at the FIFO0 read register at the fast
-  corner (+0.053 ns) and the FIFO macros' BIST read at the slow corner
-  (+0.524 ns).
+  corner (+0.051 ns) and the FIFO macros' BIST read at the slow corner
+  (+0.525 ns).
 - The block is one flat level, so no flat timing across levels was run
   inside it, and no flat timing of a chip that holds it.
 - Only the static drop was checked, fed at landing points every 150 um. The
@@ -512,8 +563,11 @@ the check is loose there.
 Check on the current layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make check-views`` passed on release 1.1's layout (run 15, commit
-8b22c69) with 229 PASS lines and no failure, as on release 1.0's (run 12).
+``make check-views`` passed on release 1.2's layout (``make checks-1.2``,
+run 17, commit 359bc38) with 231 PASS lines and no failure, as on release
+1.1's (run 15, 229 lines) and release 1.0's (run 12). The spare gates' 765
+open outputs are counted apart from the drivers that the SPEF must
+annotate.
 The hand-off constraints gave every port group's worst setup and hold slack
 exactly as the project's did (88 comparisons, 0.00 ps). The models against
 the flat block:
@@ -527,24 +581,24 @@ the flat block:
      - least distance to a bound
    * - ``func``, slow
      - 22
-     - +87.6 to +315.0 ps
-     - 50.9 ps (``pass_out`` hold)
+     - +87.6 to +315.2 ps
+     - 51.0 ps (``pass_out`` hold)
    * - ``func``, fast
      - 22
      - +36.3 to +127.9 ps
-     - 20.9 ps (``bist_rdata`` hold)
+     - 21.6 ps (``bist_rdata`` hold)
    * - ``shift``, slow
      - 22
-     - +87.6 to +315.0 ps
-     - 50.9 ps (``pass_out`` hold)
+     - +87.6 to +315.2 ps
+     - 51.0 ps (``pass_out`` hold)
    * - ``shift``, fast
      - 22
      - +36.3 to +127.9 ps
-     - 20.9 ps (``bist_rdata`` hold)
+     - 21.6 ps (``bist_rdata`` hold)
 
 The comparisons are the same in both modes because every port group is
-constrained in both, with the shift budgets at 40% of 40 ns. With two
-threads, the models took 40 s, the constraints 2.8 minutes and the check
+constrained in both, with the shift budgets at 40% of 40 ns. On release
+1.1's views (run 15), with two threads, the models took 40 s, the constraints 2.8 minutes and the check
 5 minutes, most of it in the eight flat sessions; ``make check-views`` at
 four threads took 9.7 minutes.
 

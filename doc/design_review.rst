@@ -163,8 +163,10 @@ not covered yet.
      - Every spare scan flop and every new chain member takes a clock leaf
        and ``scan_enable`` and sits in a chain. The ECO writes its own
        stitch record.
-     - The ECO's scan shift, clock report and stitch checks on its routed
-       netlist; *open*: not run yet.
+     - ``make checks-1.2`` on release 1.2's routed netlist (run 17): scan
+       shift through all 16 chains against the ECO's stitch record
+       ``build/zel12/eco/scan_chains.txt``, the clock report (21,102 flops
+       timed), and the sign-off command's clock checks (21,116 clock pins).
    * - E2
      - Sizing the ECO by the free sites of release 1.1's rows, with spare
        groups and hold buffers added until they fill, passes the die but
@@ -173,8 +175,8 @@ not covered yet.
      - The cell-area goal of 2,451,000 um2, not the free sites, bounds the
        ECO: about 150 to 180 spare groups, and hold repaired only at the
        endpoints that fail.
-     - The goals check of the ECO's sign-off configuration; *open*: not run
-       yet.
+     - The goals check of ``signoff/zel_eco.toml`` (run 17: 2,446,270 um2
+       with 153 groups and 221 repair cells).
    * - E3
      - One register map cannot serve both releases. Release 1.1 skips
        address 5 and release 1.2 takes it as ``step_min``, so a stream that

@@ -190,16 +190,43 @@ check-floorplan: $(LAYOUT_DIR)/place/zel.odb
 	  --floorplan-record $(LAYOUT_DIR)/floorplan/floorplan.json
 
 # CONTINUOUS INTEGRATION
-# The early sign-off and the tests read the placed design, so placement comes first. The scan,
-# reset and pass-through checks then run again on the routed netlist.
+# The parts run side by side under one make. The sign-off command's RTL checks need no build;
+# the tests, the floorplan check and the early sign-off wait for placement; the routed checks,
+# the layout sign-off checks and the equivalence proof wait for the final netlist. The proof is
+# the longest part, so it is listed first. CI_JOBS = 3 keeps the peak below 16 GB: the layout
+# sign-off checks take 6.5 GB and the proof 5.3 GB.
+CI_JOBS ?= 3
+CI_OUT := $(BUILD_DIR)/signoff
+CI_PARTS := ci-equiv ci-rtl ci-layout ci-early ci-floorplan ci-tests ci-route ci-routed-checks
+
+.PHONY: $(CI_PARTS)
+
 ci:
-	$(MAKE) place check-floorplan
+	$(MAKE) -j $(CI_JOBS) --output-sync=target $(CI_PARTS)
+
+ci-rtl:
+	signoff run signoff/zel.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci-rtl
+
+ci-floorplan: check-floorplan
+
+ci-tests: $(LAYOUT_DIR)/place/zel.odb
 	python3 -m pytest tests
-	signoff run signoff/zel.toml --only lock,design,bench,coverage,mutants
-	signoff run signoff/zel.toml --early $(LAYOUT_DIR)/place/zel.def
-	$(MAKE) final check-route clock-report link-loop
+
+ci-early: $(LAYOUT_DIR)/place/zel.odb
+	signoff run signoff/zel.toml --early $(LAYOUT_DIR)/place/zel.def --out $(CI_OUT)/ci-early
+
+ci-route: check-route clock-report link-loop
+
+# The own checks take the routed netlist through their own variables, so they run in a make of
+# their own, which builds nothing.
+ci-routed-checks: $(LAYOUT_DIR)/final/zel.odb
 	$(MAKE) scan-check x-check passthrough-check $(ROUTED_CHECKS)
-	signoff run signoff/zel.toml --only placement,macros,grid,routing,antenna --out $(BUILD_DIR)/signoff/ci-layout
+
+ci-layout: $(LAYOUT_DIR)/final/zel.odb
+	signoff run signoff/zel.toml --only placement,macros,grid,routing,antenna --out $(CI_OUT)/ci-layout
+
+# The proof's stamp reads the final netlist, which has no rule of its own.
+ci-equiv: $(LAYOUT_DIR)/final/zel.odb
 	$(MAKE) equiv-layout
 
 # IR SOURCES

@@ -222,6 +222,8 @@ gate enables, at both RC corners), reports the clock figures and the link
 loop, runs the scan shift, four-state reset and pass-through checks on the
 routed netlist, runs the sign-off command's placement, macro, grid, routing
 and antenna checks on it, and proves the routed netlist equal to the RTL.
+These parts run side by side as their inputs are ready, three at a time
+(`CI_JOBS`), and each part's output is printed when it ends.
 
 `make digests` writes the SHA-256 digests of the routed DEF, the routed
 netlist and the GDS and compares them with `runs/layout.sha256`, the

@@ -34,7 +34,12 @@ FORCE:
 SYNTH_NETLIST := $(SYNTH_DIR)/zel_synth.v
 SYNTH_INPUTS := $(RTL_FILES) constraints/zel_func.sdc tools/synth.tcl
 
-synth: $(SYNTH_NETLIST)
+# The units build keeps each unit a module, only for the table of cells and area by unit. No
+# layout stage reads it, so it has a target of its own, which make synth builds and make ci
+# does not wait for.
+SYNTH_UNITS := $(SYNTH_DIR)/reports/unit_area.txt
+
+synth: $(SYNTH_NETLIST) $(SYNTH_UNITS)
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
 	$(call stamp_recipe,$(SYNTH_INPUTS),$(shell gatesyn --version) $(ZEL_BLACKBOX))
@@ -44,12 +49,16 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	rm -rf $(SYNTH_DIR)/stages
 	$(PIN) gatesyn tools/synth.tcl $(SYNTH_DIR) constraints/zel_func.sdc $(TOOL_THREADS) flat $(RTL_FILES) \
 	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
-	$(PIN) gatesyn tools/synth.tcl $(SYNTH_DIR) constraints/zel_func.sdc $(TOOL_THREADS) units $(RTL_FILES) \
-	  > $(SYNTH_DIR)/units.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/units.log; exit 1; }
-	python3 scripts/unit_area.py $(SYNTH_DIR)/reports/units_cells.txt > $(SYNTH_DIR)/reports/unit_area.txt
 	cp constraints/zel_func.sdc $(SYNTH_DIR)/zel_synth.sdc
 	grep -E 'FLOW-04[0-2]|PROOF-001' $(SYNTH_DIR)/synth.log
-	cat $(SYNTH_DIR)/reports/unit_area.txt
+
+$(SYNTH_UNITS): $(SYNTH_DIR)/inputs.sha256 | $(SYNTH_NETLIST)
+	rm -f $@
+	$(PIN) gatesyn tools/synth.tcl $(SYNTH_DIR) constraints/zel_func.sdc $(TOOL_THREADS) units $(RTL_FILES) \
+	  > $(SYNTH_DIR)/units.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/units.log; exit 1; }
+	python3 scripts/unit_area.py $(SYNTH_DIR)/reports/units_cells.txt > $@.new
+	mv $@.new $@
+	cat $@
 
 # EQUIVALENCE
 # $(call eqcheck_recipe,work folder,candidate netlist,held inputs,removed outputs)

@@ -174,3 +174,14 @@ standard-cell area as the run reports it, macros excluded unless stated.
      - 0 (router), 0 (kit deck)
      - as run 15; SIGNOFF PASS with the release bars and the record check; DEF, netlist and GDS
        equal byte for byte
+   * - :doc:`17-ci-time`
+     - 47c467f, 87f7981, 6509e5c
+     - CI timed step by step and whole; release 1.0 rebuilt to the final stage with its
+       equivalence proof; CI in parallel parts
+     - as run 15
+     - 0
+     - as run 15
+     - none
+     - 0 (router)
+     - as run 15; layout digests equal after the parallel CI; CI 38.9 to 26.5 minutes on four
+       cores

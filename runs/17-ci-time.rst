@@ -174,8 +174,10 @@ processes of the run. ``make digests`` on the same build gave the digests of
 minutes against 1.4 alone, and the proof 13.9 against 13.1.
 
 The units synthesis, which only counts cells by unit, now has a target of its own, so the flow
-no longer waits for it. It took 51 s of the 98 s synthesis step of the parallel run. CI was not
-timed again after this change.
+no longer waits for it. It took 51 s of the 98 s synthesis step of the parallel run. ``.ci/run`` on a clean clone of
+commit f726d5b passed in 28.7 minutes (1,720 s), with a peak of 11.4 GB. The other parts were
+slower in that run (the tests 5.4 minutes against 4.7, routing 3.0 against 2.3), so the saving
+is within the spread between runs on shared cores.
 
 Room for release 1.2
 --------------------

@@ -195,11 +195,17 @@ check-floorplan: $(LAYOUT_DIR)/place/zel.odb
 # the layout sign-off checks and the equivalence proof wait for the final netlist. The proof is
 # the longest part, so it is listed first. CI_JOBS = 3 keeps the peak below 16 GB: the layout
 # sign-off checks take 6.5 GB and the proof 5.3 GB.
-CI_JOBS ?= 3
+# Release 1.2, the layout that is released, is built from release 1.1's ECO stage and checked in
+# parts of its own, on cores of its own (CI_ECO_CPUS), so that its proof runs beside release
+# 1.1's; the two releases' parts together peak near 25 GB at CI_JOBS = 5.
+CI_JOBS ?= 5
+CI_ECO_CPUS ?= 4-7
 CI_OUT := $(BUILD_DIR)/signoff
-CI_PARTS := ci-equiv ci-rtl ci-layout ci-early ci-floorplan ci-tests ci-route ci-routed-checks
+CI_PARTS := ci-equiv ci-eco-equiv ci-rtl ci-eco-rtl ci-layout ci-eco-layout ci-early ci-floorplan \
+  ci-tests ci-route ci-routed-checks ci-eco-checks
+CI_ECO_MAKE = $(ECO_MAKE) TOOL_CPUS=$(CI_ECO_CPUS)
 
-.PHONY: $(CI_PARTS)
+.PHONY: $(CI_PARTS) ci-eco-build
 
 ci:
 	$(MAKE) -j $(CI_JOBS) --output-sync=target $(CI_PARTS)
@@ -229,6 +235,23 @@ ci-layout: $(LAYOUT_DIR)/final/zel.odb
 ci-equiv: $(LAYOUT_DIR)/final/zel.odb
 	$(MAKE) equiv-layout
 
+ci-eco-rtl: eco-copy
+	signoff run signoff/zel_eco.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci-eco-rtl
+
+ci-eco-build: $(LAYOUT_DIR)/eco/zel.odb eco-copy
+	$(MAKE) eco-netlist TOOL_CPUS=$(CI_ECO_CPUS)
+	$(CI_ECO_MAKE) final
+
+ci-eco-checks: ci-eco-build
+	$(CI_ECO_MAKE) check-route clock-report link-loop
+	$(CI_ECO_MAKE) scan-check x-check passthrough-check $(ECO_ROUTED_CHECKS)
+
+ci-eco-layout: ci-eco-build
+	signoff run signoff/zel_eco.toml --only placement,macros,grid,routing,antenna,frozen --out $(CI_OUT)/ci-eco-layout
+
+ci-eco-equiv: ci-eco-build
+	$(CI_ECO_MAKE) equiv-layout LAYOUT_NETLIST=$(ECO_LAYOUT_DIR)/final/zel_final.v
+
 # IR SOURCES
 # The chip's TopMetal2 landing points on the routed straps; sign-off compares them with the
 # committed signoff/zel.power.toml.
@@ -249,7 +272,7 @@ ECO_FILES = $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.a
 ECO_MAKE = $(MAKE) RELEASE=1.2 LAYOUT_DIR=$(ECO_LAYOUT_DIR) SYNTH_DIR=$(ECO_SYNTH_DIR) \
   BASE_LAYOUT_DIR=$(LAYOUT_DIR) BASE_SYNTH_NETLIST=$(SYNTH_NETLIST) RTL_FILES="$(ECO_FILES)"
 
-.PHONY: eco-copy eco-synth release-1.2
+.PHONY: eco-copy eco-synth eco-netlist release-1.2
 eco-copy: $(ECO_COPY)/design.json
 
 $(ECO_COPY)/inputs.sha256: FORCE
@@ -264,6 +287,10 @@ $(ECO_COPY)/design.json: $(ECO_COPY)/inputs.sha256
 
 eco-synth: eco-copy
 	$(MAKE) synth SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_FILES)"
+
+# The patched copy's flat netlist alone, without the units build
+eco-netlist: eco-copy
+	$(MAKE) $(ECO_SYNTH_DIR)/zel_synth.v SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_FILES)"
 
 # The routed release 1.2 before its views: the ECO stage, fill and GDS.
 release-1.2: eco eco-synth

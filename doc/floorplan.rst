@@ -452,3 +452,26 @@ nets again. It repairs failing hold endpoints only: asked for a margin of zero o
 repair also pads endpoints that meet hold narrowly, which on one layout added 948 buffers and
 took the wires off 912 nets with no endpoint failing. Fill and the final views follow in
 ``flow/finish.tcl``.
+
+Release 1.2 ECO and spare cells
+-------------------------------
+
+Release 1.2 is built by ``flow/release_eco.tcl`` on release 1.1's database after the ECO stage
+and before fill, and then takes the same fill and final views. Every cell of that database is
+locked while new cells are legalized and while the repairs run, and keeps its size; the script
+fails if one has moved, changed size or gone.
+
+- The change's 154 cells (30 scan flops and 124 gates) start at the mean place of the registers
+  and nets that they connect to, and are legalized into free sites.
+- New flops take a clock leaf of the free-running tree within 40 um, or a new leaf buffer that
+  copies the path from a parent net down to a leaf, so that every flop stays at the depth of
+  the others. They join the nearest chain of their clock ahead of the next flop's scan input,
+  and the ECO writes its own stitch record.
+- A load on an existing net takes the nearest net of that net's buffer tree with a free load
+  (the kit's fanout limit is 8), or a new buffer on it.
+- The spare groups lie on a 149 um grid over the core, off the macros by 12 um and off the
+  corridor; the pitch is the largest that gives at least 150 groups within the cell-area goal.
+  A spare flop takes the nearest clock leaf of ``clk_pix`` with a free load, behind a clock gate
+  or not, since the free-running tree has only about 60 free loads.
+- Repairs run on the global routes, at failing endpoints only and with no margin, and then the
+  touched nets are routed again.

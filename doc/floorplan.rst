@@ -470,7 +470,8 @@ fails if one has moved, changed size or gone.
 - A load on an existing net takes the nearest net of that net's buffer tree with a free load
   (the kit's fanout limit is 8), or a new buffer on it.
 - The spare groups lie on a 149 um grid over the core, off the macros by 12 um and off the
-  corridor; the pitch is the largest that gives at least 150 groups within the cell-area goal.
+  corridor; the pitch is the largest that gives at least the 150 groups of
+  ``eco/release-1.2.toml``, a number that the cell-area goal sets.
   A spare flop takes the nearest clock leaf of ``clk_pix`` with a free load, behind a clock gate
   or not, since the free-running tree has only about 60 free loads.
 - Repairs run on the global routes, at failing endpoints only and with no margin, and then the

@@ -373,16 +373,16 @@ These points were not checked, or hold the least margin:
 
 - The sign-off configuration leaves out the kit's extra DRC rules
   (``extra_rules = false``, as the command does for a release of over
-  10,000 cells). They were run once on release 1.0's layout (sign-off run
-  10, ``make drc-extra``, run 12): 862 rules, no marker. They were not run
-  on release 1.1's layout.
+  10,000 cells). They were run on release 1.2's GDS (``make
+  drc-extra-1.2``, run 19) and on release 1.0's (run 12): 862 rules, no
+  marker. They were not run on release 1.1's layout.
 - The block carries no metal fill, and its timing was signed off without
-  fill. The kit's density rules, run once on release 1.0's layout
-  (``make drc-density``, run 12; not run on release 1.1's), fail on the global minimum of every metal:
-  Metal1 32.2%, Metal2 17.5%, Metal3 22.1%, Metal4 21.5%, Metal5 12.5%
+  fill. The kit's density rules on release 1.2's GDS (``make
+  drc-density-1.2``, run 19) fail on the global minimum of every metal:
+  Metal1 32.3%, Metal2 17.7%, Metal3 23.2%, Metal4 21.3%, Metal5 14.8%
   against 35%, TopMetal1 8.4% and TopMetal2 0% against 25%; and on the
   minimum of 25% in 800 x 800 um windows on Metal2 (27 windows), Metal3
-  (23), Metal4 (20) and Metal5 (28). Activ (35.6%) and GatPoly (20.3%)
+  (20), Metal4 (19) and Metal5 (28). Activ (35.7%) and GatPoly (20.2%)
   pass, and no maximum is broken. The chip's fill must bring the block's
   area to these densities. Fill next to the block's wires adds coupling
   capacitance that its timing has not seen; the margins that it has

@@ -196,3 +196,14 @@ standard-cell area as the run reports it, macros excluded unless stated.
      - 0 (router)
      - as run 15; layout digests equal after the parallel CI; CI 38.9 to 26.5 minutes on four
        cores
+   * - :doc:`19-release-1.2-rebuild`
+     - 3041ee2
+     - releases 1.1 and 1.2: clean checkout, make signoff SIGNOFF_ARGS=--release, make digests
+       and digests-1.2; the kit's extra rules and density rules on release 1.2's GDS
+     - as runs 15 and 17
+     - 0
+     - as runs 15 and 17
+     - none
+     - 0 (router), 0 (kit deck), 0 of 862 extra rules; density fails without fill
+     - as runs 15 and 17; SIGNOFF PASS with the release bars for both; DEF, netlist and GDS of
+       both equal byte for byte

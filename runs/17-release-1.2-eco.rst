@@ -152,6 +152,26 @@ Four trials of the stage were stopped and read before this layout, each at the s
   ``load_slew22504``, ``fanout23604``, ``fanout26358``). The start cells are now locked around
   every repair as well as around each legalization.
 
+The new case against hand-made faults
+------------------------------------
+
+Each fault below was made in a copy of the patched RTL under ``build/faults/`` (not committed)
+and the bench's ``step_floor`` run alone was run on it with ``signoff run --only bench``. Each
+failed:
+
+.. code-block:: text
+
+   compare > for >=          BENCH FAIL 189451.2 ns: frame 1 word 0: got record ... step 599 ..., expected record ... step 598 ...
+   decode at address 4       BENCH FAIL 194118.1 ns: frame 1 word 120: got record ..., expected row marker y 3 n 120 ...
+   decode at address 6       BENCH FAIL 194118.1 ns: frame 1 word 120: got record ..., expected row marker y 3 n 120 ...
+   frame copy every cycle    BENCH FAIL 122887.8 ns: frame 0 word 933: got row marker y 6 n 210 ..., expected record ... step 538 ...
+
+A frame copy that follows the front's shadow every cycle fails where the floor changes with the
+previous frame's last candidates still in the lanes, which is what the case was built for. The
+unit tests of the filter (``tests/test_step_floor_rtl.py``, 20 tests and one listed expected
+failure) were each seen to fail on at least one of nine such faults in the compare, the frame
+copy's load and the register decode.
+
 The project's own checks
 ------------------------
 

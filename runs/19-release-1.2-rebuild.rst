@@ -123,3 +123,17 @@ little.
 
 No maximum density is broken. The chip's fill must bring the block's area to these densities,
 as the integration notes say.
+
+CI
+--
+
+``.ci/run`` on a clean clone of commit 8952b51, with an empty HOME and a bare PATH, alone on the
+machine, passed in 20.0 minutes (1,202 s). It built release 1.1 to the final stage and release
+1.2 from its ECO stage, and ran both releases' parts side by side: 300 unit and model tests and
+one listed expected failure, the sign-off command's lock, design, bench, coverage and mutant
+checks on each release's RTL (15 and 16 items of the bench), its early checks on the placed
+design, its placement, macro, grid, routing and antenna checks on both layouts and the frozen
+check on release 1.2's, the routed-design checks, clock figures and link loop (+2.289 and
++2.282 ns at the slow corner), scan shift, four-state reset and pass-through checks on both
+routed netlists, and the equivalence proofs of both routed netlists with their RTL. Run 18
+traced where the earlier 55.9 minutes could have gone.

@@ -33,7 +33,7 @@ registers whose next state changes (``u_contour.cap_valid[0]`` and ``[1]``). The
 those 32 registers were copied from the new synthesis down to register outputs and ports: 124
 gates copied, 11 found in the routed database with the same function and inputs and reused, and
 the synthesis' buffers left to the repair. The equivalence check of the routed netlist with the
-new synthesis (eqcheck through ``make equiv-layout``, and the sign-off command's equiv check,
+new synthesis (``make equiv-layout``, and the sign-off command's equiv check,
 20,949 of 20,949 registers' next states) proves that nothing else changed.
 
 What the ECO added
@@ -188,7 +188,7 @@ The project's own checks
 - scan shift through all 16 chains against the ECO's stitch record
   (``build/zel12/eco/scan_chains.txt``), four-state reset check and pass-through latency on the
   routed netlist and on the patched RTL, all PASS;
-- equivalence of the routed netlist with the patched RTL: ``No difference was found``.
+- equivalence of the routed netlist with the patched RTL (``make equiv-layout``): proved equal.
 
 Two builds of the ECO from the same start, one on CPUs 0 to 3 and one on 12 to 14, both at four
 threads, gave the same DEF, routed netlist and GDS; ``runs/layout-1.2.sha256`` holds their

@@ -55,6 +55,7 @@ set touched_nets {}
 set new_nets {}
 set used_cells {}
 set moved_clocks {}
+set used_flops {}
 
 proc metal_net {name} {
   set net [odb::dbNet_create [ord::get_db_block] $name]
@@ -105,14 +106,35 @@ proc metal_flop {cell register leaf} {
     metal_connect $cell CLK $leaf
   }
   lappend ::used_cells $inst
+  lappend ::used_flops [list $cell $register]
 }
 
 # EDITS
 global_route -start_incremental
 source $::env(ZEL_PATCH)
+
+# A used flop keeps its spare cell's name, since the cell stays as release 1.2 placed it; its
+# output net takes the register's name from the patched synthesis, so that the routed netlist
+# names each new register as the RTL does.
+set register_names [open $reports/register_names.txt w]
+foreach entry $used_flops {
+  lassign $entry cell register
+  regsub {\$_[A-Z0-9_]+$} $register {} q_name
+  set q_name [odb_name $q_name]
+  if {[$block findNet $q_name] ne "NULL"} {
+    error "$cell: a net $q_name exists already"
+  }
+  set q_net [[[find_cell $cell] findITerm Q] getNet]
+  if {$q_net eq "NULL"} {
+    error "$cell: no net on Q"
+  }
+  puts $register_names "$cell $register [$q_net getName] $q_name"
+  $q_net rename $q_name
+}
+close $register_names
 set touched_nets [lsort -unique $touched_nets]
 set used_cells [lsort -unique $used_cells]
-puts "patch: [llength $used_cells] spare cells, [llength $new_nets] new nets, [llength $moved_clocks] clock pins moved, [llength $touched_nets] nets touched"
+puts "patch: [llength $used_cells] spare cells, [llength $used_flops] of them flops, [llength $new_nets] new nets, [llength $moved_clocks] clock pins moved, [llength $touched_nets] nets touched"
 
 # Long new nets keep to the upper layers, with stubs down to the pins, so that no gate sees a
 # long run of lower metal: a diode would be an added cell.

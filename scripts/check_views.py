@@ -781,13 +781,25 @@ def run_sessions(sessions, jobs):
 
 
 def connected_pins(netlist):
-    """Instance pins that a net joins in a netlist; an open output (a spare cell's) is not among them."""
-    pins = set()
-    for name, body in re.findall(r"^\s*\w+\s+(\\\S+|\S+)\s*\((.*?)\);", read_text(netlist), re.S | re.M):
+    """Instance pins on a net that joins something else: another pin, a port or an assignment.
+    An open output (an unused spare cell's), or a driver whose every load a metal-only ECO took
+    away (a tie cell or a gate left in the base layers), carries no wire and no parasitics."""
+    text = read_text(netlist)
+    joined = {}
+    for name, body in re.findall(r"^\s*\w+\s+(\\\S+|\S+)\s*\((.*?)\);", text, re.S | re.M):
         name = name.lstrip("\\")
         for pin, net in re.findall(r"\.(\w+)\(\s*([^()]*?)\s*\)", body):
             if net:
-                pins.add(f"{name}/{pin}")
+                joined.setdefault(net.lstrip("\\"), []).append(f"{name}/{pin}")
+    outside = set()
+    for _, names in re.findall(r"^\s*(input|output|inout)\s+(?:\[[^]]*\]\s*)?([^;]*);", text, re.M):
+        outside.update(part.strip().lstrip("\\") for part in names.split(","))
+    for left, right in re.findall(r"^\s*assign\s+(\S+)\s*=\s*([^;]*?)\s*;", text, re.M):
+        outside.update(name.lstrip("\\") for name in (left, right))
+    pins = set()
+    for net, net_pins in joined.items():
+        if len(net_pins) > 1 or net in outside or re.sub(r"\[\d+\]$", "", net) in outside:
+            pins.update(net_pins)
     return pins
 
 
@@ -804,7 +816,7 @@ def check_annotation(report, args, work):
             listed = re.findall(r"^ (\S+/\S+)$", text, re.M)
             if len(listed) != sum(int(count) for count, _ in counts):
                 raise ValueError(f"annotation report in {folder} lists {len(listed)} pins for its counts")
-            # An output that no net joins carries no parasitics; it is counted apart.
+            # An output that no net joins to a load carries no parasitics; it is counted apart.
             open_outputs = [pin for pin in listed if pin.replace("\\", "") not in connected]
             unannotated = len(listed) - len(open_outputs)
             messages = message_lines(folder / "spef.txt")

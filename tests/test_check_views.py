@@ -376,6 +376,16 @@ def test_open_output_is_counted_apart(block, tmp_path):
     assert code == 0 and "0 drivers not fully annotated, 1 open outputs" in out, out
 
 
+def test_driver_without_load_is_counted_apart(block, tmp_path):
+    # A tie cell whose every load a metal-only ECO took away drives a net that joins nothing else.
+    def add_lone_tie(copy):
+        replace_in(copy / "views" / "zel_final.v", "endmodule", " sg13g2_tiehi spare_tiehi (.L_HI(spare_high));\nendmodule")
+        replace_in(copy / "views" / "zel_final_pg.v", "endmodule",
+                   " sg13g2_tiehi spare_tiehi (.L_HI(spare_high), .VDD(VDD), .VSS(VSS));\nendmodule")
+    code, out = run_check(block, tmp_path, "netlist", edit=add_lone_tie)
+    assert code == 0 and "0 drivers not fully annotated, 1 open outputs" in out, out
+
+
 # LIBERTY
 def test_models_pass(block, tmp_path):
     code, out = run_check(block, tmp_path, "liberty", corners="slow,fast")

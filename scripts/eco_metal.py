@@ -3,9 +3,11 @@
 cut: the fan-in cones of the registers that the patched synthesis adds, and of the registers
 whose next state the release changes, are copied from that synthesis down to nets that the
 routed database already carries. A net is found in the database by its function of the
-registers, macro outputs and ports that both netlists share, from a bit-parallel random
-simulation of both; the equivalence check of the routed netlist with the patched synthesis
-proves the result. The rest of each cone is written as plain Verilog for the synthesis to map
+registers, macro outputs and ports that both netlists share: from a bit-parallel random
+simulation of both, with sources at one-probabilities of 1/2, 1/16, 15/16, 1/4 and 3/4 (so that
+a wide OR or AND, nearly constant at 1/2, still tells nets apart), and with the same sources in
+both cones. The equivalence check of the routed netlist with the patched synthesis proves the
+result. The rest of each cone is written as plain Verilog for the synthesis to map
 onto the kinds of gate that the spare groups hold.
 
 assign: the mapped gates and the new registers go to free spare cells by kind, placed to keep
@@ -26,7 +28,9 @@ import numpy as np
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from eco_patch import BUFFER, OUTPUT_PINS, TIE, Netlist, plain  # noqa: E402
 
-WORDS = 8
+# Five blocks of eight 64-bit words: sources with a one-probability of 1/2, 1/16, 15/16, 1/4, 3/4
+BLOCK = 8
+WORDS = 5 * BLOCK
 LIBERTY_CELL = re.compile(r"^\s*cell\s*\(\s*\"?(\w+)\"?\s*\)", re.M)
 LIBERTY_PIN = re.compile(r"^\s*pin\s*\(\s*\"?(\w+)\"?\s*\)\s*\{(.*?)^\s*\}", re.M | re.S)
 LIBERTY_FUNCTION = re.compile(r"function\s*:\s*\"([^\"]*)\"")
@@ -334,14 +338,53 @@ class Simulation:
         self.functions = functions
         self.sources = sources
         self.values = {}
+        self.supports = {}
         self.ones = np.full(WORDS, np.uint64(0xFFFFFFFFFFFFFFFF))
 
     def source(self, key):
         if key not in self.sources:
             seed = int.from_bytes(hashlib.sha256(key.encode()).digest()[:8], "little")
             rng = np.random.default_rng(seed)
-            self.sources[key] = rng.integers(0, 2 ** 64, WORDS, dtype=np.uint64)
+            a, b, c, d = (rng.integers(0, 2 ** 64, BLOCK, dtype=np.uint64) for _ in range(4))
+            self.sources[key] = np.concatenate([a, a & b & c & d, a | b | c | d, a & b, a | b])
         return self.sources[key]
+
+    def support(self, net):
+        """The sources (registers, macro outputs, ports) that a net's cone reaches."""
+        net = self.netlist.aliases.get(net, net)
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.supports:
+                stack.pop()
+                continue
+            if current in ("1'b0", "1'h0", "1'b1", "1'h1"):
+                self.supports[current] = frozenset()
+                stack.pop()
+                continue
+            if current not in self.netlist.driver:
+                self.supports[current] = frozenset([f"port {current}"])
+                stack.pop()
+                continue
+            name, pin = self.netlist.driver[current]
+            cell, pins = self.netlist.cells[name]
+            if TIE.match(cell):
+                self.supports[current] = frozenset()
+                stack.pop()
+                continue
+            if cell not in self.functions or "CLK" in pins:
+                key = f"register {name}" if self.netlist.is_register(name) or pin == "Q_N" else f"output {name} {pin}"
+                self.supports[current] = frozenset([key])
+                stack.pop()
+                continue
+            inputs = [self.netlist.aliases.get(pins.get(p, "1'b0"), pins.get(p, "1'b0")) for p in self.functions[cell][0]]
+            pending = [net_in for net_in in inputs if net_in not in self.supports]
+            if pending:
+                stack.extend(pending)
+                continue
+            self.supports[current] = frozenset().union(*(self.supports[net_in] for net_in in inputs))
+            stack.pop()
+        return self.supports[net]
 
     def value(self, net):
         stack = [net]
@@ -434,6 +477,7 @@ def cut(args):
     boundary = {}
     gates = {}
     constants = {}
+    rejected = []
 
     def visit(net):
         net = new.aliases.get(net, net)
@@ -450,8 +494,14 @@ def cut(args):
                 boundary[net] = {"kind": "register", "register": name, "pin": pin}
                 return
         if key in index:
-            boundary[net] = {"kind": "database", "nets": index[key]}
-            return
+            # A database net of the same values stands for the net only if its cone reads the
+            # same sources.
+            support = new_simulation.support(net)
+            nets = [candidate for candidate in index[key] if base_simulation.support(candidate) == support]
+            rejected.extend(candidate for candidate in index[key] if candidate not in nets)
+            if nets:
+                boundary[net] = {"kind": "database", "nets": nets}
+                return
         if net not in new.driver:
             raise SystemExit(f"{net}: a port or undriven net that the database does not carry")
         name, pin = new.driver[net]
@@ -510,10 +560,12 @@ def cut(args):
         "targets": [dict(target, port=f"out_{position}") for position, target in enumerate(targets)],
         "copied_gates": len(gates),
         "constants": len(constants),
+        "rejected_for_sources": sorted(set(rejected)),
     }
     (args.out_dir / "eco_cut.json").write_text(json.dumps(record, indent=1) + "\n")
     print(f"new registers {len(added)}, changed registers {len(changed)}, gates to map {len(gates)}, "
-          f"database nets taken {len(boundary) - len(added)}")
+          f"database nets taken {len(boundary) - len(added)}, database nets of equal values but other sources "
+          f"{len(set(rejected))}")
 
 
 # ASSIGNMENT

@@ -144,7 +144,7 @@ $(LAYOUT_DIR)/eco/zel.odb: $(LAYOUT_DIR)/eco/inputs.sha256
 	    ZEL_COSTING=$(METAL_DIR)/costing_$$corner.csv $(LAYOUT_TOOL) -log $(METAL_DIR)/costing_$$corner.log \
 	    flow/metal_timing.tcl > /dev/null || exit 1; \
 	done
-	python3 scripts/eco_metal.py assign --cut-dir $(METAL_DIR) --base $(BASE_LAYOUT_DIR)/final/zel_final.v \
+	$(PIN) python3 scripts/eco_metal.py assign --jobs $(TOOL_THREADS) --cut-dir $(METAL_DIR) --base $(BASE_LAYOUT_DIR)/final/zel_final.v \
 	  --def $(BASE_LAYOUT_DIR)/final/zel.def --config eco/release-1.3.toml --liberty $(CELL_LIB) \
 	  --costing $(METAL_DIR)/costing_slow.csv --fast-costing $(METAL_DIR)/costing_fast.csv \
 	  --out $(METAL_DIR)/patch.tcl > $(METAL_DIR)/assign.log
@@ -229,17 +229,20 @@ check-floorplan: $(LAYOUT_DIR)/place/zel.odb
 # the layout sign-off checks and the equivalence proof wait for the final netlist. The proof is
 # the longest part, so it is listed first. CI_JOBS = 3 keeps the peak below 16 GB: the layout
 # sign-off checks take 6.5 GB and the proof 5.3 GB.
-# Release 1.2, the layout that is released, is built from release 1.1's ECO stage and checked in
-# parts of its own, on cores of its own (CI_ECO_CPUS), so that its proof runs beside release
-# 1.1's; the two releases' parts together peak near 25 GB at CI_JOBS = 5.
+# Release 1.3, the layout that is released, is built from release 1.2's final database, which is
+# built from release 1.1's ECO stage; release 1.2's and 1.3's tools run on cores of their own
+# (CI_ECO_CPUS), so that release 1.3's proof and layout checks run beside release 1.1's.
+# Release 1.2 gets its build and its own routed checks here; its proof and its sign-off checks
+# run in make signoff.
 CI_JOBS ?= 5
 CI_ECO_CPUS ?= 4-7
 CI_OUT := $(BUILD_DIR)/signoff
-CI_PARTS := ci-equiv ci-eco-equiv ci-rtl ci-eco-rtl ci-layout ci-eco-layout ci-early ci-floorplan \
-  ci-tests ci-route ci-routed-checks ci-eco-checks
+CI_PARTS := ci-equiv ci-metal-equiv ci-rtl ci-metal-rtl ci-layout ci-metal-layout ci-metal-frozen \
+  ci-early ci-floorplan ci-tests ci-route ci-routed-checks ci-eco-checks ci-metal-checks
 CI_ECO_MAKE = $(ECO_MAKE) TOOL_CPUS=$(CI_ECO_CPUS)
+CI_METAL_MAKE = $(ECO13_MAKE) TOOL_CPUS=$(CI_ECO_CPUS)
 
-.PHONY: $(CI_PARTS) ci-eco-build
+.PHONY: $(CI_PARTS) ci-eco-build ci-metal-netlist ci-metal-build
 
 ci:
 	$(MAKE) -j $(CI_JOBS) --output-sync=target $(CI_PARTS)
@@ -269,9 +272,6 @@ ci-layout: $(LAYOUT_DIR)/final/zel.odb
 ci-equiv: $(LAYOUT_DIR)/final/zel.odb
 	$(MAKE) equiv-layout
 
-ci-eco-rtl: eco-copy
-	signoff run signoff/zel_eco.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci-eco-rtl
-
 ci-eco-build: $(LAYOUT_DIR)/eco/zel.odb eco-copy
 	$(MAKE) eco-netlist TOOL_CPUS=$(CI_ECO_CPUS)
 	$(CI_ECO_MAKE) final
@@ -280,11 +280,28 @@ ci-eco-checks: ci-eco-build
 	$(CI_ECO_MAKE) check-route clock-report link-loop
 	$(CI_ECO_MAKE) scan-check x-check passthrough-check $(ECO_ROUTED_CHECKS)
 
-ci-eco-layout: ci-eco-build
-	signoff run signoff/zel_eco.toml --only placement,macros,grid,routing,antenna,frozen --out $(CI_OUT)/ci-eco-layout
+# Release 1.3: the patched copy's netlist is synthesized while release 1.1 is built.
+ci-metal-rtl: eco13-copy
+	signoff run signoff/zel_metal.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci-metal-rtl
 
-ci-eco-equiv: ci-eco-build
-	$(CI_ECO_MAKE) equiv-layout LAYOUT_NETLIST=$(ECO_LAYOUT_DIR)/final/zel_final.v
+ci-metal-netlist: eco13-copy
+	$(MAKE) eco13-netlist TOOL_CPUS=$(CI_ECO_CPUS)
+
+ci-metal-build: ci-eco-build ci-metal-netlist
+	$(CI_METAL_MAKE) final
+
+ci-metal-checks: ci-metal-build
+	$(CI_METAL_MAKE) check-route clock-report link-loop
+	$(CI_METAL_MAKE) scan-check x-check passthrough-check $(ECO13_ROUTED_CHECKS)
+
+ci-metal-layout: ci-metal-build
+	signoff run signoff/zel_metal.toml --only placement,macros,grid,routing,antenna --out $(CI_OUT)/ci-metal-layout
+
+ci-metal-frozen: ci-metal-build
+	signoff run signoff/zel_metal.toml --only frozen --out $(CI_OUT)/ci-metal-frozen
+
+ci-metal-equiv: ci-metal-build
+	$(CI_METAL_MAKE) equiv-layout LAYOUT_NETLIST=$(ECO13_LAYOUT_DIR)/final/zel_final.v
 
 # IR SOURCES
 # The chip's TopMetal2 landing points on the routed straps; sign-off compares them with the

@@ -24,6 +24,7 @@ flop = "sg13g2_sdfrbpq_1"
 [assign]
 fanout_limit = 8
 seed = 13
+restarts = 8
 moves = 20000
 rounds = 3
 clock_weight = 3.0

@@ -17,6 +17,7 @@ import argparse
 import csv
 import hashlib
 import json
+import multiprocessing
 import os
 import re
 import sys
@@ -569,6 +570,13 @@ def cut(args):
 
 
 # ASSIGNMENT
+
+_RESTART = None
+
+
+def _run_restart(restart):
+    return _RESTART(restart)
+
 
 COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+(?:\+\s+(?:SOURCE|WEIGHT)\s+\S+\s+)*\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", re.M)
 # Each function that the mapping gives, and the spare kinds that can take it: an inverter is a
@@ -1127,24 +1135,46 @@ def assign(args):
         placement.place(name, min(free, key=lambda index: (abs(slots[index][2] - x) + abs(slots[index][3] - y), index)))
     if os.environ.get("ECO_DEBUG"):
         print("start cost", placement.cost())
-    for round_index in range(int(settings["rounds"])):
+
+    # Annealing from the same start with several seeds, each in a process of its own; the
+    # result with the best worst slack of the path model is kept (then the lower cost). The
+    # choice does not depend on the number of processes.
+    def anneal_from_start(restart):
+        placement.rng = np.random.default_rng(int(settings["seed"]) + restart)
+        for round_index in range(int(settings["rounds"])):
+            settle(placement)
+            if os.environ.get("ECO_DEBUG"):
+                print("restart", restart, "round", round_index, "cost", placement.cost())
+            placement.anneal(int(settings["moves"]), float(settings["reach_um"]),
+                             float(settings["start_temperature"]), float(settings["end_temperature"]), timing_cost)
+            if os.environ.get("ECO_DEBUG"):
+                slacks = sorted(timing.evaluate(placement, flop_clock))
+                print("restart", restart, "round", round_index, "worst slacks",
+                      [(round(float(s), 2), r) for s, r in slacks[:5]])
+                for worst_slack, worst_register in slacks[:3]:
+                    step = load_source.get((worst_register, "D"))
+                    print("  path to", worst_register)
+                    while step is not None and step in timing.trace:
+                        worst, at, sl, load, kind = timing.trace[step]
+                        print("   ", step, kind, placement.point(step[1]),
+                              f"arrival {at:.2f} slew {sl:.2f} load {load * 1000:.0f} fF")
+                        step = worst
+                    print("   ", step, costing.get(step[1]) if step else None)
         settle(placement)
-        if os.environ.get("ECO_DEBUG"):
-            print("round", round_index, "cost", placement.cost())
-        placement.anneal(int(settings["moves"]), float(settings["reach_um"]),
-                         float(settings["start_temperature"]), float(settings["end_temperature"]), timing_cost)
-        if os.environ.get("ECO_DEBUG"):
-            slacks = sorted(timing.evaluate(placement, flop_clock))
-            print("round", round_index, "worst slacks", [(round(float(s), 2), r) for s, r in slacks[:5]])
-            for worst_slack, worst_register in slacks[:3]:
-                step = load_source.get((worst_register, "D"))
-                print("  path to", worst_register)
-                while step is not None and step in timing.trace:
-                    worst, at, sl, load, kind = timing.trace[step]
-                    print("   ", step, kind, placement.point(step[1]),
-                          f"arrival {at:.2f} slew {sl:.2f} load {load * 1000:.0f} fF")
-                    step = worst
-                print("   ", step, costing.get(step[1]) if step else None)
+        worst = min(slack for slack, register in timing.evaluate(placement, flop_clock))
+        return restart, float(worst), float(placement.cost() + timing_cost(placement)), dict(placement.where)
+
+    restarts = int(settings["restarts"])
+    global _RESTART
+    _RESTART = anneal_from_start
+    with multiprocessing.get_context("fork").Pool(min(args.jobs, restarts)) as pool:
+        results = pool.map(_run_restart, range(restarts))
+    for restart, worst, cost, where in results:
+        print(f"restart {restart}: worst slack of the path model {worst:.2f} ns, cost {cost:.0f}")
+    restart, worst, cost, where = max(results, key=lambda result: (round(result[1], 3), -result[2], -result[0]))
+    print(f"kept restart {restart}")
+    placement.where = dict(where)
+    placement.taken = {slot: name for name, slot in where.items()}
     settle(placement)
     if os.environ.get("ECO_DEBUG"):
         costs = sorted(((placement.net_cost(i), i) for i in range(len(nets))), reverse=True)
@@ -1401,6 +1431,7 @@ def main():
     step.add_argument("--costing", required=True, type=Path, help="the start's timing at the joins, slow corner")
     step.add_argument("--fast-costing", required=True, type=Path, help="the same at the fast corner")
     step.add_argument("--out", required=True, type=Path, help="Tcl of the connections")
+    step.add_argument("--jobs", type=int, default=1, help="processes for the annealing restarts")
     step = commands.add_parser("points")
     step.add_argument("--cut-dir", required=True, type=Path)
     step.add_argument("--base", required=True)

@@ -1136,42 +1136,45 @@ def assign(args):
     if os.environ.get("ECO_DEBUG"):
         print("start cost", placement.cost())
 
-    # Annealing from the same start with several seeds, each in a process of its own; the
-    # result with the best worst slack of the path model is kept (then the lower cost). The
-    # choice does not depend on the number of processes.
-    def anneal_from_start(restart):
+    # Annealing in two stages, each run in a fresh process forked from this one, so that the
+    # result does not depend on the number of processes: first from the same start with several
+    # seeds, then again from each of the best half of those results with new seeds. The result
+    # with the best worst slack of the path model is kept (then the lower cost).
+    def anneal_from(task):
+        restart, where = task
+        if where is not None:
+            placement.where = dict(where)
+            placement.taken = {slot: name for name, slot in where.items()}
         placement.rng = np.random.default_rng(int(settings["seed"]) + restart)
         for round_index in range(int(settings["rounds"])):
             settle(placement)
-            if os.environ.get("ECO_DEBUG"):
-                print("restart", restart, "round", round_index, "cost", placement.cost())
             placement.anneal(int(settings["moves"]), float(settings["reach_um"]),
                              float(settings["start_temperature"]), float(settings["end_temperature"]), timing_cost)
             if os.environ.get("ECO_DEBUG"):
                 slacks = sorted(timing.evaluate(placement, flop_clock))
-                print("restart", restart, "round", round_index, "worst slacks",
+                print("restart", restart, "round", round_index, "cost", placement.cost(), "worst slacks",
                       [(round(float(s), 2), r) for s, r in slacks[:5]])
-                for worst_slack, worst_register in slacks[:3]:
-                    step = load_source.get((worst_register, "D"))
-                    print("  path to", worst_register)
-                    while step is not None and step in timing.trace:
-                        worst, at, sl, load, kind = timing.trace[step]
-                        print("   ", step, kind, placement.point(step[1]),
-                              f"arrival {at:.2f} slew {sl:.2f} load {load * 1000:.0f} fF")
-                        step = worst
-                    print("   ", step, costing.get(step[1]) if step else None)
         settle(placement)
         worst = min(slack for slack, register in timing.evaluate(placement, flop_clock))
         return restart, float(worst), float(placement.cost() + timing_cost(placement)), dict(placement.where)
 
+    def ranked(results):
+        return sorted(results, key=lambda result: (-round(result[1], 3), result[2], result[0]))
+
     restarts = int(settings["restarts"])
     global _RESTART
-    _RESTART = anneal_from_start
-    with multiprocessing.get_context("fork").Pool(min(args.jobs, restarts)) as pool:
-        results = pool.map(_run_restart, range(restarts))
-    for restart, worst, cost, where in results:
+    _RESTART = anneal_from
+    context = multiprocessing.get_context("fork")
+    with context.Pool(min(args.jobs, restarts), maxtasksperchild=1) as pool:
+        first = pool.map(_run_restart, [(restart, None) for restart in range(restarts)])
+    for restart, worst, cost, where in first:
         print(f"restart {restart}: worst slack of the path model {worst:.2f} ns, cost {cost:.0f}")
-    restart, worst, cost, where = max(results, key=lambda result: (round(result[1], 3), -result[2], -result[0]))
+    best = ranked(first)[:max(1, restarts // 2)]
+    with context.Pool(min(args.jobs, len(best)), maxtasksperchild=1) as pool:
+        second = pool.map(_run_restart, [(restarts + restart, where) for restart, worst, cost, where in best])
+    for (start, *_), (restart, worst, cost, where) in zip(best, second):
+        print(f"restart {restart} from {start}: worst slack of the path model {worst:.2f} ns, cost {cost:.0f}")
+    restart, worst, cost, where = ranked(first + second)[0]
     print(f"kept restart {restart}")
     placement.where = dict(where)
     placement.taken = {slot: name for name, slot in where.items()}

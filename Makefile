@@ -444,6 +444,16 @@ spare-table-1.3: release-1.3
 picture-1.3: release-1.3
 	$(ECO13_MAKE) picture-final
 
+# The timing models of release 1.3's hand-off views against release 1.2's, pin by pin and arc by arc
+.PHONY: views-1.2 compare-models-1.3
+views-1.2: release-1.2
+	$(ECO_MAKE) views
+
+compare-models-1.3: views-1.2 release-1.3
+	$(ECO13_MAKE) views
+	python3 scripts/compare_models.py $(ECO_LAYOUT_DIR)/views $(ECO13_LAYOUT_DIR)/views \
+	  --out $(ECO13_LAYOUT_DIR)/final/models_compared.csv
+
 # The masks that release 1.3 changes against release 1.2: the check fails if a layer below
 # Metal1 changed.
 gds-compare-1.3: release-1.3

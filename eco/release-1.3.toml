@@ -42,6 +42,10 @@ uncertainty_ns = 0.268
 clock_margin_ns = 0.15
 slack_goal_ns = 0.8
 timing_weight = 2000.0
+# Slew at a new net's driver: the goal leaves margin below the Liberty limit (2.507 ns at the slow
+# corner), and each ns above it costs as a ns of slack below the slack goal
+slew_goal_ns = 1.5
+slew_weight = 1.0
 hold_margin_ns = 0.08
 clock_branch_ns_per_um = 0.0003
 clock_reach_um = 400.0

@@ -311,6 +311,10 @@ class PathTiming:
             slew[driver] = evaluate_fit(fit_slew, sharpest, load)
             self.trace[driver] = (worst, arrival[driver], slew[driver], load, spare_kind)
 
+        # Each new net's slew at its driver above the goal, summed: a weak spare gate on a long
+        # wire breaks the Liberty's transition limit at its far loads
+        goal = float(self.settings["slew_goal_ns"])
+        self.slew_excess = sum(max(0.0, value - goal) for value in slew.values())
         slacks = []
         period = float(self.settings["period_ns"]) - float(self.settings["uncertainty_ns"])
         for target in self.record["targets"]:
@@ -1035,6 +1039,7 @@ def assign(args):
     flop_clock = {register: min(clock_arrival.values()) for register in record["added"]}
     slack_goal = float(settings["slack_goal_ns"])
     timing_weight = float(settings["timing_weight"])
+    slew_weight = float(settings["slew_weight"])
 
     def timing_cost(placement):
         matched = match_leaves(placement)
@@ -1049,7 +1054,8 @@ def assign(args):
                 stranded += 1.0 + min(abs(leaves[net]["x"] - x) + abs(leaves[net]["y"] - y)
                                       for net in leaves if left[net] > 0) / 100.0
         slacks = timing.evaluate(placement, flop_clock)
-        return timing_weight * (sum(max(0.0, slack_goal - slack) for slack, register in slacks) + 10.0 * stranded)
+        return timing_weight * (sum(max(0.0, slack_goal - slack) for slack, register in slacks) + 10.0 * stranded
+                                + slew_weight * timing.slew_excess)
 
     def match_leaves(placement):
         """Each new flop to a free load of a leaf within reach: cheapest pairs first, then
@@ -1156,6 +1162,8 @@ def assign(args):
                       [(round(float(s), 2), r) for s, r in slacks[:5]])
         settle(placement)
         worst = min(slack for slack, register in timing.evaluate(placement, flop_clock))
+        # A slew above the goal counts against the worst slack, ns for ns
+        worst -= timing.slew_excess
         return restart, float(worst), float(placement.cost() + timing_cost(placement)), dict(placement.where)
 
     def ranked(results):
@@ -1168,16 +1176,20 @@ def assign(args):
     with context.Pool(min(args.jobs, restarts), maxtasksperchild=1) as pool:
         first = pool.map(_run_restart, [(restart, None) for restart in range(restarts)])
     for restart, worst, cost, where in first:
-        print(f"restart {restart}: worst slack of the path model {worst:.2f} ns, cost {cost:.0f}")
+        print(f"restart {restart}: worst slack of the path model less slew excess {worst:.2f} ns, cost {cost:.0f}")
     best = ranked(first)[:max(1, restarts // 2)]
     with context.Pool(min(args.jobs, len(best)), maxtasksperchild=1) as pool:
         second = pool.map(_run_restart, [(restarts + restart, where) for restart, worst, cost, where in best])
     for (start, *_), (restart, worst, cost, where) in zip(best, second):
-        print(f"restart {restart} from {start}: worst slack of the path model {worst:.2f} ns, cost {cost:.0f}")
+        print(f"restart {restart} from {start}: worst slack of the path model less slew excess {worst:.2f} ns, "
+              f"cost {cost:.0f}")
     restart, worst, cost, where = ranked(first + second)[0]
     print(f"kept restart {restart}")
     placement.where = dict(where)
     placement.taken = {slot: name for name, slot in where.items()}
+    settle(placement)
+    timing.evaluate(placement, flop_clock)
+    print(f"path model: slew excess above {float(settings['slew_goal_ns']):.2f} ns {timing.slew_excess:.2f} ns")
     settle(placement)
     if os.environ.get("ECO_DEBUG"):
         costs = sorted(((placement.net_cost(i), i) for i in range(len(nets))), reverse=True)

@@ -17,6 +17,10 @@ MAX_LENGTH = 2000
 # Cells that a chain may pass through between two flops, and their output pins
 PASS_CELLS = re.compile(r"^sg13g2_(buf|clkbuf|dlygate\w*)_\d+$")
 INVERT_CELLS = re.compile(r"^sg13g2_(inv|clkinv)_\d+$")
+# A MUX2 whose select a tie cell holds passes the input it selects: a metal-only ECO delays a
+# scan input for hold with spare muxes
+MUX_CELLS = re.compile(r"^sg13g2_mux2_\d+$")
+TIE_CELLS = {"sg13g2_tielo": 0, "sg13g2_tiehi": 1}
 OUTPUT_PINS = {"Q", "Q_N", "X", "Y", "GCLK", "L_HI", "L_LO"}
 
 
@@ -109,6 +113,13 @@ class Design:
                 return None
         return None
 
+    def tied(self, inst, pin):
+        """0 or 1 where a tie cell drives the pin's net, else None."""
+        source = self.driver(self.net_of.get((inst, pin)))
+        if source is None or source[0] == "PIN":
+            return None
+        return TIE_CELLS.get(self.masters.get(source[0], ""))
+
     def scan_sinks(self, net, chain):
         """Scan inputs and scan_out pins reached from a net through buffers and inverters."""
         found = []
@@ -135,6 +146,10 @@ class Design:
                     output = self.net_of.get((inst, "Y"))
                     if output is not None:
                         stack.append((output, parity ^ 1))
+                elif pin in ("A0", "A1") and MUX_CELLS.match(master) and self.tied(inst, "S") == int(pin[1]):
+                    output = self.net_of.get((inst, "X"))
+                    if output is not None:
+                        stack.append((output, parity))
         return found
 
 

@@ -191,3 +191,33 @@ def test_passthrough_fails_on_reset_stage(placed):
     code, log = run("passthrough_netlist.py", "--netlist", netlist, "--work", BUILD / "pass_reset" / "run")
     assert code != 0, log
     assert re.search(r"rst_pix_n [1-9]\d*, rst_fab_n \d+, both \d+, mismatches [1-9]", log), log
+
+
+# SCAN TRACE THROUGH A HOLD MUX
+# A metal-only ECO delays a spare flop's scan input with spare muxes whose select is tied low.
+
+def hold_mux_design(select_driver, scan_pin):
+    masters = {"ff_a": "sg13g2_sdfrbpq_1", "ff_b": "sg13g2_sdfrbpq_1", "mux": "sg13g2_mux2_1",
+               "tie": select_driver, "other": "sg13g2_nand2_1"}
+    nets = {
+        "a_q": [("ff_a", "Q"), ("mux", scan_pin)],
+        "sel": [("tie" if select_driver != "sg13g2_nand2_1" else "other", "L_LO" if "tie" in select_driver else "Y"),
+                ("mux", "S")],
+        "delayed": [("mux", "X"), ("ff_b", "SCD")],
+    }
+    return scan_shift.Design(masters, nets)
+
+
+def test_scan_trace_passes_a_mux_held_on_its_input():
+    design = hold_mux_design("sg13g2_tielo", "A0")
+    assert design.scan_sinks("a_q", 0) == [("ff_b", "SCD", 0)]
+
+
+def test_scan_trace_stops_at_a_mux_held_on_its_other_input():
+    design = hold_mux_design("sg13g2_tielo", "A1")
+    assert design.scan_sinks("a_q", 0) == []
+
+
+def test_scan_trace_stops_at_a_mux_whose_select_is_logic():
+    design = hold_mux_design("sg13g2_nand2_1", "A0")
+    assert design.scan_sinks("a_q", 0) == []

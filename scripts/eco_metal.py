@@ -257,6 +257,9 @@ class PathTiming:
             members = [point(name) for name, pin in self.loads.get(driver, [])]
             members += [self.places[register][1:3] for register in self.fixed_loads.get(driver, [])]
             members.append(point(origin))
+            # A new flop's output keeps its spare flop's scan link to the next flop of its chain
+            if driver[0] == "input" and origin in placement.where:
+                members += self.scan_points.get(self.slots[placement.where[origin]][0], [])
             xs = [x for x, y in members]
             ys = [y for x, y in members]
             return max(xs) - min(xs) + max(ys) - min(ys)
@@ -1036,6 +1039,13 @@ def assign(args):
                               costing.get(("slack", net), 10.0)) for net in entry["nets"]]
     timing = PathTiming(settings, fits, {}, gates, loads, fixed_loads, load_source, record, costing,
                         copy_points, places, slots)
+    # The base loads of each spare flop's output: the scan input of the next flop of its chain
+    timing.scan_points = {}
+    for slot in slots:
+        if slot[1] == "flop":
+            q_net = base.cells[slot[0]][1].get("Q")
+            timing.scan_points[slot[0]] = [places[name][1:3] for name, pin in base.loads.get(q_net, [])
+                                           if name in places]
     flop_clock = {register: min(clock_arrival.values()) for register in record["added"]}
     slack_goal = float(settings["slack_goal_ns"])
     timing_weight = float(settings["timing_weight"])

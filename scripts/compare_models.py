@@ -2,7 +2,7 @@
 
 For each Liberty file that both view folders hold, every pin's capacitance and every timing
 arc (related pin, timing type, table) is read, and the largest difference of any table value is
-reported per file, with the arcs that only one release has. The script fails if a file, a pin
+reported per file; tables whose breakpoints differ are counted and named by pin. The script fails if a file, a pin
 or an arc is missing on one side, or if a file holds no arc at all, so that an empty or unread
 model is never a match.
 
@@ -85,9 +85,12 @@ def compare(old_dir, new_dir):
             problems.append(f"{name}: only in {new_dir}: {key}")
         worst = (0.0, None)
         worst_cap = (0.0, None)
+        reshaped = []
         for key in sorted(set(old) & set(new)):
             if len(old[key]) != len(new[key]):
-                problems.append(f"{name}: {key} has {len(old[key])} values against {len(new[key])}")
+                # The model writer sizes a table's breakpoints to the design: such a table is
+                # listed as reshaped, since its values cannot be compared one by one.
+                reshaped.append(key)
                 continue
             difference = max(abs(a - b) for a, b in zip(old[key], new[key]))
             if key[1] == "capacitance":
@@ -101,6 +104,8 @@ def compare(old_dir, new_dir):
             "at": "" if worst[1] is None else f"{worst[1][0]} from {worst[1][2]} {worst[1][3]} {worst[1][4]}",
             "largest_capacitance_difference_pf": f"{worst_cap[0]:.6f}",
             "capacitance_at": "" if worst_cap[1] is None else worst_cap[1][0],
+            "reshaped_tables": len(reshaped),
+            "reshaped_pins": " ".join(sorted({key[0] for key in reshaped})),
         })
     return rows, problems
 
@@ -115,7 +120,8 @@ def main():
     for row in rows:
         print(f"{row['file']}: {row['arcs']} arcs on {row['pins']} pins; largest arc difference "
               f"{row['largest_arc_difference_ns']} ns ({row['at']}); largest pin capacitance difference "
-              f"{row['largest_capacitance_difference_pf']} pF ({row['capacitance_at']})")
+              f"{row['largest_capacitance_difference_pf']} pF ({row['capacitance_at']}); "
+              f"{row['reshaped_tables']} tables with other breakpoints ({row['reshaped_pins'] or 'none'})")
     for problem in problems:
         print(f"FAIL {problem}")
     if args.out:

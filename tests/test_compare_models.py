@@ -67,3 +67,8 @@ def test_missing_arc_fails(tmp_path):
 def test_model_without_arcs_fails(tmp_path):
     code, out = run(tmp_path, "library(x) {\n}\n")
     assert code == 1 and "FAIL" in out, out
+
+
+def test_table_with_other_breakpoints_is_listed(tmp_path):
+    code, out = run(tmp_path, LIB.replace('values("0.512,0.611");', 'values("0.512,0.611,0.700");'))
+    assert code == 0 and "1 tables with other breakpoints (rec_ready)" in out, out

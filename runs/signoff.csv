@@ -31,3 +31,19 @@ zel_eco,setup_slack_ns,0.524582
 zel_eco,synth_cells,108312
 zel_eco,timed_endpoints,89051
 zel_eco,wire_length_um,8.69811e+06
+zel_metal,bench_cycles,48015
+zel_metal,bench_pixel_rate_mpps,224
+zel_metal,bench_record_overflows,0
+zel_metal,cell_area_um2,2.44627e+06
+zel_metal,core_area_um2,5.27039e+06
+zel_metal,die_area_um2,5.34217e+06
+zel_metal,excepted_endpoints,2066
+zel_metal,exceptions,12
+zel_metal,hold_slack_ns,0.049674
+zel_metal,max_delays_ns,13.392
+zel_metal,period_ns,8.928
+zel_metal,power_mw,78.9758
+zel_metal,setup_slack_ns,0.460988
+zel_metal,synth_cells,108784
+zel_metal,timed_endpoints,89171
+zel_metal,wire_length_um,8.76393e+06

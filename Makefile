@@ -484,6 +484,7 @@ signoff: gds power-sources check-route clock-report link-loop check-views equiv-
 	$(MAKE) scan-check x-check passthrough-check $(ROUTED_CHECKS)
 	signoff run signoff/zel.toml $(SIGNOFF_ARGS)
 	$(MAKE) signoff-1.2
+	$(MAKE) signoff-1.3
 
 # EXTRA DRC RULES
 # The kit's extra rules on the same GDS, which the sign-off configuration leaves out as a release

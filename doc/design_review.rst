@@ -248,7 +248,8 @@ not covered yet.
        slice one cycle later, with the carry between them registered;
        each path costed from the slow Liberty before mapping.
      - The costing and the four layouts in run 20, and the slack check of
-       release 1.3's sign-off (``zel_metal``).
+       release 1.3's sign-off (``zel_metal``, run 21: the new logic's worst
+       path +0.501 ns at the slow corner).
    * - M4
      - No antenna repair keeps release 1.2's base layers, since any diode
        is an added cell; a metal-only change that meets an antenna
@@ -258,4 +259,5 @@ not covered yet.
        check read before GDS, and a net that still fails recorded as a
        resource that ran out.
      - ``check_antennas`` before GDS and the antenna check of release
-       1.3's sign-off (run 20): no violation, with metal bridges alone.
+       1.3's sign-off (runs 20 and 21): no violation, with metal bridges
+       alone.

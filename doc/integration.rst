@@ -5,17 +5,50 @@ These notes are for the chip's integration of the ``zel`` block. The ports
 and their behaviour are in :doc:`interface`, and the physical plan is in
 :doc:`floorplan`. Figures come from the signed-off layout of release 1.2,
 whole sign-off run 17 in the run records (layout of commit 359bc38), unless
-a row names another source.
+a row names another source; release 1.3 changes them only as the next
+section says.
 
-Release 1.3 in progress
------------------------
+What changed against release 1.2
+--------------------------------
 
-Release 1.3 is not released. It would change release 1.2 in metal alone:
-bits 10:0 of the row marker carry the ``removed`` count (the interface
-notes give the field by release; it is zero in every released layout), and
-the masks that change are Metal1 to Metal5 and Via1 to Via4, with no base
-layer, pin, outline or supply change (run 20). Its spare cells and timing
-views are given with its release.
+Release 1.3 changes release 1.2 in metal alone, with release 1.2's spare
+cells (sign-off run 21, layout of commit e6ac135). For a chip team:
+
+- The row marker's bits 10:0 carry ``removed``, the candidates of the
+  frame that the step floor removed since the frame's previous row marker
+  (saturating at 2,047); bits 15:11 stay zero. Releases 1.1 and 1.2 keep
+  bits 15:0 of the row marker zero. :doc:`interface` gives the field by
+  release, and the specification (Removed count) its rules. The register
+  map, the ports, every other field, the latencies and the pass-through
+  are those of release 1.2.
+- Masks: Metal1 to Metal5 and Via1 to Via4 change; no layer below Metal1
+  and neither TopMetal1, TopMetal2 nor their vias (``make
+  gds-compare-1.3``, ``build/zel13/final/gds_layers.csv``). Every cell of
+  release 1.2, fillers included, keeps its master, place and orientation,
+  so a chip that has taped out release 1.2 takes release 1.3 on those nine
+  masks.
+- No pin, pin order, outline, supply strap or landing point changes.
+- Timing models: ``make compare-models-1.3`` compares release 1.3's
+  hand-off Liberty with release 1.2's arc by arc. Pins and arcs are the
+  same. What moved: the ``clk_pix`` minimum period by +0.208 ns (the
+  block's worst internal path at the slow corner, which the new logic
+  now sets); ``rst_pix_n``'s setup to ``clk_pix`` in the shift models by
+  +1.91 ns at the slow corner (the new flops hang on the reset tree's
+  copies); the output transition of ``rec_data[50]`` by up to +0.18 ns
+  and of a few other ``rec_data`` and ``bist_rdata`` bits by less, at the
+  tables' largest loads, and the wire capacitance of ``rec_data[49]`` by
+  +0.025 pF, from nets that the router took up again beside the new
+  wires; everything else by less than 10 ps. The hand-off views,
+  netlists, SPEF and constraints are new for release 1.3 and hold for its
+  layout only.
+- Spare cells: release 1.3 uses 187 of the 1,224 cells (30 flops, 157
+  gates) in 41 groups around the contour writer, between x = 552 and
+  1,609 um and y = 525 and 1,716 um; 112 groups are untouched.
+  ``doc/spare_cells.csv`` marks each used cell with what it holds. Left
+  for a later fix: 123 flops, 121 inverters, 123 NAND2, 116 NOR2, 117
+  AOI21 and 131 MUX2 (the table's counts; a NAND2 or NOR2 also serves as
+  an inverter). Used spare flops keep their cell names; their output nets
+  carry the registers' names.
 
 What changed against release 1.1
 --------------------------------

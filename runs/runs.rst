@@ -216,3 +216,15 @@ standard-cell area as the run reports it, macros excluded unless stated.
      - none
      - 0 (router), 0 antennas
      - release 1.2's cells, none added, removed, resized or moved; 187 spare cells used
+   * - :doc:`21-release-1.3-closure`
+     - e6ac135
+     - release 1.3: used spare flops' output nets named as their registers, the cut's match by
+       five blocks of sources and by the cones' sources, annealing restarts, slew and scan links in
+       the path model; five layouts, sign-off and own checks on the last
+     - +0.461 at sign-off (FIFO1 BIST read; the new logic +0.501); flow +0.312
+     - 0
+     - +0.050 fast
+     - none
+     - 0 (router), 0 antennas, 0 (kit deck), LVS clean
+     - release 1.2's cells, none added, removed, resized or moved; 187 spare cells used; SIGNOFF
+       PASS (zel_metal); CI 29.2 minutes

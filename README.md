@@ -24,8 +24,10 @@ south edge.
 
 ## Status
 
-Release 1.3, sign-off run 21 on the layout of commit e6ac135. It is a
-metal-only ECO on release 1.2's final database: bits 10:0 of the row marker
+Release 1.3 is signed off (run 21, layout of commit e6ac135) and not yet
+released: its rebuild from a clean checkout with the release bars is still
+to run (What is open, below), so release 1.2 (commit 3041ee2) stays the
+release handed over until then. Release 1.3 is a metal-only ECO on release 1.2's final database: bits 10:0 of the row marker
 carry `removed`, the candidates that the step floor removed since the
 frame's previous row marker, built from release 1.2's spare cells alone.
 No cell of release 1.2 is added, removed, resized or moved, fillers
@@ -47,10 +49,11 @@ run 20 the costing of the counter's paths.
 Release 1.2 is commit 3041ee2 (sign-off run 17 on the layout of 359bc38,
 rebuilt in run 19), and release 1.1 commit 1ffd7c5 (sign-off run 15 on the
 layout of 8b22c69, rebuilt in run 16). At this commit `make gds` and `make
-release-1.2` still build releases 1.1 and 1.2 byte for byte (`make digests`,
-`make digests-1.2`), and `make release-1.3` builds release 1.3 (`make
-digests-1.3` against `runs/layout-1.3.sha256`); `make signoff` signs off
-the three in turn. Release 1.0 is commit 87f7981 (sign-off run 10); to
+release-1.2` still build releases 1.1 and 1.2 (`make digests`, `make
+digests-1.2`; CI's clean build of commit 049cc15 gave their routed DEF and
+netlist byte for byte, run 21), and `make release-1.3` builds release 1.3
+(`make digests-1.3` against `runs/layout-1.3.sha256`); `make signoff` signs
+off the three in turn. Release 1.0 is commit 87f7981 (sign-off run 10); to
 rebuild it, check out that commit and run `make signoff
 SIGNOFF_ARGS=--release` with an empty build folder.
 

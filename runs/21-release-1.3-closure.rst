@@ -297,9 +297,34 @@ writes no GDS).
 The kit's extra and density rules
 ---------------------------------
 
-``make drc-extra-1.3`` and ``make drc-density-1.3`` run the drc check alone on release 1.3's GDS
-with the kit's extra rules and with its density rules; at this commit their results are not yet
-recorded.
+``make drc-density-1.3`` ran the drc check with ``density = true`` on release 1.3's GDS, beside
+``make drc-extra-1.3``. As on release 1.2 (run 19), the block has no fill and the rules fail
+on the global minimum of every metal and on 800 x 800 um windows of Metal2 to Metal5; the
+ECO's wires move the figures by hundredths of a percent, and no maximum is broken:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 14 items passed, 1706 s
+   Activ      Density % = 35.66%  [Min = 35.00%,  Max = 55.00%]     release 1.2: 35.66%
+   GatPoly    Density % = 20.16%  [Min = 15.00%]                    20.16%
+   Metal1     Density % = 32.33%  [Min = 35.00%,  Max = 60.00%]     32.33%
+   Metal2     Density % = 17.67%  [Min = 35.00%,  Max = 60.00%]     17.67%; 27 windows under 25% (27)
+   Metal3     Density % = 23.19%  [Min = 35.00%,  Max = 60.00%]     23.18%; 20 windows (20)
+   Metal4     Density % = 21.43%  [Min = 35.00%,  Max = 60.00%]     21.30%; 19 windows (19)
+   Metal5     Density % = 14.86%  [Min = 35.00%,  Max = 60.00%]     14.75%; 27 windows (28)
+   TopMetal1  Density % =  8.44%  [Min = 25.00%,  Max = 70.00%]     8.44%
+   TopMetal2  Density % =  0.00%  [Min = 25.00%,  Max = 70.00%]     0.00%
+
+``make drc-extra-1.3`` ran the drc check alone with ``extra_rules = true`` on release 1.3's GDS
+(beside the density run for its first half hour):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3569 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_1024x32_c2_bm_bist, RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+           note: density was not checked
+
+It ran 862 KLayout rules with no marker (``drc_violations`` 0), as on release 1.2 (run 19).
 
 What is open
 ------------

@@ -225,6 +225,6 @@ standard-cell area as the run reports it, macros excluded unless stated.
      - 0
      - +0.050 fast
      - none
-     - 0 (router), 0 antennas, 0 (kit deck), LVS clean
+     - 0 (router), 0 antennas, 0 (kit deck), 0 of 862 extra rules, LVS clean; density fails without fill
      - release 1.2's cells, none added, removed, resized or moved; 187 spare cells used; SIGNOFF
        PASS (zel_metal); CI 29.2 minutes

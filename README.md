@@ -121,7 +121,7 @@ for the pass-through corridor's nets. Run 15 gives the breakdown.
 | DRC, LVS | clean | 0 DRC markers, LVS clean | sign-off run 21, e6ac135 |
 | coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 | 98.8% lines, 97.1% branches; 28 of 30, 17 of 20 | sign-off run 21, e6ac135 |
 | hand-off views | GDS, LEF, Liberty at both corners, netlist with SPEF, SDC | all written and checked, 0 failures; models compared with release 1.2's arc by arc | `make checks-1.3`, `make compare-models-1.3`, run 21, e6ac135 |
-| kit's extra DRC rules, metal density | | release 1.2: 0 markers of 862 extra rules; density fails without fill on every metal's minimum (Metal1 32.3%, Metal2 17.7%, Metal5 14.8% against 35%). Release 1.3: see What is open | `make drc-extra-1.2`, `make drc-density-1.2`, run 19 |
+| kit's extra DRC rules, metal density | | 0 markers of 862 extra rules on release 1.3's GDS; density fails without fill on every metal's minimum (Metal1 32.3%, Metal2 17.7%, Metal5 14.9% against 35%), as on release 1.2 | `make drc-extra-1.3`, `make drc-density-1.3`, run 21 |
 
 What is closed: the specification with the register map and the row
 marker by release, its format tables and the model, which takes the release
@@ -142,11 +142,11 @@ the integration notes with the spare cells left; and two builds of releases
 1.1 and 1.2 equal byte for byte.
 
 What is open: release 1.3's rebuild from a clean checkout with the release
-bars (`make signoff SIGNOFF_ARGS=--release` for the three releases), its
-second build against `runs/layout-1.3.sha256` and the kit's extra and
-density rules on its GDS were not run at this commit; run 21 says what was.
-The block has no metal fill, so the kit's density rules fail on it (run 19,
-release 1.2; run 12, release 1.0), and its timing was signed off without
+bars (`make signoff SIGNOFF_ARGS=--release` for the three releases) was not
+run, and its GDS has been built once (CI's second build matched its routed
+DEF and netlist, not its GDS); run 21 says what was run.
+The block has no metal fill, so the kit's density rules fail on it (run 21,
+release 1.3; run 19, release 1.2; run 12, release 1.0), and its timing was signed off without
 fill; the chip's fill must bring the block's area to the kit's densities
 (the integration notes give the figures). The command's RTL match rests
 some compare points on random simulation, and the number moves from run to

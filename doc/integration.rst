@@ -12,9 +12,10 @@ What changed against release 1.2
 --------------------------------
 
 Release 1.3 changes release 1.2 in metal alone, with release 1.2's spare
-cells (sign-off run 21, layout of commit e6ac135). It is signed off; its
-rebuild from a clean checkout with the release bars is still to run, and
-release 1.2 stays the release handed over until it passes. For a chip team:
+cells (sign-off run 21, layout of commit e6ac135). It is the release handed
+over, commit 683b3e1, whose clean checkout rebuilt releases 1.1, 1.2 and
+1.3 with the release bars to SIGNOFF PASS and to their committed digests in
+run 22. For a chip team:
 
 - The row marker's bits 10:0 carry ``removed``, the candidates of the
   frame that the step floor removed since the frame's previous row marker

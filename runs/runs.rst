@@ -228,3 +228,14 @@ standard-cell area as the run reports it, macros excluded unless stated.
      - 0 (router), 0 antennas, 0 (kit deck), 0 of 862 extra rules, LVS clean; density fails without fill
      - release 1.2's cells, none added, removed, resized or moved; 187 spare cells used; SIGNOFF
        PASS (zel_metal); CI 29.2 minutes
+   * - :doc:`22-release-1.3-rebuild`
+     - 683b3e1
+     - releases 1.1, 1.2 and 1.3: clean checkout, make signoff SIGNOFF_ARGS=--release, make
+       digests, digests-1.2 and digests-1.3
+     - as runs 15, 17 and 21
+     - 0
+     - as runs 15, 17 and 21
+     - none
+     - as runs 15, 17 and 21
+     - SIGNOFF PASS with the release bars for all three in 135 minutes; DEF, netlist and GDS of
+       all three equal byte for byte; release 1.3 released

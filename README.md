@@ -24,10 +24,12 @@ south edge.
 
 ## Status
 
-Release 1.3 is signed off (run 21, layout of commit e6ac135) and not yet
-released: its rebuild from a clean checkout with the release bars is still
-to run (What is open, below), so release 1.2 (commit 3041ee2) stays the
-release handed over until then. Release 1.3 is a metal-only ECO on release 1.2's final database: bits 10:0 of the row marker
+Release 1.3 is the release handed over: commit 683b3e1, signed off in
+run 21 on the layout of commit e6ac135, and rebuilt from a clean checkout of
+683b3e1 with the release bars in run 22 (`make signoff
+SIGNOFF_ARGS=--release`: SIGNOFF PASS for releases 1.1, 1.2 and 1.3, and
+the routed DEF, netlist and GDS of all three equal to their committed
+digests). Release 1.3 is a metal-only ECO on release 1.2's final database: bits 10:0 of the row marker
 carry `removed`, the candidates that the step floor removed since the
 frame's previous row marker, built from release 1.2's spare cells alone.
 No cell of release 1.2 is added, removed, resized or moved, fillers
@@ -46,14 +48,15 @@ patched RTL, scan shift with release 1.2's stitch record, four-state reset,
 pass-through). Run 21 gives the figures and what was found on the way;
 run 20 the costing of the counter's paths.
 
-Release 1.2 is commit 3041ee2 (sign-off run 17 on the layout of 359bc38,
-rebuilt in run 19), and release 1.1 commit 1ffd7c5 (sign-off run 15 on the
-layout of 8b22c69, rebuilt in run 16). At this commit `make gds` and `make
-release-1.2` still build releases 1.1 and 1.2 (`make digests`, `make
-digests-1.2`; CI's clean build of commit 049cc15 gave their routed DEF and
-netlist byte for byte, run 21), and `make release-1.3` builds release 1.3
-(`make digests-1.3` against `runs/layout-1.3.sha256`); `make signoff` signs
-off the three in turn. Release 1.0 is commit 87f7981 (sign-off run 10); to
+Release 1.2, which release 1.3 replaces, is commit 3041ee2 (sign-off run
+17 on the layout of 359bc38, rebuilt in run 19), and release 1.1 commit
+1ffd7c5 (sign-off run 15 on the layout of 8b22c69, rebuilt in run 16). At
+this commit `make gds` and `make release-1.2` still build releases 1.1 and
+1.2, and `make release-1.3` builds release 1.3; `make digests`, `make
+digests-1.2` and `make digests-1.3` compare their routed DEF, netlist and
+GDS with `runs/layout.sha256`, `runs/layout-1.2.sha256` and
+`runs/layout-1.3.sha256` (all nine equal in run 22's clean rebuild of
+683b3e1); `make signoff` signs off the three in turn. Release 1.0 is commit 87f7981 (sign-off run 10); to
 rebuild it, check out that commit and run `make signoff
 SIGNOFF_ARGS=--release` with an empty build folder.
 
@@ -119,6 +122,7 @@ for the pass-through corridor's nets. Run 15 gives the breakdown.
 | router and antenna violations | 0 | 0, with no diode: the router's metal bridges alone | sign-off run 21, e6ac135 |
 | static IR drop, fed at the chip's TopMetal2 landing points | 3% per rail | 0.114% VDD, 0.098% VSS | sign-off run 21, e6ac135 |
 | DRC, LVS | clean | 0 DRC markers, LVS clean | sign-off run 21, e6ac135 |
+| release rebuild | a clean checkout with empty build folder and HOME passes with the release bars | `make signoff SIGNOFF_ARGS=--release`: SIGNOFF PASS for releases 1.1, 1.2 and 1.3, nothing pending (release 1.1's lock check from a second sign-off run in the same build; run 22 says why); DEF, netlist and GDS of each equal to the committed digests; 135 minutes | run 22, 683b3e1 |
 | coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 | 98.8% lines, 97.1% branches; 28 of 30, 17 of 20 | sign-off run 21, e6ac135 |
 | hand-off views | GDS, LEF, Liberty at both corners, netlist with SPEF, SDC | all written and checked, 0 failures; models compared with release 1.2's arc by arc | `make checks-1.3`, `make compare-models-1.3`, run 21, e6ac135 |
 | kit's extra DRC rules, metal density | | 0 markers of 862 extra rules on release 1.3's GDS; density fails without fill on every metal's minimum (Metal1 32.3%, Metal2 17.7%, Metal5 14.9% against 35%), as on release 1.2 | `make drc-extra-1.3`, `make drc-density-1.3`, run 21 |
@@ -138,15 +142,13 @@ netlist with its RTL; the project's own scan shift, four-state reset,
 pass-through, clock figure and link loop checks on the three routed
 designs; the hand-off views and their check, and the comparison of release
 1.3's timing models with release 1.2's; the masks that release 1.3 changes;
-the integration notes with the spare cells left; and two builds of releases
-1.1 and 1.2 equal byte for byte.
+the integration notes with the spare cells left; two builds of each of
+releases 1.1, 1.2 and 1.3 equal byte for byte; and the rebuild of the three
+from a clean checkout with the release bars (run 22).
 
-What is open: release 1.3's rebuild from a clean checkout with the release
-bars (`make signoff SIGNOFF_ARGS=--release` for the three releases) was not
-run, and its GDS has been built once (CI's second build matched its routed
-DEF and netlist, not its GDS); run 21 says what was run.
-The block has no metal fill, so the kit's density rules fail on it (run 21,
-release 1.3; run 19, release 1.2; run 12, release 1.0), and its timing was signed off without
+What is open: the block has no metal fill, so the kit's density rules fail
+on it (run 21, release 1.3; run 19, release 1.2; run 12, release 1.0), and
+its timing was signed off without
 fill; the chip's fill must bring the block's area to the kit's densities
 (the integration notes give the figures). The command's RTL match rests
 some compare points on random simulation, and the number moves from run to

@@ -13,7 +13,9 @@ case with the copy's files in place of the patched ones. The tests that failed, 
 one lane unless noted, and the bench's errors were as follows. The count tests are the eleven from
 no_removals_give_zero to closest_row_spacing, and the open frame is frame_start_without_a_frame_end,
 which runs with two lanes only. The 129-edge read test fails with two lanes and no fault, and is listed
-only where it failed with one lane.
+only where it failed with one lane. When the faults were run, both_lanes was skipped with one lane; it
+now checks with one lane that the same rows count one candidate a slot, and the faults were not run
+through it again.
 
   fault                                            tests that failed                               bench
   a   both lanes of a slot counted as one          two lanes only: some, carry, both_lanes,        32 errors
@@ -614,10 +616,12 @@ def test_rows_without_a_marker_carry_their_count(rows_run):
 
 
 def test_both_lanes_removed_in_one_slot(rows_run):
-    if rows_run.stimulus.lanes == 1:
-        pytest.skip("one lane carries at most one candidate a slot")
+    # With one lane the frame carries one candidate a slot, so the same rows count one a slot.
     expected, observed = rows_run.check_frame("both_lanes")
-    assert observed == {50: 60, 51: 20, 52: 4}
+    if rows_run.stimulus.lanes == 2:
+        assert observed == {50: 60, 51: 20, 52: 4}
+    else:
+        assert observed == {50: 30, 51: 20, 52: 2}
 
 
 def test_removals_in_the_last_slot(rows_run):

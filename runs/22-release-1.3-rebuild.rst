@@ -71,6 +71,16 @@ Release 1.3's GDS had been built once before (run 21); this is its second build,
 equal byte for byte. With this run release 1.3 is released: the README declares it as commit
 683b3e1, the commit whose clean checkout this run built.
 
+CI
+--
+
+``.ci/run`` on a clean clone of commit 7dd735f (this run's record and the README that declares
+release 1.3), with an empty HOME and a bare PATH, alone on the machine, passed in 1,642 s
+(27.4 minutes; run 21: 29.2). Its pytest run gave 381 passed, 1 skipped and 1 expected
+failure: the skip was the one-lane form of the removed count's ``both_lanes`` unit test, which
+now checks one candidate a slot with one lane in place of the skip (commit 9508d2f), and the
+expected failure is the plan's 129-cycle read bound (run 20).
+
 What is open
 ------------
 

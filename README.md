@@ -273,8 +273,8 @@ netlist against its patched RTL. Release 1.2's proof and sign-off checks run
 in `make signoff`. These parts run side by side as their inputs are ready,
 five at a time (`CI_JOBS`), the later releases' tools on cores of their own
 (`CI_ECO_CPUS`), and each part's output is printed when it ends.
-`.ci/run` on a clean clone of commit 049cc15 with an empty HOME passed in
-29.2 minutes (run 21).
+`.ci/run` on a clean clone of commit 7dd735f with an empty HOME and a bare
+PATH, alone on the machine, passed in 27.4 minutes (run 22).
 
 `make gds` builds release 1.1's layout, and `make release-1.2` the
 release 1.2 layout from it: the patched copy of the RTL and its synthesis

@@ -96,7 +96,6 @@ $(LAYOUT_DIR)/route/zel.odb: $(LAYOUT_DIR)/route/inputs.sha256
 # ECO ON THE ROUTED DATABASE
 eco: $(LAYOUT_DIR)/eco/zel.odb
 
-ifeq ($(filter 1.2 1.3,$(RELEASE)),)
 $(LAYOUT_DIR)/eco/inputs.sha256: $(LAYOUT_DIR)/route/zel.odb FORCE
 	$(call stamp_recipe,$(LAYOUT_DIR)/route/zel.odb flow/eco.tcl $(TIMING_COMMON))
 
@@ -105,55 +104,6 @@ $(LAYOUT_DIR)/eco/zel.odb: $(LAYOUT_DIR)/eco/inputs.sha256
 	$(LAYOUT_ENV) $(TIMING_ENV) $(LAYOUT_TOOL) -log $(LAYOUT_DIR)/eco.log flow/eco.tcl > /dev/null
 	test -f $@
 	cat $(LAYOUT_DIR)/eco/timing_before_repair.txt $(LAYOUT_DIR)/eco/eco_summary.txt
-else ifeq ($(RELEASE),1.2)
-# Release 1.2: the functional ECO and the spare cells on release 1.1's routed database before
-# fill. The patch of the netlist comes from the synthesis of the patched copy.
-$(LAYOUT_DIR)/eco/inputs.sha256: FORCE
-	$(call stamp_recipe,$(BASE_LAYOUT_DIR)/eco/zel.odb $(BASE_LAYOUT_DIR)/cts/scan_chains.txt $(SYNTH_NETLIST) eco/release-1.2.toml scripts/eco_patch.py flow/release_eco.tcl $(TIMING_COMMON))
-
-$(LAYOUT_DIR)/eco/zel.odb: $(LAYOUT_DIR)/eco/inputs.sha256
-	rm -f $@
-	python3 scripts/eco_patch.py --base $(BASE_LAYOUT_DIR)/eco/zel.v --base-synth $(BASE_SYNTH_NETLIST) \
-	  --synth $(SYNTH_NETLIST) --config eco/release-1.2.toml --out $(LAYOUT_DIR)/eco/patch.tcl
-	$(LAYOUT_ENV) $(TIMING_ENV) ZEL_BASE=$(BASE_LAYOUT_DIR) ZEL_ECO_CONFIG=eco/release-1.2.toml \
-	  $(LAYOUT_TOOL) -log $(LAYOUT_DIR)/eco.log flow/release_eco.tcl > /dev/null
-	test -f $@
-	cat $(LAYOUT_DIR)/eco/timing_before_repair.txt $(LAYOUT_DIR)/eco/eco_summary.txt
-else
-# Release 1.3: the metal-only ECO on release 1.2's final database. The cones of the patched
-# synthesis are cut at the nets that the database carries, mapped onto the spare kinds, and
-# assigned to spare cells; the stage then connects them and routes the touched nets.
-METAL_DIR := $(LAYOUT_DIR)/metal
-SPARE_KINDS := sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21oi_1 sg13g2_mux2_1
-# The cones are mapped for delay, with a spare gate driving four loads at most.
-SPARE_PERIOD := 2.0
-SPARE_FANOUT := 4
-
-$(LAYOUT_DIR)/eco/inputs.sha256: FORCE
-	$(call stamp_recipe,$(BASE_LAYOUT_DIR)/final/zel.odb $(BASE_LAYOUT_DIR)/final/zel_final.v $(BASE_SYNTH_NETLIST) $(SYNTH_NETLIST) eco/release-1.3.toml scripts/eco_metal.py scripts/eco_patch.py tools/spare_map.tcl flow/release_metal.tcl flow/metal_timing.tcl $(TIMING_COMMON))
-
-$(LAYOUT_DIR)/eco/zel.odb: $(LAYOUT_DIR)/eco/inputs.sha256
-	rm -rf $@ $(METAL_DIR)
-	python3 scripts/eco_metal.py cut --base $(BASE_LAYOUT_DIR)/final/zel_final.v --base-synth $(BASE_SYNTH_NETLIST) \
-	  --synth $(SYNTH_NETLIST) --liberty $(CELL_LIB) --config eco/release-1.3.toml --out-dir $(METAL_DIR)
-	$(call spare_map_recipe,$(METAL_DIR)/eco_logic.v,$(METAL_DIR)/eco_mapped.v,$(SPARE_PERIOD) $(SPARE_FANOUT),$(SPARE_KINDS))
-	python3 scripts/eco_metal.py points --cut-dir $(METAL_DIR) --base $(BASE_LAYOUT_DIR)/final/zel_final.v \
-	  --def $(BASE_LAYOUT_DIR)/final/zel.def --config eco/release-1.3.toml --out $(METAL_DIR)/points.txt
-	for corner in slow fast; do \
-	  $(LAYOUT_ENV) $(TIMING_ENV) ZEL_BASE=$(BASE_LAYOUT_DIR) ZEL_CORNER=$$corner ZEL_POINTS=$(METAL_DIR)/points.txt \
-	    ZEL_COSTING=$(METAL_DIR)/costing_$$corner.csv $(LAYOUT_TOOL) -log $(METAL_DIR)/costing_$$corner.log \
-	    flow/metal_timing.tcl > /dev/null || exit 1; \
-	done
-	$(PIN) python3 scripts/eco_metal.py assign --jobs $(TOOL_THREADS) --cut-dir $(METAL_DIR) --base $(BASE_LAYOUT_DIR)/final/zel_final.v \
-	  --def $(BASE_LAYOUT_DIR)/final/zel.def --config eco/release-1.3.toml --liberty $(CELL_LIB) \
-	  --costing $(METAL_DIR)/costing_slow.csv --fast-costing $(METAL_DIR)/costing_fast.csv \
-	  --out $(METAL_DIR)/patch.tcl > $(METAL_DIR)/assign.log
-	cat $(METAL_DIR)/assign.log
-	$(LAYOUT_ENV) $(TIMING_ENV) ZEL_BASE=$(BASE_LAYOUT_DIR) ZEL_PATCH=$(METAL_DIR)/patch.tcl \
-	  $(LAYOUT_TOOL) -log $(LAYOUT_DIR)/eco.log flow/release_metal.tcl > /dev/null
-	test -f $@
-	cat $(LAYOUT_DIR)/eco/timing_global_route.txt $(LAYOUT_DIR)/eco/eco_summary.txt
-endif
 
 # FILL AND FINAL VIEWS
 final: $(LAYOUT_DIR)/final/zel.odb
@@ -227,28 +177,19 @@ check-floorplan: $(LAYOUT_DIR)/place/zel.odb
 # The parts run side by side under one make. The sign-off command's RTL checks need no build;
 # the tests, the floorplan check and the early sign-off wait for placement; the routed checks,
 # the layout sign-off checks and the equivalence proof wait for the final netlist. The proof is
-# the longest part, so it is listed first. CI_JOBS = 3 keeps the peak below 16 GB: the layout
-# sign-off checks take 6.5 GB and the proof 5.3 GB.
-# Release 1.3, the layout that is released, is built from release 1.2's final database, which is
-# built from release 1.1's ECO stage; release 1.2's and 1.3's tools run on cores of their own
-# (CI_ECO_CPUS), so that release 1.3's proof and layout checks run beside release 1.1's.
-# Release 1.2 gets its build and its own routed checks here; its proof and its sign-off checks
-# run in make signoff.
-CI_JOBS ?= 5
-CI_ECO_CPUS ?= 4-7
+# the longest part, so it is listed first. The layout sign-off checks take 6.5 GB and the proof
+# 5.3 GB.
+CI_JOBS ?= 4
 CI_OUT := $(BUILD_DIR)/signoff
-CI_PARTS := ci-equiv ci-metal-equiv ci-rtl ci-metal-rtl ci-layout ci-metal-layout ci-metal-frozen \
-  ci-early ci-floorplan ci-tests ci-route ci-routed-checks ci-eco-checks ci-metal-checks
-CI_ECO_MAKE = $(ECO_MAKE) TOOL_CPUS=$(CI_ECO_CPUS)
-CI_METAL_MAKE = $(ECO13_MAKE) TOOL_CPUS=$(CI_ECO_CPUS)
+CI_PARTS := ci-equiv ci-rtl ci-layout ci-early ci-floorplan ci-tests ci-route ci-routed-checks
 
-.PHONY: $(CI_PARTS) ci-eco-build ci-metal-netlist ci-metal-build
+.PHONY: $(CI_PARTS)
 
 ci:
 	$(MAKE) -j $(CI_JOBS) --output-sync=target $(CI_PARTS)
 
 ci-rtl:
-	signoff run signoff/zel.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci-rtl
+	signoff run signoff/zel_125.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci-rtl
 
 ci-floorplan: check-floorplan
 
@@ -256,9 +197,9 @@ ci-tests: $(LAYOUT_DIR)/place/zel.odb
 	python3 -m pytest tests
 
 ci-early: $(LAYOUT_DIR)/place/zel.odb
-	signoff run signoff/zel.toml --early $(LAYOUT_DIR)/place/zel.def --out $(CI_OUT)/ci-early
+	signoff run signoff/zel_125.toml --early $(LAYOUT_DIR)/place/zel.def --out $(CI_OUT)/ci-early
 
-ci-route: check-route clock-report link-loop
+ci-route: check-route clock-report link-loop check-pins
 
 # The own checks take the routed netlist through their own variables, so they run in a make of
 # their own, which builds nothing.
@@ -266,42 +207,11 @@ ci-routed-checks: $(LAYOUT_DIR)/final/zel.odb
 	$(MAKE) scan-check x-check passthrough-check $(ROUTED_CHECKS)
 
 ci-layout: $(LAYOUT_DIR)/final/zel.odb
-	signoff run signoff/zel.toml --only placement,macros,grid,routing,antenna --out $(CI_OUT)/ci-layout
+	signoff run signoff/zel_125.toml --only placement,macros,grid,routing,antenna --out $(CI_OUT)/ci-layout
 
 # The proof's stamp reads the final netlist, which has no rule of its own.
 ci-equiv: $(LAYOUT_DIR)/final/zel.odb
 	$(MAKE) equiv-layout
-
-ci-eco-build: $(LAYOUT_DIR)/eco/zel.odb eco-copy
-	$(MAKE) eco-netlist TOOL_CPUS=$(CI_ECO_CPUS)
-	$(CI_ECO_MAKE) final
-
-ci-eco-checks: ci-eco-build
-	$(CI_ECO_MAKE) check-route clock-report link-loop
-	$(CI_ECO_MAKE) scan-check x-check passthrough-check $(ECO_ROUTED_CHECKS)
-
-# Release 1.3: the patched copy's netlist is synthesized while release 1.1 is built.
-ci-metal-rtl: eco13-copy
-	signoff run signoff/zel_metal.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci-metal-rtl
-
-ci-metal-netlist: eco13-copy
-	$(MAKE) eco13-netlist TOOL_CPUS=$(CI_ECO_CPUS)
-
-ci-metal-build: ci-eco-build ci-metal-netlist
-	$(CI_METAL_MAKE) final
-
-ci-metal-checks: ci-metal-build
-	$(CI_METAL_MAKE) check-route clock-report link-loop
-	$(CI_METAL_MAKE) scan-check x-check passthrough-check $(ECO13_ROUTED_CHECKS)
-
-ci-metal-layout: ci-metal-build
-	signoff run signoff/zel_metal.toml --only placement,macros,grid,routing,antenna --out $(CI_OUT)/ci-metal-layout
-
-ci-metal-frozen: ci-metal-build
-	signoff run signoff/zel_metal.toml --only frozen --out $(CI_OUT)/ci-metal-frozen
-
-ci-metal-equiv: ci-metal-build
-	$(CI_METAL_MAKE) equiv-layout LAYOUT_NETLIST=$(ECO13_LAYOUT_DIR)/final/zel_final.v
 
 # IR SOURCES
 # The chip's TopMetal2 landing points on the routed straps; sign-off compares them with the
@@ -311,209 +221,78 @@ power-sources: $(LAYOUT_DIR)/final/power_sources.toml
 $(LAYOUT_DIR)/final/power_sources.toml: $(LAYOUT_DIR)/final/zel.odb flow/power_sources.py
 	python3 flow/power_sources.py $(LAYOUT_DIR)/final/zel.def $@
 
-# RELEASE 1.2
-# Release 1.2 is a functional ECO on release 1.1's routed database. Release 1.1's RTL and design
-# file stay as committed: eco/release-1.2.patch changes a copy of them, which the release's
-# synthesis, checks and sign-off configuration read. The layout stages of release 1.2 run in a
-# second make with RELEASE=1.2, from the ECO stage on.
-ECO_COPY := $(BUILD_DIR)/eco12
-ECO_SYNTH_DIR := $(ECO_COPY)/synth
-ECO_LAYOUT_DIR := $(BUILD_DIR)/zel12
-ECO_FILES = $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_COPY)/design.json)
-ECO_MAKE = $(MAKE) RELEASE=1.2 LAYOUT_DIR=$(ECO_LAYOUT_DIR) SYNTH_DIR=$(ECO_SYNTH_DIR) \
-  BASE_LAYOUT_DIR=$(LAYOUT_DIR) BASE_SYNTH_NETLIST=$(SYNTH_NETLIST) RTL_FILES="$(ECO_FILES)"
+# PIN PLACES
+# Release 2.0 keeps the outline, pin places and pin order of releases 1.1 to 1.3, which the
+# integration notes' pin tables give. The tables are written again from the routed DEF and must
+# equal the committed ones.
+.PHONY: check-pins
+check-pins: $(LAYOUT_DIR)/final/zel.odb
+	python3 scripts/pin_table.py $(LAYOUT_DIR)/final/zel.def $(LAYOUT_DIR)/final/pins.rst
+	diff doc/pins.rst $(LAYOUT_DIR)/final/pins.rst
 
-.PHONY: eco-copy eco-synth eco-netlist release-1.2
-eco-copy: $(ECO_COPY)/design.json
+# PATHS BY CLASS
+# Setup endpoints of a stage within PATH_SLACK ns, by class: SRAM reads, macro enables and inputs,
+# clock-gate enables, ports, and logic by unit.
+PATH_STAGE ?= place
+PATH_SLACK ?= 0.0
+.PHONY: path-classes
+# It reads the stage as it stands and builds nothing.
+path-classes:
+	test -f $(LAYOUT_DIR)/$(PATH_STAGE)/zel.odb
+	$(LAYOUT_ENV) $(TIMING_ENV) ZEL_STAGE=$(PATH_STAGE) ZEL_PATHS=$(LAYOUT_DIR)/$(PATH_STAGE)/paths.csv \
+	  ZEL_SLACK_MAX=$(PATH_SLACK) $(LAYOUT_TOOL) -log $(LAYOUT_DIR)/path_classes_$(PATH_STAGE).log flow/path_classes.tcl > /dev/null
+	python3 scripts/path_classes.py $(LAYOUT_DIR)/$(PATH_STAGE)/paths.csv --limit $(PATH_SLACK)
 
-$(ECO_COPY)/inputs.sha256: FORCE
-	$(call stamp_recipe,eco/release-1.2.patch design.json $(RTL_FILES) scripts/eco_design.py)
+# RELEASE 1.3 VIEWS
+# Release 2.0's timing models are compared arc by arc with those of release 1.3, which is built
+# from its own commit in a worktree of its own. That build takes about an hour and is not part of
+# ci or signoff.
+RELEASE13_COMMIT := 683b3e1
+RELEASE13_DIR := $(abspath $(BUILD_DIR))/release-1.3
+RELEASE13_VIEWS ?= $(RELEASE13_DIR)/build/zel13/views
 
-$(ECO_COPY)/design.json: $(ECO_COPY)/inputs.sha256
-	rm -rf $(ECO_COPY)/src $@
-	mkdir -p $(ECO_COPY)/src
-	cp -r rtl design.json $(ECO_COPY)/src/
-	patch -d $(ECO_COPY)/src -p1 --no-backup-if-mismatch -s < eco/release-1.2.patch
-	python3 scripts/eco_design.py $(ECO_COPY)/src/design.json $(ECO_COPY)/src $@
+.PHONY: views-1.3 compare-models
+views-1.3: $(RELEASE13_VIEWS)/zel_func_slow.lib
 
-eco-synth: eco-copy
-	$(MAKE) synth SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_FILES)"
+$(RELEASE13_VIEWS)/zel_func_slow.lib:
+	test -d $(RELEASE13_DIR) || git worktree add --detach $(RELEASE13_DIR) $(RELEASE13_COMMIT)
+	$(MAKE) -C $(RELEASE13_DIR) compare-models-1.3
 
-# The patched copy's flat netlist alone, without the units build
-eco-netlist: eco-copy
-	$(MAKE) $(ECO_SYNTH_DIR)/zel_synth.v SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_FILES)"
-
-# The routed release 1.2 before its views: the ECO stage, fill and GDS.
-release-1.2: eco eco-synth
-	$(ECO_MAKE) gds
-
-# Release 1.2's views, the project's own checks on its routed netlist with the ECO's stitch
-# record, and its sign-off configuration.
-ECO_ROUTED_CHECKS := CHECK_NETLIST=$(ECO_LAYOUT_DIR)/final/zel_final.v CHECK_DEF=$(ECO_LAYOUT_DIR)/final/zel.def \
-  SCAN_RECORD=$(ECO_LAYOUT_DIR)/eco/scan_chains.txt CHECK_DIR=$(BUILD_DIR)/dft-routed-1.2 DESIGN_FILE=$(ECO_COPY)/design.json
-
-.PHONY: checks-1.2 signoff-1.2
-checks-1.2: release-1.2
-	$(ECO_MAKE) power-sources check-route clock-report link-loop check-views equiv-layout \
-	  LAYOUT_NETLIST=$(ECO_LAYOUT_DIR)/final/zel_final.v
-	$(ECO_MAKE) scan-check x-check passthrough-check $(ECO_ROUTED_CHECKS)
-
-signoff-1.2: checks-1.2
-	signoff run signoff/zel_eco.toml $(SIGNOFF_ARGS)
-
-# A rebuild of release 1.2 must give the digests in runs/layout-1.2.sha256, byte for byte.
-.PHONY: digests-1.2 spare-table picture-1.2
-digests-1.2: release-1.2
-	cd $(ECO_LAYOUT_DIR)/final && sha256sum zel.def zel_final.v zel.gds > digests.txt
-	cat $(ECO_LAYOUT_DIR)/final/digests.txt
-	diff runs/layout-1.2.sha256 $(ECO_LAYOUT_DIR)/final/digests.txt
-
-# The integration notes' table of spare cells
-spare-table: release-1.2
-	python3 scripts/spare_table.py $(ECO_LAYOUT_DIR)/final/zel.def doc/spare_cells.csv
-
-picture-1.2: release-1.2
-	$(ECO_MAKE) picture-final
-
-# RELEASE 1.3
-# Release 1.3 is a metal-only ECO on release 1.2's final database, with release 1.2's spare
-# cells. eco/release-1.3.patch applies to a copy after release 1.2's patch; the release's
-# synthesis, checks and sign-off configuration read that copy.
-ECO13_COPY := $(BUILD_DIR)/eco13
-ECO13_SYNTH_DIR := $(ECO13_COPY)/synth
-ECO13_FILES = $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO13_COPY)/design.json)
-
-.PHONY: eco13-copy eco13-synth eco13-netlist
-eco13-copy: $(ECO13_COPY)/design.json
-
-$(ECO13_COPY)/inputs.sha256: FORCE
-	$(call stamp_recipe,eco/release-1.2.patch eco/release-1.3.patch design.json $(RTL_FILES) scripts/eco_design.py)
-
-$(ECO13_COPY)/design.json: $(ECO13_COPY)/inputs.sha256
-	rm -rf $(ECO13_COPY)/src $@
-	mkdir -p $(ECO13_COPY)/src
-	cp -r rtl design.json $(ECO13_COPY)/src/
-	patch -d $(ECO13_COPY)/src -p1 --no-backup-if-mismatch -s < eco/release-1.2.patch
-	patch -d $(ECO13_COPY)/src -p1 --no-backup-if-mismatch -s < eco/release-1.3.patch
-	python3 scripts/eco_design.py $(ECO13_COPY)/src/design.json $(ECO13_COPY)/src $@
-
-eco13-synth: eco13-copy
-	$(MAKE) synth SYNTH_DIR=$(ECO13_SYNTH_DIR) RTL_FILES="$(ECO13_FILES)"
-
-eco13-netlist: eco13-copy
-	$(MAKE) $(ECO13_SYNTH_DIR)/zel_synth.v SYNTH_DIR=$(ECO13_SYNTH_DIR) RTL_FILES="$(ECO13_FILES)"
-
-# The layout stages of release 1.3 run in a make with RELEASE=1.3, on release 1.2's final database.
-ECO13_LAYOUT_DIR := $(BUILD_DIR)/zel13
-ECO13_MAKE = $(MAKE) RELEASE=1.3 LAYOUT_DIR=$(ECO13_LAYOUT_DIR) SYNTH_DIR=$(ECO13_SYNTH_DIR) \
-  BASE_LAYOUT_DIR=$(ECO_LAYOUT_DIR) BASE_SYNTH_NETLIST=$(ECO_SYNTH_DIR)/zel_synth.v RTL_FILES="$(ECO13_FILES)"
-
-.PHONY: release-1.3 metal-eco
-# The ECO stage alone, from release 1.2's final database and the patched copy's netlist
-metal-eco: release-1.2 eco13-netlist
-	$(ECO13_MAKE) eco
-
-release-1.3: release-1.2 eco13-synth
-	$(ECO13_MAKE) gds
-
-# Release 1.3's views, the project's own checks on its routed netlist with release 1.2's stitch
-# record, which the metal-only change keeps, and its sign-off configuration.
-ECO13_ROUTED_CHECKS := CHECK_NETLIST=$(ECO13_LAYOUT_DIR)/final/zel_final.v CHECK_DEF=$(ECO13_LAYOUT_DIR)/final/zel.def \
-  SCAN_RECORD=$(ECO_LAYOUT_DIR)/eco/scan_chains.txt CHECK_DIR=$(BUILD_DIR)/dft-routed-1.3 DESIGN_FILE=$(ECO13_COPY)/design.json
-
-.PHONY: checks-1.3 signoff-1.3 digests-1.3 picture-1.3 gds-compare-1.3 drc-extra-1.3 drc-density-1.3 spare-table-1.3
-checks-1.3: release-1.3
-	$(ECO13_MAKE) power-sources check-route clock-report link-loop check-views equiv-layout \
-	  LAYOUT_NETLIST=$(ECO13_LAYOUT_DIR)/final/zel_final.v
-	$(ECO13_MAKE) scan-check x-check passthrough-check $(ECO13_ROUTED_CHECKS)
-
-signoff-1.3: checks-1.3
-	signoff run signoff/zel_metal.toml $(SIGNOFF_ARGS)
-
-# A rebuild of release 1.3 must give the digests in runs/layout-1.3.sha256, byte for byte.
-digests-1.3: release-1.3
-	cd $(ECO13_LAYOUT_DIR)/final && sha256sum zel.def zel_final.v zel.gds > digests.txt
-	cat $(ECO13_LAYOUT_DIR)/final/digests.txt
-	diff runs/layout-1.3.sha256 $(ECO13_LAYOUT_DIR)/final/digests.txt
-
-# The integration notes' table of spare cells, with the ones that release 1.3 uses
-spare-table-1.3: release-1.3
-	python3 scripts/spare_table.py $(ECO13_LAYOUT_DIR)/final/zel.def doc/spare_cells.csv \
-	  --used $(ECO13_LAYOUT_DIR)/metal/patch.csv
-
-picture-1.3: release-1.3
-	$(ECO13_MAKE) picture-final
-
-# The timing models of release 1.3's hand-off views against release 1.2's, pin by pin and arc by arc
-.PHONY: views-1.2 compare-models-1.3
-views-1.2: release-1.2
-	$(ECO_MAKE) views
-
-compare-models-1.3: views-1.2 release-1.3
-	$(ECO13_MAKE) views
-	python3 scripts/compare_models.py $(ECO_LAYOUT_DIR)/views $(ECO13_LAYOUT_DIR)/views \
-	  --out $(ECO13_LAYOUT_DIR)/final/models_compared.csv
-
-# The masks that release 1.3 changes against release 1.2: the check fails if a layer below
-# Metal1 changed.
-gds-compare-1.3: release-1.3
-	python3 scripts/gds_layers.py $(ECO_LAYOUT_DIR)/final/zel.gds $(ECO13_LAYOUT_DIR)/final/zel.gds zel \
-	  $(ECO13_LAYOUT_DIR)/final/gds_layers.csv
-
-# Release 1.3's GDS under the kit's extra and density rules
-drc-extra-1.3: release-1.3
-	grep -q '^extra_rules = false$$' signoff/zel_metal.toml
-	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/zel_metal.toml > $(BUILD_DIR)/zel_metal_extra.toml
-	signoff run $(BUILD_DIR)/zel_metal_extra.toml --only drc --out $(BUILD_DIR)/signoff/drc-extra-1.3
-
-drc-density-1.3: release-1.3
-	grep -q '^extra_rules = false$$' signoff/zel_metal.toml
-	sed 's/^extra_rules = false$$/extra_rules = false\ndensity = true/' signoff/zel_metal.toml > $(BUILD_DIR)/zel_metal_density.toml
-	signoff run $(BUILD_DIR)/zel_metal_density.toml --only drc --out $(BUILD_DIR)/signoff/drc-density-1.3
+compare-models: views $(RELEASE13_VIEWS)/zel_func_slow.lib
+	python3 scripts/compare_models.py $(RELEASE13_VIEWS) $(VIEWS_DIR) --out $(LAYOUT_DIR)/final/models_compared.csv
 
 # SIGN-OFF
-# The whole run of the sign-off command on the routed design, with the project's own checks,
-# for release 1.1 and then for release 1.2. The own checks run on the routed netlist here.
+# The whole run of the sign-off command on the routed design of release 2.0, after the project's
+# own checks on the routed netlist.
 ROUTED_CHECKS := CHECK_NETLIST=$(LAYOUT_DIR)/final/zel_final.v CHECK_DEF=$(LAYOUT_DIR)/final/zel.def \
   SCAN_RECORD=$(LAYOUT_DIR)/cts/scan_chains.txt CHECK_DIR=$(BUILD_DIR)/dft-routed
 
 # SIGNOFF_ARGS=--release runs it with the release bars.
 SIGNOFF_ARGS ?=
 
-signoff: gds power-sources check-route clock-report link-loop check-views equiv-layout
+.PHONY: checks-2.0
+checks-2.0: gds power-sources check-route clock-report link-loop check-pins check-views equiv-layout
 	$(MAKE) scan-check x-check passthrough-check $(ROUTED_CHECKS)
-	signoff run signoff/zel.toml $(SIGNOFF_ARGS)
-	$(MAKE) signoff-1.2
-	$(MAKE) signoff-1.3
+
+signoff: checks-2.0
+	signoff run signoff/zel_125.toml $(SIGNOFF_ARGS)
 
 # EXTRA DRC RULES
 # The kit's extra rules on the same GDS, which the sign-off configuration leaves out as a release
 # of over 10,000 cells does; the run takes about an hour and is not part of ci or signoff.
 drc-extra: gds
-	grep -q '^extra_rules = false$$' signoff/zel.toml
-	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/zel.toml > $(BUILD_DIR)/zel_extra.toml
-	signoff run $(BUILD_DIR)/zel_extra.toml --only drc --out $(BUILD_DIR)/signoff/drc-extra
+	grep -q '^extra_rules = false$$' signoff/zel_125.toml
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/zel_125.toml > $(BUILD_DIR)/zel_125_extra.toml
+	signoff run $(BUILD_DIR)/zel_125_extra.toml --only drc --out $(BUILD_DIR)/signoff/drc-extra
 
 # METAL DENSITY
 # The kit's density rules on the same GDS, which has no fill; the run takes about half an hour,
 # fails on the minimum densities of Metal1 to TopMetal2 (see the integration notes), and is not
 # part of ci or signoff.
 drc-density: gds
-	grep -q '^extra_rules = false$$' signoff/zel.toml
-	sed 's/^extra_rules = false$$/extra_rules = false\ndensity = true/' signoff/zel.toml > $(BUILD_DIR)/zel_density.toml
-	signoff run $(BUILD_DIR)/zel_density.toml --only drc --out $(BUILD_DIR)/signoff/drc-density
-
-# Release 1.2's GDS under the same extra and density rules
-.PHONY: drc-extra-1.2 drc-density-1.2
-drc-extra-1.2: release-1.2
-	grep -q '^extra_rules = false$$' signoff/zel_eco.toml
-	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/zel_eco.toml > $(BUILD_DIR)/zel_eco_extra.toml
-	signoff run $(BUILD_DIR)/zel_eco_extra.toml --only drc --out $(BUILD_DIR)/signoff/drc-extra-1.2
-
-drc-density-1.2: release-1.2
-	grep -q '^extra_rules = false$$' signoff/zel_eco.toml
-	sed 's/^extra_rules = false$$/extra_rules = false\ndensity = true/' signoff/zel_eco.toml > $(BUILD_DIR)/zel_eco_density.toml
-	signoff run $(BUILD_DIR)/zel_eco_density.toml --only drc --out $(BUILD_DIR)/signoff/drc-density-1.2
+	grep -q '^extra_rules = false$$' signoff/zel_125.toml
+	sed 's/^extra_rules = false$$/extra_rules = false\ndensity = true/' signoff/zel_125.toml > $(BUILD_DIR)/zel_125_density.toml
+	signoff run $(BUILD_DIR)/zel_125_density.toml --only drc --out $(BUILD_DIR)/signoff/drc-density
 
 # ROUTED DESIGN CHECK
 check-route: $(LAYOUT_DIR)/final/zel.odb
@@ -539,13 +318,13 @@ link-loop: $(LAYOUT_DIR)/final/zel.odb flow/link_loop.tcl | $(LAYOUT_DIR)/final/
 	sed '/^Worst setup path/,$$d' $(LAYOUT_DIR)/final/link_loop.rpt
 
 # LAYOUT DIGESTS
-# SHA-256 of the routed DEF, netlist and GDS. A rebuild of a recorded layout must give the digests
-# committed in runs/layout.sha256, byte for byte.
+# SHA-256 of the routed DEF, netlist and GDS. A rebuild of release 2.0 must give the digests
+# committed in runs/layout-2.0.sha256, byte for byte.
 .PHONY: digests
 digests: $(LAYOUT_DIR)/final/zel.gds
 	cd $(LAYOUT_DIR)/final && sha256sum zel.def zel_final.v zel.gds > digests.txt
 	cat $(LAYOUT_DIR)/final/digests.txt
-	diff runs/layout.sha256 $(LAYOUT_DIR)/final/digests.txt
+	diff runs/layout-2.0.sha256 $(LAYOUT_DIR)/final/digests.txt
 
 clean:
 	rm -rf $(LAYOUT_DIR) $(SYNTH_DIR)

@@ -44,8 +44,8 @@
   "clocks": [
     {
       "port": "clk_pix",
-      "period_ns": 8.928,
-      "target_ns": 8.928
+      "period_ns": 8.0,
+      "target_ns": 8.0
     },
     {
       "port": "clk_fab",
@@ -77,17 +77,18 @@
     "seconds": 30,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=resets",
-      "+test=stall",
-      "+test=borders",
-      "+test=links",
-      "+test=framing",
-      "+test=bist",
-      "+test=tall",
-      "+test=resets +seed=2 +fab_phase_ns=4.9",
-      "+test=link_bist",
-      "+test=reset_minimum +power_up=minimum"
+      "+test=workload +period_ns=8.0",
+      "+test=resets +period_ns=8.0",
+      "+test=stall +period_ns=8.0",
+      "+test=borders +period_ns=8.0",
+      "+test=links +period_ns=8.0",
+      "+test=framing +period_ns=8.0",
+      "+test=bist +period_ns=8.0",
+      "+test=tall +period_ns=8.0",
+      "+test=resets +seed=2 +fab_phase_ns=4.9 +period_ns=8.0",
+      "+test=link_bist +period_ns=8.0",
+      "+test=reset_minimum +power_up=minimum +period_ns=8.0",
+      "+test=removed_count +period_ns=8.0"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,12 +1,12 @@
 # CLOCKS
-set pix_period 8.928
+set pix_period 8.000
 set fab_period 13.333
 
 create_clock -name clk_pix -period $pix_period [get_ports clk_pix]
 create_clock -name clk_fab -period $fab_period [get_ports clk_fab]
 
 # Setup uncertainty is 3% of each period, rounded up to the picosecond.
-set_clock_uncertainty -setup 0.268 [get_clocks clk_pix]
+set_clock_uncertainty -setup 0.240 [get_clocks clk_pix]
 set_clock_uncertainty -setup 0.400 [get_clocks clk_fab]
 set_clock_uncertainty -hold 0.05 [get_clocks {clk_pix clk_fab}]
 

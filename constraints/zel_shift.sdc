@@ -96,9 +96,9 @@ set_input_delay {*}$fab_clock -max [expr {0.40 * $fab_period}] -add_delay $scan_
 set_input_delay {*}$fab_clock -min 0 -add_delay $scan_controls
 
 # CROSSINGS BETWEEN CLK_PIX AND CLK_FAB
-# The crossings keep the functional bound of half a clk_pix period (4.464 ns), so that one
+# The crossings keep the functional bound of half a clk_pix period (4.000 ns), so that one
 # layout meets both modes and a Gray pointer never spreads over more than one functional cycle.
-set crossing_bound 4.464
+set crossing_bound 4.000
 set fifo_synchronizers [get_pins {u_fifo.*stage1*/D}]
 
 # Record FIFO pointers and reset phases, at the first stage of each zel_sync. Every path into
@@ -111,7 +111,7 @@ set_false_path -hold -to $fifo_synchronizers
 # In test mode the reset pins reach every flop through the synchronizer bypass, so they get the
 # largest bound that the specification allows (one functional clk_pix period) to leave room for
 # the reset tree.
-set reset_bound 8.928
+set reset_bound 8.000
 set_max_delay $reset_bound -ignore_clock_latency -from $reset_ports
 # The reset pins carry no clock, so hold from them is not timed.
 set_false_path -hold -from $reset_ports

@@ -22,6 +22,9 @@ module zel_front (
   output logic [9:0] grid_addr,
   output logic [31:0] grid_data,
 
+  // STEP-HEIGHT FLOOR
+  output logic [9:0] step_min,
+
   // LINE STORE BIST
   input  zel_pkg::bist_req_t [6:0] bist_ls,
   output logic [6:0][31:0] ls_rdata
@@ -69,6 +72,7 @@ module zel_front (
     .x1               (x1),
     .y0               (y0),
     .y1               (y1),
+    .step_min         (step_min),
     .grid_write       (grid_write),
     .grid_addr        (grid_addr),
     .grid_data        (grid_data)

@@ -30,6 +30,7 @@ module zel_input (
   output logic [10:0] x1,
   output logic [10:0] y0,
   output logic [10:0] y1,
+  output logic [9:0] step_min,
 
   // GRID NODES
   output logic grid_write,
@@ -202,6 +203,7 @@ module zel_input (
   logic [10:0] pending_x1;
   logic [10:0] pending_y0;
   logic [10:0] pending_y1;
+  logic [9:0] pending_step_min;
 
   assign register_write = packet_payload & !packet_grid;
 
@@ -212,6 +214,7 @@ module zel_input (
       pending_x1 <= 11'd2047;
       pending_y0 <= '0;
       pending_y1 <= 11'd1535;
+      pending_step_min <= '0;
     end else if (register_write) begin
       case (packet_addr)
         11'd0: pending_threshold <= in_data[15:0];
@@ -219,6 +222,7 @@ module zel_input (
         11'd2: pending_x1 <= in_data[10:0];
         11'd3: pending_y0 <= in_data[10:0];
         11'd4: pending_y1 <= in_data[10:0];
+        11'd5: pending_step_min <= in_data[9:0];
         default: ;
       endcase
     end
@@ -231,12 +235,14 @@ module zel_input (
       x1 <= 11'd2047;
       y0 <= '0;
       y1 <= 11'd1535;
+      step_min <= '0;
     end else if (new_frame) begin
       threshold <= pending_threshold;
       x0 <= pending_x0;
       x1 <= pending_x1;
       y0 <= pending_y0;
       y1 <= pending_y1;
+      step_min <= pending_step_min;
     end
   end
 

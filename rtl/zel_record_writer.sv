@@ -13,6 +13,8 @@ module zel_record_writer #(
   input  logic [8:0] event_count,
   input  logic [10:0] event_capped,
   input  logic event_short,
+  // The removed count of the row marker that is built, held by the contour writer
+  input  logic [10:0] row_removed,
 
   // RECORD QUEUE
   input  logic [1:0] queue_filled,
@@ -244,18 +246,24 @@ module zel_record_writer #(
 
   // WORDS
   logic [63:0] word;
+  logic [63:0] word_without_removed;
+  logic row_offer;
   logic fifo_gclk;
 
   // A queued record leaves out bits 63 and 46, bit 16 of x and of y, which are zero.
   always_comb begin
     if (offer_record) begin
-      word = {1'b0, offer_data[61:46], 1'b0, offer_data[45:0]};
+      word_without_removed = {1'b0, offer_data[61:46], 1'b0, offer_data[45:0]};
     end else if (offer_kind == ROW_END) begin
-      word = {2'b10, offer_y, row_delivered, offer_count, row_drops, row_cut, 16'd0};
+      word_without_removed = {2'b10, offer_y, row_delivered, offer_count, row_drops, row_cut, 16'd0};
     end else begin
-      word = {2'b11, offer_y, frame_delivered, frame_dropped, interrupted, offer_short, lost_marker, 8'd0};
+      word_without_removed = {2'b11, offer_y, frame_delivered, frame_dropped, interrupted, offer_short, lost_marker, 8'd0};
     end
   end
+
+  // The removed count takes bits 10:0 of a row marker, which are zero in the other words.
+  assign row_offer = !offer_record & (offer_kind == ROW_END);
+  assign word = {word_without_removed[63:11], row_offer ? row_removed : word_without_removed[10:0]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -1,4 +1,5 @@
-include = ["signoff/zel.limits.toml", "signoff/zel.power.toml"]
+include = ["signoff/zel_125.limits.toml", "signoff/zel.power.toml"]
+name = "zel_125"
 design = "design.json"
 patience = 4
 
@@ -48,12 +49,13 @@ reason = "asynchronous reset pins, asserted at once and released through a reset
 committed = "signoff/zel.power.toml"
 built = "build/zel/final/power_sources.toml"
 
-# Release 1.1's own size, from the RTL freeze of the specification: the die of its outline, and
-# the frozen netlist's cells with scan flops plus 12% for clock trees, ties and repair buffers.
+# Release 2.0's own goals, set before its first run: release 1.1's die, and the synthesized-cell
+# budget of the fixed outline (2,234,000 um2 with scan flops, 63% of the free rows) plus 12% for
+# clock trees, ties, spare groups and repair buffers.
 [[goal]]
 figure = "die_area_um2"
 max = 5342173.0
 
 [[goal]]
 figure = "cell_area_um2"
-max = 2451000.0
+max = 2502000.0

@@ -79,7 +79,7 @@ set_layout_estimate -figures {derate 0.05}
 # crossing bound of the constraints (half a clk_pix period) is given again by the kept names.
 if {$build eq "units"} {
   set synchronizers [get_pins u_fifo/*stage1*/D]
-  set_max_delay 4.464 -ignore_clock_latency -to $synchronizers
+  set_max_delay 4.000 -ignore_clock_latency -to $synchronizers
   set_false_path -hold -to $synchronizers
 }
 

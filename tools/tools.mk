@@ -98,10 +98,3 @@ LAYOUT_TOOL := $(PIN) laypnr -exit -no_init -no_splash -threads $(TOOL_THREADS)
 
 # The including Makefile keeps its own first target as the default.
 .DEFAULT_GOAL :=
-
-# SPARE MAPPING
-# $(call spare_map_recipe,cones,mapped netlist,period,kinds): the cones of a metal-only ECO mapped
-# onto the kinds of gate that the spare groups hold.
-define spare_map_recipe
-$(PIN) gatesyn tools/spare_map.tcl $(1) $(2) $(3) $(4) sg13g2_buf_1 > $(2).log 2>&1 || { tail -n 20 $(2).log; exit 1; }
-endef

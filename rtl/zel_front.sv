@@ -34,6 +34,7 @@ module zel_front (
 
   // INPUT
   logic pair_valid;
+  logic [1:0] pair_enable;
   logic pair_row_begin;
   logic [9:0] pair_index;
   logic [23:0] pair_data;
@@ -58,6 +59,7 @@ module zel_front (
     .pix_row_start    (pix_row_start),
     .pix_data         (pix_data),
     .pair_valid       (pair_valid),
+    .pair_enable      (pair_enable),
     .pair_row_begin   (pair_row_begin),
     .pair_index       (pair_index),
     .pair_data        (pair_data),
@@ -87,6 +89,7 @@ module zel_front (
     .rst_n         (rst_n),
     .cg_test       (cg_test),
     .pair_valid    (pair_valid),
+    .pair_enable   (pair_enable),
     .pair_row_begin(pair_row_begin),
     .pair_index    (pair_index),
     .pair_data     (pair_data),

@@ -12,6 +12,7 @@ module zel_input (
 
   // PAIRS TO THE LINE STORE
   output logic pair_valid,
+  output logic [1:0] pair_enable,   // copies of pair_valid, one per line-store macro row
   output logic pair_row_begin,
   output logic [9:0] pair_index,
   output logic [23:0] pair_data,
@@ -265,11 +266,15 @@ module zel_input (
   // PAIRS
   logic pair_clk;
 
+  // The macro enables need up to 0.97 ns of setup and the two macro rows lie about 2 mm apart,
+  // so each row gets its own copy of pair_valid.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pair_valid <= 1'b0;
+      pair_enable <= '0;
     end else begin
       pair_valid <= accept;
+      pair_enable <= {2{accept}};
     end
   end
 

@@ -6,6 +6,7 @@ module zel_line_store (
 
   // INCOMING PAIR
   input  logic pair_valid,
+  input  logic [1:0] pair_enable,   // pair_valid for the south row (LS0 to LS3) and the north row
   input  logic pair_row_begin,
   input  logic [9:0] pair_index,
   input  logic [23:0] pair_data,
@@ -40,8 +41,11 @@ module zel_line_store (
     end
   end
 
+  logic [6:0] enable;
+
   for (genvar i = 0; i < 7; i++) begin : g_write
-    assign write[i] = pair_valid & (target == 3'(i));
+    assign enable[i] = pair_enable[i < 4 ? 0 : 1];
+    assign write[i] = enable[i] & (target == 3'(i));
   end
 
   // MEMORIES
@@ -51,7 +55,7 @@ module zel_line_store (
 
   zel_sram_1p1024 u_ls0 (
     .clk   (clk),
-    .enable(pair_valid),
+    .enable(enable[0]),
     .write (write[0]),
     .addr  (pair_index),
     .wdata (wdata),
@@ -61,7 +65,7 @@ module zel_line_store (
 
   zel_sram_1p1024 u_ls1 (
     .clk   (clk),
-    .enable(pair_valid),
+    .enable(enable[1]),
     .write (write[1]),
     .addr  (pair_index),
     .wdata (wdata),
@@ -71,7 +75,7 @@ module zel_line_store (
 
   zel_sram_1p1024 u_ls2 (
     .clk   (clk),
-    .enable(pair_valid),
+    .enable(enable[2]),
     .write (write[2]),
     .addr  (pair_index),
     .wdata (wdata),
@@ -81,7 +85,7 @@ module zel_line_store (
 
   zel_sram_1p1024 u_ls3 (
     .clk   (clk),
-    .enable(pair_valid),
+    .enable(enable[3]),
     .write (write[3]),
     .addr  (pair_index),
     .wdata (wdata),
@@ -91,7 +95,7 @@ module zel_line_store (
 
   zel_sram_1p1024 u_ls4 (
     .clk   (clk),
-    .enable(pair_valid),
+    .enable(enable[4]),
     .write (write[4]),
     .addr  (pair_index),
     .wdata (wdata),
@@ -101,7 +105,7 @@ module zel_line_store (
 
   zel_sram_1p1024 u_ls5 (
     .clk   (clk),
-    .enable(pair_valid),
+    .enable(enable[5]),
     .write (write[5]),
     .addr  (pair_index),
     .wdata (wdata),
@@ -111,7 +115,7 @@ module zel_line_store (
 
   zel_sram_1p1024 u_ls6 (
     .clk   (clk),
-    .enable(pair_valid),
+    .enable(enable[6]),
     .write (write[6]),
     .addr  (pair_index),
     .wdata (wdata),

@@ -137,9 +137,15 @@ def simulate(name, words, plusargs=()):
         "+stimulus=" + str(stimulus), "+trace=" + str(trace), "+words=%d" % len(words)] + list(plusargs)
     result = subprocess.run(command, cwd=BUILD, capture_output=True, text=True, timeout=120)
     assert result.returncode == 0, result.stdout + result.stderr
+    lines = trace.read_text().splitlines()
+    counts = [line.split()[1:] for line in lines if line.startswith("C ")]
+    assert len(counts) == 1, "the bench wrote no count of line-store enable cycles"
+    enable_cycles, enable_errors = map(int, counts[0])
+    assert enable_errors == 0, "%d cycles where a macro row's enable differs from pair_valid" % enable_errors
+    assert enable_cycles > 0, "pair_valid was never high, so the enables were not compared"
     slots = []
     grid = []
-    for line in trace.read_text().splitlines():
+    for line in lines:
         fields = line.split()
         if fields[0] == "T":
             values = [int(v) for v in fields[1:13]]

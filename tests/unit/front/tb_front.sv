@@ -66,6 +66,21 @@ module tb_front;
     end
   end
 
+  // LINE-STORE ENABLES
+  // Each macro row has its own copy of pair_valid, which must equal it in every cycle.
+  int enable_cycles = 0;
+  int enable_errors = 0;
+
+  always @(negedge clk) begin
+    if (u_dut.u_line_store.enable !== {7{u_dut.pair_valid}}) begin
+      enable_errors <= enable_errors + 1;
+      $fdisplay(log_file, "E %0d %b %b", cycle, u_dut.u_line_store.enable, u_dut.pair_valid);
+    end
+    if (u_dut.pair_valid === 1'b1) begin
+      enable_cycles <= enable_cycles + 1;
+    end
+  end
+
   // Outputs are logged in the middle of the cycle in which they are valid.
   always @(negedge clk) begin
     if (cycle >= 0) begin
@@ -79,6 +94,7 @@ module tb_front;
       end
     end
     if (cycle == words + tail) begin
+      $fdisplay(log_file, "C %0d %0d", enable_cycles, enable_errors);
       $fclose(log_file);
       $finish;
     end

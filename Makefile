@@ -53,7 +53,7 @@ $(LAYOUT_DIR)/pdn/zel.odb: $(LAYOUT_DIR)/pdn/inputs.sha256
 place: $(LAYOUT_DIR)/place/zel.odb
 
 $(LAYOUT_DIR)/place/inputs.sha256: $(LAYOUT_DIR)/pdn/zel.odb FORCE
-	$(call stamp_recipe,$(LAYOUT_DIR)/pdn/zel.odb constraints/zel_func.sdc flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON))
+	$(call stamp_recipe,$(LAYOUT_DIR)/pdn/zel.odb constraints/zel_func.sdc flow/place.tcl flow/macro_registers.tcl flow/scan_stitch.tcl $(FLOW_COMMON))
 
 $(LAYOUT_DIR)/place/zel.odb: $(LAYOUT_DIR)/place/inputs.sha256
 	rm -f $@

@@ -100,6 +100,10 @@ set_dont_touch [get_nets $tie_nets]
 # FIRST GLOBAL PLACEMENT
 # The stages stay movable here: the placer fails on a region whose cells are all fixed.
 global_placement -timing_driven -density $place_density
+source [file join [file dirname [info script]] macro_registers.tcl]
+foreach name {FIFO0 FIFO1} {
+  puts "$name: [place_read_registers $name A] BIST read registers at their pins"
+}
 puts "stage 1: [pack_stage $pass_stage1_pattern D 1] registers at the west end"
 puts "stage 2: [pack_stage $pass_stage2_pattern Q 0] registers at the east end"
 

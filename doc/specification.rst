@@ -4,11 +4,12 @@ Ravello-ZEL specification
 Ravello-ZEL locates step edges to a fraction of a pixel in a 2,048 x 1,536
 pixel stream. It sits between the sensor interface and the frame store of a
 gauging vision processor in IHP SG13G2. Pixels arrive two per ``clk_pix``
-cycle at 112 MHz. Each edge candidate is measured with Zernike moments over a
-7 x 7 window, corrected through a calibration grid, linked to the contour of
-the row above, and written as a 64-bit record into a dual-clock FIFO that the
-fabric drains on ``clk_fab`` (75 MHz). A 145-bit frame-store write bus crosses
-the block with exactly two register stages.
+cycle, at 125 MHz in release 2.0 and at 112 MHz in release 1.3. Each edge
+candidate is measured with Zernike moments over a 7 x 7 window, corrected
+through a calibration grid, linked to the contour of the row above, and
+written as a 64-bit record into a dual-clock FIFO that the fabric drains on
+``clk_fab`` (75 MHz in both releases). A 145-bit frame-store write bus
+crosses the block with exactly two register stages.
 
 The ports, registers, packets and resets are specified in the interface
 notes (:doc:`interface`). This document fixes the data path, every width and
@@ -277,6 +278,85 @@ Full scan has 16 chains of at most 2,000 flops: chains 0 to 14 hold
 ``clk_pix`` flops and chain 15 the ``clk_fab`` flops, so no chain crosses
 clocks. In ``test_mode`` the clock gates are open and both resets come
 straight from their pins.
+
+Clock ratio
+~~~~~~~~~~~
+
+Release 2.0 is the 125 MHz speed grade for a sensor of 250 Mpixel/s. It
+keeps ``clk_fab`` at 75 MHz, so the fabric now has 0.600 ``clk_fab`` cycles
+for each ``clk_pix`` cycle where release 1.3 had 0.670. The function, the
+records and the bench words are those of release 1.3. The following figures
+count one clock against the other, so they change with the release. Each
+still holds at 125 MHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - figure
+     - release 1.3 (112 MHz)
+     - release 2.0 (125 MHz)
+   * - ``clk_pix`` period
+     - 8.928 ns
+     - 8.000 ns
+   * - pixel rate
+     - 224.0 Mpixel/s
+     - 250.0 Mpixel/s
+   * - row period (1,216 cycles)
+     - 10.856 us
+     - 9.728 us
+   * - ``clk_fab`` cycles in a row period
+     - 814.3
+     - 729.6
+   * - frame rate (1,536 rows)
+     - 60.0 frames/s
+     - 66.9 frames/s
+   * - share of ``clk_fab`` cycles that keeps pace with capped rows
+     - 31.4%
+     - 35.1%
+   * - most words waiting, fabric always ready
+     - 132
+     - 172
+   * - record queue drain (129 cycles)
+     - 1.152 us
+     - 1.032 us
+
+The frame rate takes the rows back to back at the nominal row period, with
+no vertical blanking. The other figures are derived as follows:
+
+* A centre row yields at most 256 words, its 255 numbered records and its
+  row marker. The fabric keeps pace with a band of such capped rows if it
+  takes a record in 256 of the ``clk_fab`` cycles of each row period. With
+  a smaller share the backlog grows by the difference in every row until
+  the writer cuts rows. The share rises with release 2.0, so a fabric that
+  takes between 31.4% and 35.1% of its cycles keeps pace with release 1.3
+  but loses records in a long capped band of release 2.0.
+* The densest stream puts 255 records at the end of one row and 255 at the
+  start of the next. The record queue empties 129 cycles after a row's last
+  slot, and the next row's first slot follows 194 cycles after that slot,
+  so the writer can write 512 words within 577 ``clk_pix`` cycles. The first
+  word is offered one ``clk_pix`` cycle plus six ``clk_fab`` cycles after
+  its write, and one word leaves in every ``clk_fab`` cycle after that. The
+  table gives the words still waiting after the 512th write. This is well
+  below the 510 entries in use at which the writer refuses records, so a
+  fabric that is always ready loses no record in any band that the front
+  presents.
+* The record queue counts only ``clk_pix`` cycles, because the writer drops
+  a record that finds no FIFO space instead of waiting for it. Its depth of
+  128 and the row gap of 130 cycles (contour writer, Record queue) are the
+  same in both releases, and only the time to drain it changes.
+
+The FIFO's own bounds in time are given in Record FIFO and BIST access,
+Bounds by release.
+
+The bench run ``workload`` at ``+period_ns=8.0`` presents 32 centre rows of
+234 to 240 candidates to a fabric that is always ready. It loses no record
+to a full FIFO and streams 250.0 Mpixel/s. ``tests/test_clock_ratio.py``
+runs the contour writer with the record FIFO at 8.000 ns and 13.333 ns.
+Pairs of capped rows at the shortest spacing leave at most 157 words
+waiting, against 116 at 8.928 ns. A band of 36 capped rows comes out whole
+with the fabric ready in 37% of its cycles. With one third, which is enough
+at 8.928 ns, rows are cut from centre row 27 on.
 
 Physical plan
 -------------

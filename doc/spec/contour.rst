@@ -199,7 +199,9 @@ The bound holds while the queue is empty when a row's first record arrives.
 The row's tags end at slot 1,022 and the next row's begin at slot 1 after
 the 192 cycles of horizontal blanking, 194 cycles later, while a row drains
 in at most 129 cycles after its last slot (128 records and its marker). The
-tags of consecutive rows must be at least 130 cycles apart.
+tags of consecutive rows must be at least 130 cycles apart. The writer never
+waits for FIFO space, so these bounds count only ``clk_pix`` cycles and hold
+in release 2.0 as in release 1.3 (specification, Clock ratio).
 
 Markers
 -------

@@ -74,6 +74,55 @@ A word written at a ``clk_pix`` edge raises ``rec_valid`` at most one
 The held-record registers and ``rec_data`` have one clock gate each, enabled
 only when they load.
 
+Bounds by release
+-----------------
+
+The bounds of this chapter are counted in cycles of each clock and hold at
+every ratio. In time they depend on the ``clk_pix`` period of the release,
+with ``clk_fab`` at 13.333 ns in both:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - bound
+     - release 1.3 (112 MHz)
+     - release 2.0 (125 MHz)
+   * - write to ``rec_valid``, empty port (1 ``clk_pix`` + 6 ``clk_fab``)
+     - 88.9 ns
+     - 88.0 ns
+   * - read to ``free`` (1 ``clk_fab`` + 5 ``clk_pix``)
+     - 58.0 ns
+     - 53.3 ns
+   * - release to ``ready`` (10 ``clk_pix`` + 10 ``clk_fab``)
+     - 222.6 ns
+     - 213.3 ns
+   * - fill behind a stalled fabric (516 words)
+     - 4.607 us
+     - 4.128 us
+   * - drain of 516 words
+     - 6.880 us
+     - 6.880 us
+   * - drain of 516 words, in ``clk_pix`` cycles
+     - 771
+     - 860
+
+Behind a stalled fabric the memory takes 512 records and the port's
+registers four more, one per ``clk_pix`` cycle. Once the fabric is ready
+they leave one per ``clk_fab`` cycle, so a full FIFO takes 516 ``clk_fab``
+cycles to empty. At 125 MHz the writer can write 860 words in that time,
+against 771 at 112 MHz. The specification gives the bounds that follow
+for a stream of candidates (Clock ratio).
+
+``tests/test_clock_ratio.py`` runs the FIFO at 8.000 ns and 13.333 ns. It
+measured at most 74.6 ns from a write to ``rec_valid``, 45.3 ns from a read
+to ``free`` and 92.0 ns from the later release to ``ready``, and the 516
+words went in on 516 consecutive ``clk_pix`` cycles and out on 516
+consecutive ``clk_fab`` cycles. The bench runs ``stall`` and ``bist`` at
+``+period_ns=8.0`` fill the FIFO behind a stalled fabric and drain it.
+Each of the three stalls of ``stall`` cuts its first row after 515 words,
+and ``bist`` drains with random ``rec_ready`` through all 512 addresses.
+
 Reset scheme
 ------------
 

@@ -48,7 +48,8 @@ The port moves one record in every ``clk_fab`` cycle in which ``rec_ready``
 is high and records are waiting, at every ratio of the two clocks.
 ``rec_ready`` may stay high with no record offered. A record written into
 an empty FIFO is offered at most one ``clk_pix`` cycle plus six ``clk_fab``
-cycles after its write.
+cycles after its write. This bound and the reset bounds below are given in
+time for each release in Record FIFO and BIST access, Bounds by release.
 
 Write side
 ~~~~~~~~~~

@@ -1,21 +1,25 @@
-"""Release 1.3's removed count in row marker bits 10:0, at the contour writer of the patched copy.
+"""Release 1.3's removed count in row marker bits 10:0, at the contour writer of the committed RTL.
 
-Each stream runs on the release 1.3 copy and on the release 1.2 copy with the same vectors. Every word
-and write cycle must match, except that a row marker of release 1.3 adds the removed count in bits 10:0.
+Each stream runs on the committed RTL and on release 1.2's contour writer with the same vectors. Release
+1.2's sources are rebuilt from release 1.3's commit, whose RTL is release 1.1's, with release 1.2's patch
+of that commit applied. Every word and write cycle must match, except that a row marker of release 1.3
+adds the removed count in bits 10:0.
 The expected count comes from the rules alone (removed_reference), and every frame is also compared
 with the model of release 1.2, with cut rows and refused markers taken from the words. The second top
 removed_check asserts, on every stream, when the held count is written and when each row marker reads it.
 
 Hand-made faults were applied to scratch copies of the release 1.3 sources, whose count runs in slices
-of bits 1:0, 5:2 and 10:6 with the removal registered as cap_removed beside cap_valid. Each copy was run
-through this file with REMOVED_COUNT_RTL naming its folder, and through the block bench's removed_count
-case with the copy's files in place of the patched ones. The tests that failed, with two lanes and with
-one lane unless noted, and the bench's errors were as follows. The count tests are the eleven from
-no_removals_give_zero to closest_row_spacing, and the open frame is frame_start_without_a_frame_end,
-which runs with two lanes only. The 129-edge read test fails with two lanes and no fault, and is listed
-only where it failed with one lane. When the faults were run, both_lanes was skipped with one lane; it
-now checks with one lane that the same rows count one candidate a slot, and the faults were not run
-through it again.
+of bits 1:0, 5:2 and 10:6 with the removal registered as cap_removed beside cap_valid. Those sources were
+release 1.1's with the patches of releases 1.2 and 1.3. Their contour writer files differ from the
+committed ones only in the (* keep *) on word_without_removed in zel_record_writer.sv and its comment.
+Each copy was run through this file with REMOVED_COUNT_RTL naming its folder, and through the block
+bench's removed_count case with the copy's files in place of release 1.3's. The tests that failed, with
+two lanes and with one lane unless noted, and the bench's errors were as follows. The count tests are
+the eleven from no_removals_give_zero to closest_row_spacing, and the open frame is
+frame_start_without_a_frame_end, which runs with two lanes only. The 129-edge read test fails with two
+lanes and no fault, and is listed only where it failed with one lane. When the faults were run,
+both_lanes was skipped with one lane; it now checks with one lane that the same rows count one candidate
+a slot, and the faults were not run through it again.
 
   fault                                            tests that failed                               bench
   a   both lanes of a slot counted as one          two lanes only: some, carry, both_lanes,        32 errors
@@ -72,6 +76,7 @@ frame open after its reset. This is reasoned from the RTL and was not run throug
 import json
 import os
 import random
+import shutil
 import subprocess
 import sys
 from pathlib import Path
@@ -96,31 +101,67 @@ LOW_HALF = 0xFFFF
 MAX_CYCLES = 1 << 17
 
 
-# PATCHED COPIES
+# SOURCES OF BOTH RELEASES
 
-def copy_files(target, patch_check):
-    result = subprocess.run(["make", target], cwd=ROOT, capture_output=True, text=True, timeout=300)
-    assert result.returncode == 0, result.stdout + result.stderr
-    folder = "eco13" if target == "eco13-copy" else "eco12"
-    design = json.loads((ROOT / "build" / folder / "design.json").read_text())
+RELEASE_1_3 = "683b3e1187132b23f5bc80b3e969dbb433c3203e"
+OLDER = BUILD / "release_1.2"
+
+
+def git(*args):
+    result = subprocess.run(["git", *args], cwd=ROOT, capture_output=True, timeout=120)
+    assert result.returncode == 0, f"git {' '.join(args)}: {result.stderr.decode(errors='replace')}"
+    return result.stdout
+
+
+def release_1_2_files():
+    """Release 1.1's RTL and design file from release 1.3's commit, patched by that commit's release 1.2
+    patch in a scratch folder."""
+    found = subprocess.run(["git", "cat-file", "-e", f"{RELEASE_1_3}^{{commit}}"], cwd=ROOT, capture_output=True,
+                           timeout=60)
+    assert found.returncode == 0, f"commit {RELEASE_1_3} of release 1.3 is not in this clone's history " \
+        f"(a shallow clone?): {found.stderr.decode(errors='replace')}"
+    assert shutil.which("patch"), "patch is not installed"
+    shutil.rmtree(OLDER, ignore_errors=True)
+    OLDER.mkdir(parents=True)
+    names = git("ls-tree", "-r", "--name-only", RELEASE_1_3, "--", "rtl", "design.json").decode().splitlines()
+    assert "design.json" in names and all(f"rtl/{name}" in names for name in CONTOUR_RTL), names
+    for name in names:
+        path = OLDER / name
+        path.parent.mkdir(parents=True, exist_ok=True)
+        path.write_bytes(git("show", f"{RELEASE_1_3}:{name}"))
+
+    # Run patch with -d on the scratch folder: a path in the patch must never reach the checkout's rtl/.
+    patch = git("show", f"{RELEASE_1_3}:eco/release-1.2.patch")
+    result = subprocess.run(["patch", "-d", str(OLDER), "-p1", "--forward", "--batch", "--no-backup-if-mismatch"],
+                            input=patch, capture_output=True, timeout=60)
+    assert result.returncode == 0, (result.stdout + result.stderr).decode(errors="replace")
+    assert not list(OLDER.rglob("*.rej")), "patch left rejects"
+    return {name: OLDER / "rtl" / name for name in CONTOUR_RTL}
+
+
+def committed_files():
+    design = json.loads((ROOT / "design.json").read_text())
     files = {Path(name).name: ROOT / name for name in design["files"]}
-    for name in CONTOUR_RTL:
-        assert files[name].is_relative_to(ROOT / "build"), f"{files[name]} is not in the patched copy"
-    assert patch_check(files["zel_record_writer.sv"].read_text())
-    return [files[name] for name in CONTOUR_RTL]
+    missing = [name for name in CONTOUR_RTL if name not in files or not files[name].is_file()]
+    assert not missing, f"the design file lists no {missing}"
+    return files
 
 
 @pytest.fixture(scope="module")
 def releases():
-    """The contour writer's sources of release 1.2 and 1.3, as make builds them from the frozen RTL.
+    """The contour writer's sources of release 1.2 and 1.3: release 1.2 rebuilt from history, release 1.3
+    the committed RTL.
 
     REMOVED_COUNT_RTL names another folder for release 1.3 (a scratch copy with a fault in it)."""
-    older = copy_files("eco-copy", lambda text: "row_removed" not in text)
-    newer = copy_files("eco13-copy", lambda text: "row_removed" in text)
+    older = release_1_2_files()
+    newer = committed_files()
+    assert "step_min" in older["zel_contour.sv"].read_text(), "release 1.2's contour writer has no step floor"
+    assert "row_removed" not in older["zel_record_writer.sv"].read_text(), "release 1.2's writer has a removed count"
+    assert "row_removed" in newer["zel_record_writer.sv"].read_text(), "the committed writer has no removed count"
     other = os.environ.get("REMOVED_COUNT_RTL")
     if other:
-        newer = [Path(other) / name for name in CONTOUR_RTL]
-    return older, newer
+        newer = {name: Path(other) / name for name in CONTOUR_RTL}
+    return [older[name] for name in CONTOUR_RTL], [newer[name] for name in CONTOUR_RTL]
 
 
 # STIMULUS

@@ -34,20 +34,19 @@ cases = importlib.util.module_from_spec(_spec)
 _spec.loader.exec_module(cases)
 
 
-# PATCHED COPY
+# COMMITTED RTL
 
 @pytest.fixture(scope="module")
-def patched():
-    """Release 1.2's RTL as make builds it from the frozen RTL and the ECO patch, by file name."""
-    result = subprocess.run(["make", "eco-copy"], cwd=ROOT, capture_output=True, text=True, timeout=300)
-    assert result.returncode == 0, result.stdout + result.stderr
-    design = json.loads((ROOT / "build" / "eco12" / "design.json").read_text())
-    files = {Path(name).name: ROOT / name for name in design["files"]}
-    for path in files.values():
-        assert path.is_relative_to(ROOT / "build"), f"{path} is not in the patched copy"
+def committed():
+    """The RTL that the design file lists, in its order and by file name."""
+    design = json.loads((ROOT / "design.json").read_text())
+    paths = [ROOT / name for name in design["files"]]
+    files = {path.name: path for path in paths}
+    for path in paths:
+        assert path.is_file(), f"{path} of the design file is missing"
     for name in ("zel_input.sv", "zel_front.sv", "zel_contour.sv", "zel.sv"):
-        assert "step_min" in files[name].read_text(), f"{name} of the copy carries no step_min"
-    return [ROOT / name for name in design["files"]], files
+        assert "step_min" in files[name].read_text(), f"{name} carries no step_min"
+    return paths, files
 
 
 def simulate(command, log, timeout=600):
@@ -58,9 +57,10 @@ def simulate(command, log, timeout=600):
     return result.stdout
 
 
-def passing(rows, floor):
-    """Rows with the candidates below the floor taken out; a row left empty stays as a presented row."""
-    return {y: [value for value in row if value.step >= floor] for y, row in rows.items()}
+def writer_model(lanes):
+    """The contour writer's model as the committed RTL builds its words, with release 1.3's removed count
+    in the row markers."""
+    return ContourWriter(lanes, removed_count=True)
 
 
 # REGISTER MODEL
@@ -177,8 +177,8 @@ def changes_of(values, cycles):
     return result
 
 
-def test_front_decodes_register_5_into_the_shadow_at_frame_start(patched):
-    _, files = patched
+def test_front_decodes_register_5_into_the_shadow_at_frame_start(committed):
+    _, files = committed
     words, floors = decode_stream()
     changes = simulate_front(files, "front_decode", words)
     assert frame_floors(words) == floors
@@ -190,8 +190,8 @@ def test_front_decodes_register_5_into_the_shadow_at_frame_start(patched):
     assert all(cycle in starts for cycle, _ in changes[1:])
 
 
-def test_front_reset_clears_pending_and_shadow(patched):
-    _, files = patched
+def test_front_reset_clears_pending_and_shadow(committed):
+    _, files = committed
     words = front.idle_words(5) + front.register_packet(5, [300]) + frame_marker(200)
     first_reset = len(words) - 100
     words += front.idle_words(20) + frame_marker()
@@ -350,15 +350,16 @@ def build_contour(lanes, seed):
 
 
 def contour_expected(stimulus):
-    writer = ContourWriter(stimulus.lanes)
+    writer = writer_model(stimulus.lanes)
     expected = []
     for frame in stimulus.frames:
-        rows = passing(frame["rows"], frame["floor"])
         if frame["kind"] == "reset":
-            expected.append(ContourWriter(stimulus.lanes).frame(rows, last_y=frame["last_y"]))
-            writer = ContourWriter(stimulus.lanes)
+            expected.append(writer_model(stimulus.lanes).frame(frame["rows"], last_y=frame["last_y"],
+                                                               step_floor=frame["floor"]))
+            writer = writer_model(stimulus.lanes)
             continue
-        expected.append(writer.frame(rows, short=frame["short"], last_y=frame["last_y"]))
+        expected.append(writer.frame(frame["rows"], short=frame["short"], last_y=frame["last_y"],
+                                     step_floor=frame["floor"]))
     return expected
 
 
@@ -373,8 +374,8 @@ def compare(expected, observed):
 
 
 @pytest.fixture(scope="module", params=[2, 1], ids=["two_lanes", "one_lane"])
-def contour_run(request, patched):
-    _, files = patched
+def contour_run(request, committed):
+    _, files = committed
     lanes = request.param
     BUILD.mkdir(parents=True, exist_ok=True)
     stimulus = build_contour(lanes, 7000 + lanes)
@@ -403,7 +404,7 @@ def test_contour_floor_zero_gives_the_unfiltered_words(contour_run):
     stimulus, frames, expected = contour_run
     frame, words = frames["zero"]
     assert frame["floor"] == 0
-    compare(ContourWriter(stimulus.lanes).frame(frame["rows"], last_y=frame["last_y"]), words)
+    compare(writer_model(stimulus.lanes).frame(frame["rows"], last_y=frame["last_y"]), words)
 
 
 def test_contour_floor_at_the_median_step(contour_run):
@@ -469,13 +470,14 @@ def test_contour_reset_mid_frame_returns_the_floor_to_zero(contour_run):
     compare(expected["after_reset"], words)
 
 
-# WHOLE BLOCK: THE TOP-LEVEL TESTBENCH ON THE PATCHED COPY
+# WHOLE BLOCK: THE TOP-LEVEL TESTBENCH
 
 THRESHOLD = 600
 
 
 class FloorCase(cases.Case):
-    """A bench case whose expected words hold only the candidates at or above each frame's floor."""
+    """A bench case whose expected words hold only the candidates at or above each frame's floor, with the
+    removed count in every row marker."""
 
     def expected(self):
         segments = [0] + self.restarts
@@ -491,12 +493,11 @@ class FloorCase(cases.Case):
                 prefix = front.grid_packet(0, [node if node is not None else (0, 0) for node in parser.grid])
             taken = self.frame_starts(start, end)
             words = prefix + self.words[start:]
-            writer = ContourWriter(self.lanes)
+            writer = writer_model(self.lanes)
             model = []
             for frame, floor in zip(stream.frames(words, self.lanes), frame_floors(words)):
-                kept = passing(frame['rows'], floor)
-                model.append({'words': writer.frame(kept, short=frame['short'], last_y=frame['last_y'],
-                                                    frame_end_lost=not frame['ended']),
+                model.append({'words': writer.frame(frame['rows'], short=frame['short'], last_y=frame['last_y'],
+                                                    frame_end_lost=not frame['ended'], step_floor=floor),
                               'ended': frame['ended'], 'floor': floor, 'rows': frame['rows'],
                               'last_y': frame['last_y']})
             if number + 1 < len(segments):
@@ -593,8 +594,8 @@ def frame_floors_at_writer(events):
     return frames
 
 
-def run_bench(patched, case):
-    files, _ = patched
+def run_bench(committed, case):
+    files, _ = committed
     folder = BUILD / "cases"
     frames = case.write(str(folder))
     trace = BUILD / f"probe_{case.name}.txt"
@@ -618,7 +619,7 @@ def kept_and_removed(frame):
     return sum(step >= frame['floor'] for step in steps), sum(step < frame['floor'] for step in steps)
 
 
-def test_block_floor_levels(patched):
+def test_block_floor_levels(committed):
     seed = 31
     case = FloorCase("step_floor_levels")
     rng = case.setup(seed)
@@ -634,7 +635,7 @@ def test_block_floor_levels(patched):
     case.floor(1023)
     case.image(images[2])
     case.end()
-    frames, _, writer = run_bench(patched, case)
+    frames, _, writer = run_bench(committed, case)
 
     assert [frame['floor'] for frame in frames] == [0, median, 1023]
     assert kept_and_removed(frames[0])[1] == 0 and len(records(frames[0])) > 200
@@ -646,7 +647,7 @@ def test_block_floor_levels(patched):
     assert all(frame["candidates"] for frame in writer)
 
 
-def test_block_register_decode(patched):
+def test_block_register_decode(committed):
     seed = 32
     case = FloorCase("step_floor_decode")
     rng = case.setup(seed)
@@ -669,7 +670,7 @@ def test_block_register_decode(patched):
     case.blank(64)
     case.image(images[3])
     case.end()
-    frames, _, _ = run_bench(patched, case)
+    frames, _, _ = run_bench(committed, case)
 
     assert [frame['floor'] for frame in frames] == [levels[0], levels[0], levels[2], levels[3]]
     for frame in frames:
@@ -677,7 +678,7 @@ def test_block_register_decode(patched):
         assert kept > 50 and gone > 50
 
 
-def test_block_floor_change_with_candidates_in_flight(patched):
+def test_block_floor_change_with_candidates_in_flight(committed):
     seed = 33
     case = FloorCase("step_floor_in_flight")
     rng = case.setup(seed)
@@ -692,7 +693,7 @@ def test_block_floor_change_with_candidates_in_flight(patched):
     case.stream_words(front.register_packet(STEP_MIN, [middle]))
     case.image(images[2])
     case.end()
-    frames, events, writer = run_bench(patched, case)
+    frames, events, writer = run_bench(committed, case)
 
     assert [frame['floor'] for frame in frames] == [high, low, middle]
     for frame, later in zip(writer, (low, middle)):
@@ -702,7 +703,7 @@ def test_block_floor_change_with_candidates_in_flight(patched):
         assert len(judged_apart) >= 3, f"only {len(judged_apart)} late candidates that the two floors judge apart"
 
 
-def test_block_reset_clears_the_floor(patched):
+def test_block_reset_clears_the_floor(committed):
     seed = 34
     case = FloorCase("step_floor_reset")
     rng = case.setup(seed)
@@ -726,7 +727,7 @@ def test_block_reset_clears_the_floor(patched):
     case.blank(64)
     case.image(images[2])
     case.end()
-    frames, _, _ = run_bench(patched, case)
+    frames, _, _ = run_bench(committed, case)
 
     assert [frame['floor'] for frame in frames] == [450, 0, 0]
     assert frames[0]['mode'] == cases.CHECK_RESET
@@ -734,7 +735,7 @@ def test_block_reset_clears_the_floor(patched):
     assert any(record['step'] < 700 for record in records(frames[2]))
 
 
-def test_block_removed_candidates_are_not_capped(patched):
+def test_block_removed_candidates_are_not_capped(committed):
     seed = 35
     case = FloorCase("step_floor_cap")
     rng = case.setup(seed)
@@ -747,7 +748,7 @@ def test_block_removed_candidates_are_not_capped(patched):
         case.floor(floor)
         case.image(image)
     case.end()
-    frames, _, _ = run_bench(patched, case)
+    frames, _, _ = run_bench(committed, case)
 
     def markers(frame):
         return [fields for fields in map(decode_word, frame['words']) if fields['kind'] == 'row']
@@ -794,8 +795,8 @@ def boundary_case(name, full_rows):
     return case, floors
 
 
-def check_boundary(patched, case, floors):
-    frames, _, writer = run_bench(patched, case)
+def check_boundary(committed, case, floors):
+    frames, _, writer = run_bench(committed, case)
     assert [frame['floor'] for frame in frames] == floors
     assert [frame["floor"] for frame in writer] == floors
     waited = writer[1]
@@ -810,13 +811,13 @@ def check_boundary(patched, case, floors):
           f"least margin before the next front start {min(margins)} cycles")
 
 
-def test_block_frame_boundary_at_close_spacing(patched):
+def test_block_frame_boundary_at_close_spacing(committed):
     """A frame start reaches the front before the previous one reaches the contour writer only when that
     previous frame has no slots: a frame with candidates spans at least six rows at the front."""
-    check_boundary(patched, *boundary_case("step_floor_boundary", 7))
+    check_boundary(committed, *boundary_case("step_floor_boundary", 7))
 
 
-def test_block_frame_boundary_at_the_closest_spacing(patched):
+def test_block_frame_boundary_at_the_closest_spacing(committed):
     """The second frame has six full rows and a seventh cut at pair 300, so it presents centre row 3 with
     slots 1 to 297, whose candidates the block delivers and the model's front gives."""
-    check_boundary(patched, *boundary_case("step_floor_boundary_six", 6))
+    check_boundary(committed, *boundary_case("step_floor_boundary_six", 6))

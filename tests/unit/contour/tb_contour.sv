@@ -33,6 +33,7 @@ module tb_contour #(
     .clk       (clk),
     .rst_n     (rst_n),
     .cg_test   (1'b0),
+    .step_min  (10'd0),   // no floor, so no candidate is removed
     .tag       (tag),
     .lanes     (lanes),
     .fifo_write(fifo_write),

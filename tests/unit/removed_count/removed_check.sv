@@ -3,7 +3,7 @@ module removed_check;
 
   import zel_pkg::*;
 
-  // The row end's first edge writes bits 2:0, the second bits 6:3 and the third bits 10:7 and the
+  // The row end's first edge writes bits 1:0, the second bits 5:2 and the third bits 10:6 and the
   // saturation bit. After the first write, one edge puts the event and the last slot's records into
   // the writer's queues, up to 128 edges offer the records of a full record queue (two banks of 64),
   // one offers the event and the next takes the marker's word, so the word is taken 3 to 131 edges

@@ -21,7 +21,7 @@ Clocks
      - period in ``shift``
    * - ``clk_pix``
      - pixel stream, data path, pass-through, BIST port, FIFO write side
-     - 8.928 ns (112 MHz)
+     - 8.000 ns (125 MHz) in release 2.0, 8.928 ns (112 MHz) in release 1.3
      - 40 ns
    * - ``clk_fab``
      - record port and the FIFO's read side

@@ -395,6 +395,15 @@ placed design shows 0.70 ns with ideal clocks. So each read register is
 placed at its macro's pins, and the clock tree must reach the macro's clock
 pin no later than the register's.
 
+At release 2.0's 8.000 ns, with 0.240 ns of uncertainty, the same read has
+no margin left with ideal clocks: the first placement read -0.20 ns on every
+1024 x 32 macro (run 23). The clock tree therefore brings each macro's clock
+pin ahead of its read registers. We ask 0.6 ns, and the tree built 0.42 to
+0.62 ns, which left the reads +0.11 to +0.38 ns on the routed layout of run
+23. FIFO0's and FIFO1's BIST read registers are placed in front of their own
+output pins like the others, which took those reads from +0.35 and +0.16 ns
+to +0.97 and +0.69 ns.
+
 RTL freeze
 ~~~~~~~~~~
 
@@ -422,6 +431,15 @@ more for the scan flops, 20,919 flops) is fixed:
 The sign-off configuration holds release 1.1 to this die and to 2,451,000 um2 of placed
 standard cells: the frozen netlist with its scan flops and 12% for the clock trees, ties and
 repair buffers. The specification's die-area limit stays at release 1.0's outline as a ceiling.
+
+Release 2.0 freezes the RTL at commit db36735: release 1.3's function merged into the RTL
+(commit b068ac7) and a copy of ``pair_valid`` for each line-store macro row. It keeps release
+1.1's outline, pin places and pin order. The first synthesis at 8.000 ns gave 1,895,778 um2 of
+cells and 304,514 um2 more for the scan flops (63.25% of the free rows), and the frozen RTL
+adds two flops. The sign-off configuration ``zel_125`` holds release 2.0 to release 1.1's die
+and to 2,502,000 um2 of placed standard cells: the outline's synthesized-cell budget of about
+2,234,000 um2 (63% within the floorplan check's 1.5 points) and 12% for the clock trees, ties,
+spare groups and repair buffers.
 
 Release 1.0 froze the RTL at commit 4a9ef5f, with 2,028,254 um2 of cells, 323,718 um2 more for
 the scan flops and 22,302 flops, on a die of 1,932.48 x 2,899.26 um (5,602,762 um2) and a core

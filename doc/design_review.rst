@@ -7,7 +7,10 @@ more cases. The plan of release 1.2, a functional ECO on release 1.1's
 routed layout that adds ``step_min``, was reviewed in the same way (E1 to
 E3), and so was the plan of release 1.3, a metal-only change in release
 1.2's spare cells that reports the removed candidates in the row marker
-(M1 to M4). Each row gives the case that fails, its severity, the fix now in the
+(M1 to M4). The plan of release 2.0, the 125 MHz speed grade on new base
+layers in release 1.3's outline, was reviewed by working the 8.000 ns period
+through every path class, the clock ratio's bounds and the fixed outline's
+area (F1 to F5). Each row gives the case that fails, its severity, the fix now in the
 specification, and the test or run that covers it. Rows marked *open* are
 not covered yet.
 
@@ -261,3 +264,62 @@ not covered yet.
      - ``check_antennas`` before GDS and the antenna check of release
        1.3's sign-off (runs 20 and 21): no violation, with metal bridges
        alone.
+   * - F1
+     - FIFO1's port-A read into its BIST read register has +0.461 ns at
+       8.928 ns, so about -0.44 ns at 8.000 ns. The register sat about
+       1.2 ns of wire from the macro, and a clock lead buys only about
+       0.92 ns of slack for each ns asked, so the planned 1.0 ns lead
+       leaves the path at about -0.07 ns.
+     - serious
+     - The port-A read registers of FIFO0 and FIFO1 are placed in front of
+       their own output pins after the first global placement, as the
+       line store's and the grid's sit at theirs; the lead stays 0.6 ns.
+     - The macro read report of the first placement and of release 2.0's
+       routed layouts, and the sign-off slack on those paths (runs 23 and
+       24).
+   * - F2
+     - The fixed outline leaves about 46,000 um2 of cells above release
+       1.1's netlist before the floorplan check's 63% within 1.5 points
+       fails, and the plan set no area budget; a first synthesis for speed
+       would read about 64.7%.
+     - serious
+     - A synthesized-cell budget of about 2,234,000 um2 with scan flops,
+       measured at the first synthesis at 8.000 ns with the area goal kept;
+       new flops and upsizing are charged against it, retiming comes ahead
+       of new stages, and a larger outline only as a declared chip
+       floorplan change.
+     - The first synthesis's record (run 23: 2,200,292 um2, 63.25%), the
+       floorplan check in CI, and the cell-area goal of release 2.0's
+       sign-off (run 24).
+   * - F3
+     - The bench computes the pixel rate from its own stimulus and the
+       gate-level runs carry no delays, so a netlist short of 8.000 ns
+       would still print 250.0 Mpixel/s in all twelve runs.
+     - minor
+     - The documents state that 250 Mpixel/s rests on sign-off setup of at
+       least zero at 8.000 ns at both corners, and cite that run; the bench
+       at 8.0 ns stays as the check of overflow at the new clock ratio.
+     - Release 2.0's sign-off timing (run 24) and the README's citation of
+       it.
+   * - F4
+     - The plan gave the pass-through output 4.16 ns from the clock port
+       with 2.2 ns of insertion in it, but the constraints count
+       ``pass_out_*`` from the mean clock arrival at the registers, so the
+       insertion cancels; acting on the wrong figure would spend the 0.5 ns
+       port-skew limit on a larger lead.
+     - minor
+     - The budget corrected to about 4.26 ns (8.000 - 3.600 - 0.240 plus
+       the stage-2 registers' 0.1 ns lead), and the lead kept at 0.1 ns.
+     - The port budget and port skew items of release 2.0's sign-off
+       (run 24).
+   * - F5
+     - The macros' enable pins (``A_MEN``, ``A_WEN``, ``A_REN`` and their
+       BIST twins) need up to +0.97 ns of setup at the slow corner, and
+       ``pair_valid`` drives the enables of all seven line-store macros in
+       two rows about 2.06 mm apart.
+     - serious
+     - Enable paths budgeted at the period less the lead less 0.97 ns,
+       read by class at the first placement; ``pair_valid`` has a copy for
+       each macro row (``pair_enable``).
+     - The path classes of runs 23 and 24, the front's unit test of the
+       copies, and the sign-off slack on the enable pins (run 24).

@@ -239,3 +239,15 @@ standard-cell area as the run reports it, macros excluded unless stated.
      - as runs 15, 17 and 21
      - SIGNOFF PASS with the release bars for all three in 135 minutes; DEF, netlist and GDS of
        all three equal byte for byte; release 1.3 released
+   * - :doc:`23-first-placement-8ns`
+     - b068ac7
+     - release 2.0's base at 8.000 ns: first synthesis, placement and routed layout before any
+       timing change; paths by class
+     - -0.202 (placement, ideal clocks, SRAM reads without their lead) / +2.698; +0.108 / +1.509
+       routed (flow)
+     - -50.449 at placement; 0 routed
+     - +0.052 (flow, fast)
+     - none
+     - 0 (router)
+     - 2,200,292 um2 synthesized with scan flops, 63.25% at the floorplan; 3.96 mm2 with macros,
+       75% routed

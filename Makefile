@@ -53,7 +53,7 @@ $(LAYOUT_DIR)/pdn/zel.odb: $(LAYOUT_DIR)/pdn/inputs.sha256
 place: $(LAYOUT_DIR)/place/zel.odb
 
 $(LAYOUT_DIR)/place/inputs.sha256: $(LAYOUT_DIR)/pdn/zel.odb FORCE
-	$(call stamp_recipe,$(LAYOUT_DIR)/pdn/zel.odb constraints/zel_func.sdc flow/place.tcl flow/macro_registers.tcl flow/scan_stitch.tcl $(FLOW_COMMON))
+	$(call stamp_recipe,$(LAYOUT_DIR)/pdn/zel.odb constraints/zel_func.sdc flow/place.tcl flow/macro_registers.tcl flow/scan_stitch.tcl flow/spares.tcl $(FLOW_COMMON))
 
 $(LAYOUT_DIR)/place/zel.odb: $(LAYOUT_DIR)/place/inputs.sha256
 	rm -f $@
@@ -199,7 +199,7 @@ ci-tests: $(LAYOUT_DIR)/place/zel.odb
 ci-early: $(LAYOUT_DIR)/place/zel.odb
 	signoff run signoff/zel_125.toml --early $(LAYOUT_DIR)/place/zel.def --out $(CI_OUT)/ci-early
 
-ci-route: check-route clock-report link-loop check-pins
+ci-route: check-route clock-report link-loop check-pins spare-clocks
 
 # The own checks take the routed netlist through their own variables, so they run in a make of
 # their own, which builds nothing.
@@ -271,7 +271,7 @@ ROUTED_CHECKS := CHECK_NETLIST=$(LAYOUT_DIR)/final/zel_final.v CHECK_DEF=$(LAYOU
 SIGNOFF_ARGS ?=
 
 .PHONY: checks-2.0
-checks-2.0: gds power-sources check-route clock-report link-loop check-pins check-views equiv-layout
+checks-2.0: gds power-sources check-route clock-report link-loop check-pins spare-clocks check-views equiv-layout
 	$(MAKE) scan-check x-check passthrough-check $(ROUTED_CHECKS)
 
 signoff: checks-2.0
@@ -316,6 +316,15 @@ link-loop: $(LAYOUT_DIR)/final/zel.odb flow/link_loop.tcl | $(LAYOUT_DIR)/final/
 	$(LAYOUT_ENV) $(TIMING_ENV) $(LAYOUT_TOOL) -log $(LAYOUT_DIR)/link_loop.log flow/link_loop.tcl > /dev/null \
 	  || { cat $(LAYOUT_DIR)/final/link_loop.rpt; exit 1; }
 	sed '/^Worst setup path/,$$d' $(LAYOUT_DIR)/final/link_loop.rpt
+
+# SPARE CLOCKS
+# Each spare flop's clock path from its pin to the port in the final layout; it fails on a spare
+# flop behind a clock gate, on another clock or with no clock at all.
+.PHONY: spare-clocks
+spare-clocks: $(LAYOUT_DIR)/final/zel.odb flow/spare_clocks.tcl
+	$(LAYOUT_ENV) ZEL_STAGE=final $(LAYOUT_TOOL) -log $(LAYOUT_DIR)/spare_clocks.log flow/spare_clocks.tcl > /dev/null \
+	  || { tail -n 8 $(LAYOUT_DIR)/spare_clocks.log; exit 1; }
+	tail -n 5 $(LAYOUT_DIR)/final/spare_clocks.txt
 
 # LAYOUT DIGESTS
 # SHA-256 of the routed DEF, netlist and GDS. A rebuild of release 2.0 must give the digests

@@ -106,6 +106,7 @@ foreach name {FIFO0 FIFO1} {
 }
 puts "stage 1: [pack_stage $pass_stage1_pattern D 1] registers at the west end"
 puts "stage 2: [pack_stage $pass_stage2_pattern Q 0] registers at the east end"
+source [file join [file dirname [info script]] spares.tcl]
 
 # SCAN CHAINS
 unset_dont_touch [get_nets $tie_nets]

@@ -124,6 +124,15 @@ set synchronizer_first_stage {[./]stage1(\[\d+\])?\$}
 set synchronizer_exclude {^u_pass[./]}
 set scan_band_height 37.8        ;# serpentine band inside a chain's stripe
 
+# SPARE GROUPS
+set spare_groups 150             ;# least count; the grid pitch shrinks until it holds them
+set spare_halo 12.0              ;# macro edge to the nearest group
+set spare_gates {sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21oi_1 sg13g2_mux2_1}
+set spare_flop sg13g2_sdfrbpq_1
+set spare_tie_low sg13g2_tielo
+set spare_tie_high sg13g2_tiehi
+set spare_high_gates {sg13g2_mux2_1}   ;# inputs on the tie-high, the other gates' on the tie-low
+
 # PLACEMENT
 set place_density 0.72
 set tie_band 20.0                ;# height of a band of tie loads

@@ -19,7 +19,7 @@ all: place
 floorplan: $(LAYOUT_DIR)/floorplan/zel.odb
 
 $(LAYOUT_DIR)/floorplan/inputs.sha256: $(SYNTH_NETLIST) FORCE
-	$(call stamp_recipe,$(SYNTH_NETLIST) flow/floorplan.tcl $(FLOW_COMMON),$(CELL_AREA))
+	$(call stamp_recipe,$(SYNTH_NETLIST) flow/floorplan.tcl flow/pin_places.csv $(FLOW_COMMON),$(CELL_AREA))
 
 $(LAYOUT_DIR)/floorplan/zel.odb: $(LAYOUT_DIR)/floorplan/inputs.sha256 $(SYNTH_NETLIST)
 	rm -f $@
@@ -227,7 +227,7 @@ $(LAYOUT_DIR)/final/power_sources.toml: $(LAYOUT_DIR)/final/zel.odb flow/power_s
 # equal the committed ones.
 .PHONY: check-pins
 check-pins: $(LAYOUT_DIR)/final/zel.odb
-	python3 scripts/pin_table.py $(LAYOUT_DIR)/final/zel.def $(LAYOUT_DIR)/final/pins.rst
+	python3 scripts/pin_table.py $(LAYOUT_DIR)/final/zel.def $(LAYOUT_DIR)/final/pins.rst --sources signoff/zel.power.toml
 	diff doc/pins.rst $(LAYOUT_DIR)/final/pins.rst
 
 # PATHS BY CLASS

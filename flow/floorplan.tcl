@@ -219,38 +219,29 @@ if {$pass_count == 0} {
 }
 
 # PINS
-proc ports_matching {patterns} {
-  set names {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    foreach pattern $patterns {
-      if {[string match $pattern [$bterm getName]]} {
-        lappend names [$bterm getName]
-        break
-      }
-    }
+# Release 2.0 keeps the pin places of releases 1.1 to 1.3, so that a chip floorplan built for
+# them takes it unchanged. Each signal pin is placed as the table gives it; a port without a row,
+# or a row without a port, stops the stage.
+set pin_table [open [file join [file dirname [info script]] pin_places.csv]]
+set placed_pins {}
+while {[gets $pin_table line] >= 0} {
+  if {[string match "#*" $line]} {
+    continue
   }
-  return $names
+  lassign [split $line ,] name layer x y width height
+  if {[$block findBTerm $name] eq "NULL"} {
+    error "pin table: $name is not a port"
+  }
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height] -placed_status
+  lappend placed_pins $name
 }
-
-set ls_height [lindex [macro_size LS0] 1]
-set corridor_pin_top [expr {$core_margin_y + [lindex [dict get $plan LS0] 1] - 1.0}]
-set middle [expr {$die_height / 2}]
-set fifo1_y [expr {$core_margin_y + [lindex [dict get $plan FIFO1] 1]}]
-set fifo0_top [expr {$core_margin_y + [lindex [dict get $plan FIFO0] 1] + [lindex [macro_size FIFO0] 1]}]
-set gap_left [expr {$core_margin_x + [lindex [dict get $plan LS5] 0] + [lindex [macro_size LS5] 0] + $macro_halo}]
-set gap_right [expr {$core_margin_x + [lindex [dict get $plan LS6] 0] - $macro_halo}]
-set pin_regions [dict create \
-  west_middle [format "left:%.2f-%.2f" [expr {$middle - $pix_pin_span / 2}] [expr {$middle + $pix_pin_span / 2}]] \
-  west_south [format "left:%.2f-%.2f" 1.0 $corridor_pin_top] \
-  east_south [format "right:%.2f-%.2f" 1.0 $corridor_pin_top] \
-  east_fifo [format "right:%.2f-%.2f" [expr {$fifo0_top + 2.0}] [expr {$fifo1_y - 2.0}]] \
-  north_gap [format "top:%.2f-%.2f" $gap_left $gap_right]]
-dict for {group patterns} $pin_groups {
-  set names [ports_matching $patterns]
-  puts "pins $group: [llength $names] in [dict get $pin_regions $group]"
-  set_io_pin_constraint -pin_names $names -region [dict get $pin_regions $group]
+close $pin_table
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getName] ni $placed_pins} {
+    error "pin table: no place for [$bterm getName]"
+  }
 }
-place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -min_distance 1 -min_distance_in_tracks -corner_avoidance 0
+puts "pins placed from the table: [llength $placed_pins]"
 
 # RECORD
 set record [open [stage_dir floorplan]/floorplan.json w]

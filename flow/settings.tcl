@@ -86,8 +86,6 @@ set pass_stage1_pattern {^u_pass[./]stage1}
 set pass_stage2_pattern {^u_pass[./]stage2}
 
 # PINS
-set pin_hor_layer Metal3
-set pin_ver_layer Metal2
 set pin_groups {
   west_middle  {pix_*}
   west_south   {pass_in_*}
@@ -95,7 +93,6 @@ set pin_groups {
   east_fifo    {rec_*}
   north_gap    {clk_* rst_* scan_* test_mode bist_*}
 }
-set pix_pin_span 120.0           ;# centred on the west edge
 
 # Track pitches on the cells' grid (x 0.48, y 0.42) on Metal1 to Metal5
 set track_x_pitch 0.48

@@ -259,7 +259,8 @@ $(RELEASE13_VIEWS)/zel_func_slow.lib:
 	$(MAKE) -C $(RELEASE13_DIR) compare-models-1.3
 
 compare-models: views $(RELEASE13_VIEWS)/zel_func_slow.lib
-	python3 scripts/compare_models.py $(RELEASE13_VIEWS) $(VIEWS_DIR) --out $(LAYOUT_DIR)/final/models_compared.csv
+	python3 scripts/compare_models.py $(RELEASE13_VIEWS) $(VIEWS_DIR) --out $(LAYOUT_DIR)/final/models_compared.csv \
+	  --by-port $(LAYOUT_DIR)/final/models_by_port.csv
 
 # SIGN-OFF
 # The whole run of the sign-off command on the routed design of release 2.0, after the project's
@@ -325,6 +326,12 @@ spare-clocks: $(LAYOUT_DIR)/final/zel.odb flow/spare_clocks.tcl
 	$(LAYOUT_ENV) ZEL_STAGE=final $(LAYOUT_TOOL) -log $(LAYOUT_DIR)/spare_clocks.log flow/spare_clocks.tcl > /dev/null \
 	  || { tail -n 8 $(LAYOUT_DIR)/spare_clocks.log; exit 1; }
 	tail -n 5 $(LAYOUT_DIR)/final/spare_clocks.txt
+
+# SPARE TABLE
+# The integration notes' table of release 2.0's spare cells
+.PHONY: spare-table
+spare-table: $(LAYOUT_DIR)/final/zel.odb
+	python3 scripts/spare_table.py $(LAYOUT_DIR)/final/zel.def doc/spare_cells.csv --release 2.0
 
 # LAYOUT DIGESTS
 # SHA-256 of the routed DEF, netlist and GDS. A rebuild of release 2.0 must give the digests

@@ -110,13 +110,41 @@ def compare(old_dir, new_dir):
     return rows, problems
 
 
+def by_port(old_dir, new_dir):
+    """For each file, port (bits taken together) and arc kind, the spread of each table's first
+    value (the smallest slew and load) in both releases, which holds where breakpoints differ."""
+    rows = []
+    for name in sorted(path.name for path in Path(old_dir).glob("*.lib")):
+        spans = {}
+        for side, folder in (("old", old_dir), ("new", new_dir)):
+            for key, values in read_model(Path(folder) / name).items():
+                port = re.sub(r"\[\d+\]$", "", key[0])
+                kind = "capacitance" if key[1] == "capacitance" else f"{key[2]} {key[3]} {key[4]}"
+                entry = spans.setdefault((port, kind), {"old": [], "new": []})
+                entry[side].append(values[0])
+        for (port, kind), entry in sorted(spans.items()):
+            if not entry["old"] or not entry["new"]:
+                continue
+            rows.append({"file": name, "port": port, "kind": kind,
+                         "old_least": f"{min(entry['old']):.4f}", "old_greatest": f"{max(entry['old']):.4f}",
+                         "new_least": f"{min(entry['new']):.4f}", "new_greatest": f"{max(entry['new']):.4f}"})
+    return rows
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("old")
     parser.add_argument("new")
     parser.add_argument("--out", type=Path)
+    parser.add_argument("--by-port", type=Path, help="CSV of each port's arcs in both releases")
     args = parser.parse_args()
     rows, problems = compare(args.old, args.new)
+    if args.by_port:
+        ports = by_port(args.old, args.new)
+        with open(args.by_port, "w", newline="") as handle:
+            writer = csv.DictWriter(handle, fieldnames=list(ports[0]) if ports else ["file"])
+            writer.writeheader()
+            writer.writerows(ports)
     for row in rows:
         print(f"{row['file']}: {row['arcs']} arcs on {row['pins']} pins; largest arc difference "
               f"{row['largest_arc_difference_ns']} ns ({row['at']}); largest pin capacitance difference "

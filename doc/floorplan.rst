@@ -174,6 +174,14 @@ Pins
 Signal pins are on Metal3 on the west and east edges and on Metal2 on the north edge. The tracks
 of Metal1 to Metal5 are laid on the cells' grid, 0.48 um in x and 0.42 um in y.
 
+Releases 1.0 and 1.1 let the pin placer place each group in its span. Releases 1.2 and 1.3 kept
+release 1.1's pins, since they were ECOs on its layout. Release 2.0 is a new layout that must fit
+a chip floorplan built for release 1.3, so the floorplan places every signal pin exactly where
+release 1.3 has it, from ``flow/pin_places.csv`` (written by ``scripts/pin_places.py`` from
+release 1.3's routed DEF). Left to the placer, release 2.0's north-edge pins moved by up to
+140 um. ``make check-pins`` writes the pin tables of the integration notes from the routed DEF
+and fails unless they equal the committed ones.
+
 Power grid
 ----------
 
@@ -452,6 +460,26 @@ nets again. It repairs failing hold endpoints only: asked for a margin of zero o
 repair also pads endpoints that meet hold narrowly, which on one layout added 948 buffers and
 took the wires off 912 nets with no endpoint failing. Fill and the final views follow in
 ``flow/finish.tcl``.
+
+Release 2.0 spare groups and FIFO read registers
+------------------------------------------------
+
+Release 2.0 seeds its spare groups in the placement stage (``flow/spares.tcl``), right after the
+first global placement, instead of in an ECO on the routed layout. There are 155 groups on a
+147 um grid, each kept two rows clear of the macro halos (12 um) and of the corridor, so that
+legalization cannot push a cell into a halo. The kinds and the ties are those of release 1.2.
+The flops' clocks are joined to the ``clk_pix`` port net before the trees are built, so the tree
+builder puts every spare flop on a free-running leaf (155 flops on 137 leaves in the trial
+build). Release 1.3 had to move the clock pins of all 30 spare flops that it used, because the
+ECO of release 1.2 had hung most of them behind clock gates. ``make spare-clocks`` follows each
+spare flop's clock to the port on the final layout and fails on a clock gate in the way.
+
+The BIST read registers of FIFO0's and FIFO1's port A drive the BIST's read multiplexer near the
+north pins, and the placer had left them up to about 1.2 ns of wire from their macros. After the
+first global placement each of them is placed just outside the macro's halo in front of its own
+output pin (``flow/macro_registers.tcl``), and the legalizer takes it to a free site. On the
+routed layouts of run 23 that took the two BIST reads from +0.35 and +0.16 ns to +0.97 and
++0.69 ns.
 
 Release 1.2 ECO and spare cells
 -------------------------------

@@ -251,3 +251,15 @@ standard-cell area as the run reports it, macros excluded unless stated.
      - 0 (router)
      - 2,200,292 um2 synthesized with scan flops, 63.25% at the floorplan; 3.96 mm2 with macros,
        75% routed
+   * - :doc:`24-release-2.0-closure`
+     - 03e5c98
+     - release 2.0: FIFO BIST read registers at their pins, a ``pair_valid`` copy for each macro
+       row, spare groups at placement, pins at release 1.3's places; whole sign-off run of
+       zel_125 with ``--record``
+     - +0.181 / +2.001 (flow); +0.213 sign-off worst
+     - 0
+     - +0.057 (sign-off, fast)
+     - none
+     - 0 (router), 0 (kit deck), LVS clean
+     - 2,457,740 um2 of cells, 133,987 cells, 76% routed; 87.76 mW; IR 0.154%; port skew 0.18 /
+       0.37 ns; SIGNOFF PASS (zel_125)

@@ -3,19 +3,71 @@ Integration notes
 
 These notes are for the chip's integration of the ``zel`` block. The ports
 and their behaviour are in :doc:`interface`, and the physical plan is in
-:doc:`floorplan`. Figures come from the signed-off layout of release 1.2,
-whole sign-off run 17 in the run records (layout of commit 359bc38), unless
-a row names another source; release 1.3 changes them only as the next
-section says.
+:doc:`floorplan`. There are two parts: release 2.0, the 125 MHz speed grade,
+and release 1.3, the 112 MHz part. Figures come from release 2.0's sign-off
+run 24 in the run records (layout of commit 03e5c98) unless a row names
+another source. Release 1.3's figures are in its sign-off run 21 (layout of
+commit e6ac135) and in these notes at commit 683b3e1.
+
+Release 2.0 against release 1.3
+-------------------------------
+
+Release 2.0 does what release 1.3 does, at 125 MHz: ``clk_pix`` runs at
+8.000 ns for a sensor of 250 Mpixel/s (1,216 cycles a row, 1,536 rows,
+66.9 frames/s), and ``clk_fab`` stays at 75 MHz. It is a new set of base
+layers, in release 1.3's outline. For a chip team:
+
+- Outline, pins and pin order: unchanged. Every signal pin has release
+  1.3's layer, place and size, and the supply straps and landing points are
+  the same (``make check-pins`` compares the pin tables below with the
+  routed DEF). A chip floorplan that holds release 1.3 takes release 2.0
+  unchanged.
+- Function, registers, record formats, latencies: those of release 1.3. No
+  latency changed, and the pass-through keeps exactly two ``clk_pix``
+  cycles. Every bench run gives release 1.3's words at ``+period_ns=8.0``.
+- Clock and port budgets: the percentages stay; the ``clk_pix`` figures
+  follow the period (Timing at the boundary).
+- The fabric must take a record in 35.1% of its ``clk_fab`` cycles to keep
+  pace with a long band of capped rows, against 31.4% at 112 MHz (the
+  specification, Clock ratio). A fabric that is always ready loses no
+  record.
+- Power on the ``workload`` run rises from 78.98 to 87.76 mW (typical
+  corner), 16.11 mW of it in the clock trees and gates.
+- Clock trees: ``clk_pix`` reaches the flops earlier (mean 1.909 ns at the
+  slow corner, against 2.212 ns), and ``clk_fab`` later (2.114 ns, against
+  1.856 ns). The chip balances its sinks against the figures below.
+- Timing models: ``make compare-models`` compares release 2.0's Liberty
+  with release 1.3's, which it builds from commit 683b3e1. Pins and arcs are
+  the same; the values are those of a new layout. At the slow corner,
+  taking each table's value at the smallest slew and load: the ``clk_pix``
+  tree path is 1.13 to 2.03 ns (was 1.44 to 2.40 ns) and ``clk_fab``'s 1.27
+  to 2.21 ns (was 1.00 to 1.96 ns); ``pix_*`` setup is -0.79 to -0.47 ns
+  (was -1.42 to -1.17 ns) and ``pass_in_*`` setup -0.88 to +0.07 ns (was
+  -1.42 to -1.16 ns) with 0.06 to 1.00 ns of hold; ``rec_data`` leaves
+  2.62 to 3.86 ns after ``clk_fab`` (was 2.18 to 3.08 ns), ``rec_valid``
+  3.38 to 3.44 ns, ``pass_out_*`` 2.32 to 4.21 ns (was 2.73 to 4.83 ns),
+  ``bist_rdata`` 2.89 to 3.41 ns, and ``rec_ready`` needs 1.85 ns of setup
+  (was 2.89 ns). The ``clk_pix`` minimum period of the model is 7.135 ns.
+  The hand-off views, netlists, SPEF and constraints hold for release 2.0's
+  layout only.
+- Spare cells: 155 new groups (the kinds of release 1.2's) on a 147 um
+  grid, and every spare flop sits on a free-running ``clk_pix`` leaf
+  (``make spare-clocks``), so a metal-only fix needs no clock pin moved.
+  ``doc/spare_cells.csv`` lists release 2.0's cells.
+- The 250 Mpixel/s rests on sign-off setup of at least zero at 8.000 ns
+  at both corners (run 24: +0.213 ns at the slow corner). The bench prints
+  the rate from its own stimulus and its gate-level runs carry no delays,
+  so it cannot show the rate itself.
 
 What changed against release 1.2
 --------------------------------
 
 Release 1.3 changes release 1.2 in metal alone, with release 1.2's spare
-cells (sign-off run 21, layout of commit e6ac135). It is the release handed
-over, commit 683b3e1, whose clean checkout rebuilt releases 1.1, 1.2 and
+cells (sign-off run 21, layout of commit e6ac135). It is the 112 MHz part,
+commit 683b3e1, whose clean checkout rebuilt releases 1.1, 1.2 and
 1.3 with the release bars to SIGNOFF PASS and to their committed digests in
-run 22. For a chip team:
+run 22. The make targets named in this section are those of that commit.
+For a chip team:
 
 - The row marker's bits 10:0 carry ``removed``, the candidates of the
   frame that the step floor removed since the frame's previous row marker
@@ -81,26 +133,31 @@ Spare cells
 
 Each group holds an inverter, a NAND2, a NOR2, an AOI21 (``a21oi``), a MUX2,
 a scan flop (``sg13g2_sdfrbpq_1``), a tie-low and a tie-high cell, eight
-cells of 125 um2 in all. The groups lie on a grid of 149 um over the core,
-off the macros with a 12 um margin and off the pass-through corridor;
-``doc/spare_cells.csv`` gives every cell with its position (written by
-``scripts/spare_table.py`` from the routed DEF, ``make spare-table``).
+cells of 125 um2 in all. In release 2.0 the 155 groups lie on a grid of
+147 um over the core, two rows clear of the macros' 12 um halos and of the
+pass-through corridor; ``doc/spare_cells.csv`` gives every cell with its
+position (written by ``scripts/spare_table.py`` from the routed DEF, ``make
+spare-table``). Release 1.2's 153 groups lay on a 149 um grid, and release
+1.3 used 187 of their cells.
 
 - Names are ``spare_NNN_KIND`` (for example ``spare_017_nand2``), so that an
   ECO script finds them with ``get_cells spare_*`` or by the group number.
 - The gates' inputs are tied, the MUX2's to the group's tie-high and the
   others to its tie-low, and their outputs are open. They carry
   ``dont_touch``, so that a repair leaves them alone.
-- Each spare flop has its data and reset on the tie-high, takes its clock
-  from a leaf of ``clk_pix`` (8 on the free-running tree, 145 behind clock
-  gates, since the free-running leaves had about 60 free loads), takes
+- Each spare flop has its data and reset on the tie-high, takes
   ``scan_enable`` from its buffer tree, and sits in a scan chain, so the
-  scan and clock checks hold for it.
+  scan and clock checks hold for it. In release 2.0 its clock comes from a
+  free-running leaf of ``clk_pix``, since its clock pin joined the port net
+  before the trees were built (155 flops on 137 leaves in the trial build).
+  In release 1.2, 8 hung on the free-running tree and 145 behind clock
+  gates.
 - A metal-only fix takes the gates and flops it needs from the nearest
   groups, disconnects their inputs from the ties, connects them to the
-  fix's nets and routes again; a spare flop used in the function moves its
-  clock pin to a free-running leaf of the right clock if it hangs behind a
-  gate, and stays in its chain. The base layers then stay as they are.
+  fix's nets and routes again; a spare flop used in the function stays in
+  its chain. The base layers then stay as they are. In release 2.0 no spare
+  flop's clock pin must move for a ``clk_pix`` register; a ``clk_fab``
+  register would need one.
 
 What changed against release 1.0
 --------------------------------
@@ -189,6 +246,9 @@ in the table of signed-off figures below.
 Signed-off figures
 ------------------
 
+Release 2.0's figures; release 1.3's are in the README's table of the two
+releases.
+
 .. list-table::
    :header-rows: 1
    :widths: 52 22 26
@@ -197,43 +257,44 @@ Signed-off figures
      - value
      - source
    * - static drop on VDD from the landing points, the block's share
-     - 0.114% (1.37 mV)
-     - sign-off run 17
+     - 0.154% (1.85 mV)
+     - sign-off run 24
    * - static drop on VSS from the landing points, the block's share
-     - 0.098% (1.17 mV)
-     - sign-off run 17
+     - 0.108% (1.29 mV)
+     - sign-off run 24
    * - left to the chip's grid, VDD and VSS
-     - 2.886%, 2.902%
+     - 2.846%, 2.892%
      - 3% less the block's share
-   * - power on the bench run ``workload``, typical corner (1.2 V, 25 C)
-     - 78.7 mW
-     - sign-off run 17
+   * - power on the bench run ``workload`` at 8.000 ns, typical corner
+       (1.2 V, 25 C)
+     - 87.76 mW
+     - sign-off run 24
    * - ``clk_pix`` insertion delay at the flops, slow corner: least, mean,
        greatest
-     - 2.051, 2.204, 2.438 ns
-     - ``make clock-report``, run 17
+     - 1.743, 1.909, 2.099 ns
+     - ``make clock-report``, run 24
    * - ``clk_pix`` insertion delay at the flops, fast corner
-     - 0.873, 0.935, 1.007 ns
-     - ``make clock-report``, run 17
+     - 0.754, 0.812, 0.971 ns
+     - ``make clock-report``, run 24
    * - ``clk_pix`` insertion delay at the SRAM clock pins, slow and fast
        corner (mean)
-     - 1.614 ns, 0.688 ns
-     - ``make clock-report``, run 17
+     - 1.287 ns, 0.555 ns
+     - ``make clock-report``, run 24
    * - ``clk_fab`` insertion delay at the flops, slow corner: least, mean,
        greatest
-     - 1.575, 1.851, 2.036 ns
-     - ``make clock-report``, run 17
+     - 1.748, 2.114, 2.309 ns
+     - ``make clock-report``, run 24
    * - ``clk_fab`` insertion delay at the flops, fast corner
-     - 0.664, 0.845, 0.964 ns
-     - ``make clock-report``, run 17
+     - 0.774, 0.977, 1.093 ns
+     - ``make clock-report``, run 24
    * - ``clk_fab`` insertion delay at the FIFO macros' port B, slow and fast
        corner
-     - 1.111 ns, 0.497 ns
-     - ``make clock-report``, run 17
+     - 1.398 ns, 0.658 ns
+     - ``make clock-report``, run 24
    * - port registers against the mean arrival, ``clk_pix`` and ``clk_fab``,
        slow corner
-     - 0.152 ns, 0.274 ns (limit 0.5 ns)
-     - sign-off run 17
+     - 0.177 ns, 0.365 ns (limit 0.5 ns)
+     - sign-off run 24
 
 Timing at the boundary
 ----------------------
@@ -242,70 +303,89 @@ Every port budget counts from the mean clock arrival at the block's
 registers, so the chip balances its own sinks of each clock against the
 insertion delay above. The timing models give the shortest and longest tree
 paths at each clock pin. The functional budgets, from the block's
-constraints:
+constraints, with release 2.0's figures at 8.000 ns and release 1.3's at
+8.928 ns:
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 12 27 27
+   :widths: 30 10 20 20 20
 
    * - ports
      - clock
-     - arrival after the edge, at most
-     - required before the edge
+     - share of the period
+     - release 2.0
+     - release 1.3
    * - ``pix_valid``, ``pix_frame_start``, ``pix_row_start``, ``pix_data``
      - ``clk_pix``
-     - 40%, 3.571 ns
-     -
+     - arrival 40%
+     - 3.200 ns
+     - 3.571 ns
    * - ``pass_in_*``
      - ``clk_pix``
-     - 45%, 4.018 ns
-     -
+     - arrival 45%
+     - 3.600 ns
+     - 4.018 ns
    * - ``pass_out_*``
      - ``clk_pix``
-     -
-     - 45%, 4.018 ns
+     - required 45%
+     - 3.600 ns
+     - 4.018 ns
    * - ``rec_ready``
      - ``clk_fab``
-     - 50%, 6.667 ns
-     -
+     - arrival 50%
+     - 6.667 ns
+     - 6.667 ns
    * - ``rec_valid``, ``rec_data``
      - ``clk_fab``
-     -
-     - 50%, 6.667 ns
+     - required 50%
+     - 6.667 ns
+     - 6.667 ns
    * - ``bist_enable``, ``bist_select``, ``bist_addr``, ``bist_wdata``,
        ``bist_write``, ``bist_read``
      - ``clk_pix``
-     - 40%, 3.571 ns
-     -
+     - arrival 40%
+     - 3.200 ns
+     - 3.571 ns
    * - ``bist_rdata``
      - ``clk_pix``
-     -
-     - 40%, 3.571 ns
+     - required 40%
+     - 3.200 ns
+     - 3.571 ns
    * - ``scan_in[14:0]``, ``scan_out[14:0]``
      - ``clk_pix``
-     - 40%, 3.571 ns
-     - 40%, 3.571 ns
+     - arrival and required 40%
+     - 3.200 ns
+     - 3.571 ns
    * - ``scan_in[15]``, ``scan_out[15]``
      - ``clk_fab``
-     - 40%, 5.333 ns
-     - 40%, 5.333 ns
+     - arrival and required 40%
+     - 5.333 ns
+     - 5.333 ns
    * - ``scan_enable``, ``test_mode``
      - both
-     - 40% of each
-     -
+     - arrival 40% of each
+     - 3.200, 5.333 ns
+     - 3.571, 5.333 ns
    * - ``rst_pix_n``, ``rst_fab_n``
      - none
-     - 4.464 ns from the pin to the reset synchronizers, not timed for
-       hold
-     -
+     - half a ``clk_pix`` period from the pin to the reset synchronizers,
+       not timed for hold
+     - 4.000 ns
+     - 4.464 ns
 
 Minimum delays are zero. The budgets assume that each data input is driven
 by ``sg13g2_buf_4`` and each clock by ``sg13g2_buf_8``, and that each output
-drives 20 fF. The setup uncertainty is 3% of the period (0.268 ns on
-``clk_pix``, 0.400 ns on ``clk_fab``) and the hold uncertainty 0.05 ns. In
-the scan shift mode both clocks run at 40 ns and every budget is 40% of it.
-The two clocks are asynchronous, and only the record FIFO and the reset
-hand-shake cross between them, inside the block.
+drives 20 fF. The setup uncertainty is 3% of the period (0.240 ns on
+``clk_pix`` in release 2.0, 0.268 ns in release 1.3, and 0.400 ns on
+``clk_fab``) and the hold uncertainty 0.05 ns. The ``pass_out_*`` budget
+counts from the mean ``clk_pix`` arrival at the block's registers, so the
+insertion delay cancels and the block keeps about 8.000 - 3.600 - 0.240 =
+4.16 ns from its stage-2 registers' clock to the pins, plus the 0.1 ns lead
+that the stage-2 registers are asked for; sign-off gave those paths
++1.608 ns at the slow corner (run 24). In the scan shift mode both clocks
+run at 40 ns and every budget is 40% of it. The two clocks are
+asynchronous, and only the record FIFO and the reset hand-shake cross
+between them, inside the block.
 
 Pass-through
 ------------
@@ -392,14 +472,13 @@ bench run ``bist`` does this.
 Hold margin inside the block
 ----------------------------
 
-The worst hold slack inside the block is +0.051 ns at the fast corner
-(1.32 V, -40 C), from FIFO0's read register into the FIFO's held data
-(``u_fifo.u_fifo0.rdata[28]`` to ``u_fifo.u_read.g_held[1].held_data[28]``),
-in sign-off run 17 (release 1.1: +0.053 ns on the same path; release 1.0:
-+0.066 ns on the write data of LINK1). It
-is counted after the constraints' hold uncertainty of 0.05 ns. The SRAM
-clock pins come about 0.5 ns ahead of the registers for the read paths,
-which makes the paths at the macros the tightest hold paths; the other
+The worst hold slack inside release 2.0 is +0.057 ns at the fast corner
+(1.32 V, -40 C), from the BIST's address register into LS6's BIST address
+pin (``u_bist.request_addr[5]`` to ``A_BIST_ADDR[5]``), in sign-off run 24
+(release 1.3: +0.050 ns, FIFO0's read register into the FIFO's held data).
+It is counted after the constraints' hold uncertainty of 0.05 ns. The SRAM
+clock pins come about 0.6 ns ahead of the registers for the read paths,
+which makes the paths into the macros the tightest hold paths; the other
 register paths keep more.
 
 Flat timing at the chip reads a block's internal hold a few picoseconds
@@ -408,7 +487,7 @@ to launch and capture, so its delay cancels and its derate is removed as
 reconvergence pessimism. Only the slew at the clock pins and the parasitics
 at the boundary move the internal paths, and the block's clock pins are
 driven by its own root buffers. We have not timed the block flat inside a
-chip. The 51 ps that the block keeps, with the 0.05 ns uncertainty on top of
+chip. The 57 ps that the block keeps, with the 0.05 ns uncertainty on top of
 it, is several times such a shift, so no hold repair inside the block is
 expected at the chip.
 
@@ -433,14 +512,13 @@ These points were not checked, or hold the least margin:
   area to these densities. Fill next to the block's wires adds coupling
   capacitance that its timing has not seen; the margins that it has
   (setup +0.525 ns, hold +0.051 ns) were not measured with fill.
-- Sign-off's own RTL match rests 1,987 of 65,285 compare points (moment lane
-  registers) on random simulation in run 17; the number moves from run to
-  run (1,989 of 65,195 in release 1.1's run 15, 1,947 of 69,428 in release
-  1.0's run 10). The project's own
-  equivalence proof of the routed netlist against the RTL is complete.
-- The least margins are the hold at the FIFO0 read register at the fast
-  corner (+0.051 ns) and the FIFO macros' BIST read at the slow corner
-  (+0.525 ns).
+- Sign-off's own RTL match rests 1,968 of 65,381 compare points (moment lane
+  registers) on random simulation in release 2.0's run 24; the number moves
+  from run to run (1,988 of 65,375 in release 1.3's run 21). The project's
+  own equivalence proof of the routed netlist against the RTL is complete.
+- The least margins of release 2.0 are the hold into LS6's BIST address at
+  the fast corner (+0.057 ns) and the line-store reads at the slow corner
+  (+0.213 ns).
 - The block is one flat level, so no flat timing across levels was run
   inside it, and no flat timing of a chip that holds it.
 - Only the static drop was checked, fed at landing points every 150 um. The
@@ -609,14 +687,13 @@ the check is loose there.
 Check on the current layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make check-views`` passed on release 1.2's layout (``make checks-1.2``,
-run 17, commit 359bc38) with 231 PASS lines and no failure, as on release
-1.1's (run 15, 229 lines) and release 1.0's (run 12). The spare gates' 765
-open outputs are counted apart from the drivers that the SPEF must
-annotate.
-The hand-off constraints gave every port group's worst setup and hold slack
-exactly as the project's did (88 comparisons, 0.00 ps). The models against
-the flat block:
+``make check-views`` passed on release 2.0's layout (``make checks-2.0``,
+run 24, commit 03e5c98) with 229 PASS lines and no failure, as on release
+1.2's (run 17, 231 lines) and release 1.1's (run 15, 229 lines). The spare
+gates' 775 open outputs are counted apart from the drivers that the SPEF
+must annotate. The hand-off constraints gave every port group's worst setup
+and hold slack exactly as the project's did (88 comparisons, 0.00 ps). The
+models against the flat block:
 
 .. list-table::
    :header-rows: 1
@@ -627,20 +704,20 @@ the flat block:
      - least distance to a bound
    * - ``func``, slow
      - 22
-     - +87.6 to +315.2 ps
-     - 51.0 ps (``pass_out`` hold)
+     - +57.6 to +273.2 ps
+     - 61.3 ps (``pass_out`` hold)
    * - ``func``, fast
      - 22
-     - +36.3 to +127.9 ps
-     - 21.6 ps (``bist_rdata`` hold)
+     - +23.8 to +123.7 ps
+     - 22.6 ps (``bist_rdata`` hold)
    * - ``shift``, slow
      - 22
-     - +87.6 to +315.2 ps
-     - 51.0 ps (``pass_out`` hold)
+     - +57.6 to +273.2 ps
+     - 61.3 ps (``bist_rdata`` hold)
    * - ``shift``, fast
      - 22
-     - +36.3 to +127.9 ps
-     - 21.6 ps (``bist_rdata`` hold)
+     - +23.8 to +123.7 ps
+     - 22.6 ps (``bist_rdata`` hold)
 
 The comparisons are the same in both modes because every port group is
 constrained in both, with the shift budgets at 40% of 40 ns. On release

@@ -351,7 +351,9 @@ Bounds by release.
 
 The bench run ``workload`` at ``+period_ns=8.0`` presents 32 centre rows of
 234 to 240 candidates to a fabric that is always ready. It loses no record
-to a full FIFO and streams 250.0 Mpixel/s. ``tests/test_clock_ratio.py``
+to a full FIFO and streams 250.0 Mpixel/s (release 2.0's sign-off, run 24).
+The rate is the bench's own stimulus; that the block keeps it rests on
+sign-off setup of at least zero at 8.000 ns in the same run. ``tests/test_clock_ratio.py``
 runs the contour writer with the record FIFO at 8.000 ns and 13.333 ns.
 Pairs of capped rows at the shortest spacing leave at most 157 words
 waiting, against 116 at 8.928 ns. A band of 36 capped rows comes out whole

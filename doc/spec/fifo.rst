@@ -119,7 +119,8 @@ measured at most 74.6 ns from a write to ``rec_valid``, 45.3 ns from a read
 to ``free`` and 92.0 ns from the later release to ``ready``, and the 516
 words went in on 516 consecutive ``clk_pix`` cycles and out on 516
 consecutive ``clk_fab`` cycles. The bench runs ``stall`` and ``bist`` at
-``+period_ns=8.0`` fill the FIFO behind a stalled fabric and drain it.
+``+period_ns=8.0`` (release 2.0's sign-off, run 24) fill the FIFO behind a
+stalled fabric and drain it.
 Each of the three stalls of ``stall`` cuts its first row after 515 words,
 and ``bist`` drains with random ``rec_ready`` through all 512 addresses.
 

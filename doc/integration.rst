@@ -519,6 +519,12 @@ These points were not checked, or hold the least margin:
 - The least margins of release 2.0 are the hold into LS6's BIST address at
   the fast corner (+0.057 ns) and the line-store reads at the slow corner
   (+0.213 ns).
+- No noise analysis was run. The place-and-route tool warns that
+  switching neighbours could move the ``clk_fab`` reset synchronizer's
+  output, on its 508 um route to the test-mode reset multiplexer, by up to
+  0.63 of the supply (0.64 to 0.68 in releases 1.1 to 1.3), assuming every
+  neighbour switches at once. A glitch there would reset the ``clk_fab``
+  domain.
 - The block is one flat level, so no flat timing across levels was run
   inside it, and no flat timing of a chip that holds it.
 - Only the static drop was checked, fed at landing points every 150 um. The

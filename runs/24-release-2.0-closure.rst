@@ -57,7 +57,10 @@ spread of the placer from one netlist to the next. Fixing the pins was needed be
 placer, which places by the netlist, had moved release 2.0's north-edge pins by up to 140 um
 (``make check-pins`` failed on a4296cb's layout).
 
-No RTL change beyond F5 was needed, no new pipeline stage, and no latency changed.
+No RTL change beyond F5 was needed, no new pipeline stage, and no latency changed. The ECO stage
+on the routed database (``flow/eco.tcl``), timed on the extraction that sign-off uses, found no
+failing endpoint on 03e5c98's layout (setup +0.181 ns, hold +0.034 ns at the fast corner before
+its repair) and mended the design limits of two nets with three buffers.
 
 Sign-off
 --------
@@ -204,3 +207,10 @@ What was not run here
 - The kit's extra DRC rules and its density rules on release 2.0's GDS, and the clean rebuild
   with the release bars; run 25 gives them.
 - The sign-off command compared no record, since this run wrote release 2.0's first row.
+- No noise analysis. The place-and-route tool's resizer warns at the clock tree, routing and ECO
+  stages that switching neighbours could move one net ahead of reset pins by 0.63 of the supply
+  (0.67 at the tree stage): the ``clk_fab`` reset synchronizer's output (``u_rst_fab.stage2``),
+  after its hold buffers, on a 508 um route from ``port_buffer19294`` to the slew buffer in
+  front of the test-mode reset multiplexer, whose functional input it is. The builds of
+  releases 1.1 to 1.3 carry the same warning at 0.64 to 0.68 of the supply. The net was neither
+  cleared by an analysis nor fixed.

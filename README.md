@@ -127,7 +127,16 @@ record. Two hand-made faults of the removed count survive the block bench
 which no output shows; the second survives the unit tests too), and the
 plan's read bound of 129 cycles for the held count misstates the pipeline
 (the RTL reads it 3 to 131 cycles after its first write; the specification
-states 131, and the test of 129 stays a strict expected failure). The cell
+states 131, and the test of 129 stays a strict expected failure). The
+place-and-route tool warns at the clock tree, routing and ECO stages that
+switching neighbours could move one net ahead of reset pins by up to 0.63
+of the supply: in release 2.0 the output of the `clk_fab` reset
+synchronizer, after its hold buffers, on a 508 um route to the test-mode
+reset multiplexer near the north pins, which selects it in functional
+mode. The same warning, at 0.64 to 0.68 of the supply, stands in the builds
+of releases 1.1 to 1.3. Its estimate assumes every neighbour switching at
+once; sign-off runs no noise analysis and none was run here, so the net is
+neither cleared nor fixed. The cell
 area stays above the requirements' estimate. The block is one flat level,
 so there is no flat-timing script across levels, and it was not timed flat
 inside a chip. The tools are listed in `tools/README.rst`.

@@ -274,9 +274,10 @@ not covered yet.
      - The port-A read registers of FIFO0 and FIFO1 are placed in front of
        their own output pins after the first global placement, as the
        line store's and the grid's sit at theirs; the lead stays 0.6 ns.
-     - The macro read report of the first placement and of release 2.0's
-       routed layouts, and the sign-off slack on those paths (runs 23 and
-       24).
+     - The macro read reports of runs 23 and 24: the two BIST reads went
+       from +0.35 and +0.16 ns to +0.98 and +0.99 ns in the flow; release
+       2.0's sign-off (run 24) has +0.213 ns on its worst path, a
+       line-store read.
    * - F2
      - The fixed outline leaves about 46,000 um2 of cells above release
        1.1's netlist before the floorplan check's 63% within 1.5 points
@@ -290,7 +291,7 @@ not covered yet.
        floorplan change.
      - The first synthesis's record (run 23: 2,200,292 um2, 63.25%), the
        floorplan check in CI, and the cell-area goal of release 2.0's
-       sign-off (run 24).
+       sign-off (run 24: 2,457,740 of 2,502,000 um2).
    * - F3
      - The bench computes the pixel rate from its own stimulus and the
        gate-level runs carry no delays, so a netlist short of 8.000 ns
@@ -299,8 +300,8 @@ not covered yet.
      - The documents state that 250 Mpixel/s rests on sign-off setup of at
        least zero at 8.000 ns at both corners, and cite that run; the bench
        at 8.0 ns stays as the check of overflow at the new clock ratio.
-     - Release 2.0's sign-off timing (run 24) and the README's citation of
-       it.
+     - Release 2.0's sign-off timing (run 24: setup +0.213 ns at 8.000 ns)
+       and the README's citation of it.
    * - F4
      - The plan gave the pass-through output 4.16 ns from the clock port
        with 2.2 ns of insertion in it, but the constraints count
@@ -311,7 +312,8 @@ not covered yet.
      - The budget corrected to about 4.26 ns (8.000 - 3.600 - 0.240 plus
        the stage-2 registers' 0.1 ns lead), and the lead kept at 0.1 ns.
      - The port budget and port skew items of release 2.0's sign-off
-       (run 24).
+       (run 24: ``pass_out`` setup +1.608 ns, ``clk_pix`` port skew
+       0.177 ns).
    * - F5
      - The macros' enable pins (``A_MEN``, ``A_WEN``, ``A_REN`` and their
        BIST twins) need up to +0.97 ns of setup at the slow corner, and
@@ -321,5 +323,6 @@ not covered yet.
      - Enable paths budgeted at the period less the lead less 0.97 ns,
        read by class at the first placement; ``pair_valid`` has a copy for
        each macro row (``pair_enable``).
-     - The path classes of runs 23 and 24, the front's unit test of the
-       copies, and the sign-off slack on the enable pins (run 24).
+     - The path classes of runs 23 and 24 (no macro enable within 1.3 ns
+       of failing), the front's unit test of the copies, and release 2.0's
+       sign-off slack (run 24).

@@ -4,9 +4,10 @@ Integration notes
 These notes are for the chip's integration of the ``zel`` block. The ports
 and their behaviour are in :doc:`interface`, and the physical plan is in
 :doc:`floorplan`. There are two parts: release 2.0, the 125 MHz speed grade,
-and release 1.3, the 112 MHz part. Figures come from release 2.0's sign-off
-run 24 in the run records (layout of commit 03e5c98) unless a row names
-another source. Release 1.3's figures are in its sign-off run 21 (layout of
+and release 1.3, the 112 MHz part. Release 2.0 is commit cb10021, rebuilt
+from a clean checkout with the release bars in run 25. Figures come from
+release 2.0's sign-off run 24 in the run records (layout of commit 03e5c98)
+unless a row names another source. Release 1.3's figures are in its sign-off run 21 (layout of
 commit e6ac135) and in these notes at commit 683b3e1.
 
 Release 2.0 against release 1.3

@@ -29,12 +29,17 @@ south edge.
 
 ## Status
 
-Release 2.0 is signed off: `make signoff SIGNOFF_ARGS=--record` on commit
-03e5c98 gave SIGNOFF PASS for `signoff/zel_125.toml` with the locked
-`zel_125` limits and the release's own goals (release 1.1's die, 2,502,000
-um2 of cells), and all of the project's own checks passed (run 24). Its
-clean rebuild with the release bars is run 25. Release 1.3 (commit 683b3e1,
-signed off in run 21, rebuilt in run 22) stays the 112 MHz part.
+Release 2.0, the 125 MHz speed grade, is released as commit cb10021.
+`make signoff SIGNOFF_ARGS=--record` on commit 03e5c98 gave SIGNOFF PASS
+for `signoff/zel_125.toml` with the locked `zel_125` limits and the
+release's own goals (release 1.1's die, 2,502,000 um2 of cells), and all of
+the project's own checks passed (run 24). A clean checkout of cb10021, whose
+layout inputs are those of 03e5c98, rebuilt it with `make signoff
+SIGNOFF_ARGS=--release` to SIGNOFF PASS, with the record check against run
+24 and the routed DEF, netlist and GDS equal to `runs/layout-2.0.sha256`
+(run 25). Later commits change documents and CI alone. Release 1.3
+(commit 683b3e1, signed off in run 21, rebuilt in run 22) stays the
+112 MHz part.
 
 Release 2.0 took release 1.3's function into the RTL as plain logic (the
 patches of releases 1.2 and 1.3 merged, the removed count synthesized with
@@ -99,6 +104,7 @@ gate-level runs carry no delays.
 | DRC, LVS | clean | 0 DRC markers, LVS clean | sign-off run 24 |
 | coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 | 98.8%, 97.1%; 28 of 30, 17 of 20 | sign-off run 24 |
 | hand-off views | GDS, LEF, Liberty at both corners, netlist with SPEF, SDC | all written and checked, 0 failures; models compared with release 1.3's arc by arc | `make checks-2.0`, `make compare-models`, run 24 |
+| release rebuild | a clean checkout with empty build folder and HOME passes with the release bars | `make signoff SIGNOFF_ARGS=--release`: SIGNOFF PASS, 31 passed, nothing pending, the record check against run 24 passed; DEF, netlist and GDS equal to the committed digests; 53 minutes | run 25, cb10021 |
 
 What is closed: the specification with the register map and the row
 marker by release, the bounds that depend on the clock ratio at 112 and
@@ -149,7 +155,7 @@ the checkout's parent folder:
 
 | release | commit | command | record |
 |---|---|---|---|
-| 2.0, 125 MHz | this branch (run 25 names the commit) | `make signoff SIGNOFF_ARGS=--release`, then `make digests` (against `runs/layout-2.0.sha256`) | run 25 |
+| 2.0, 125 MHz | cb10021 | `make signoff SIGNOFF_ARGS=--release`, then `make digests` (against `runs/layout-2.0.sha256`) | run 25 |
 | 1.3, 112 MHz | 683b3e1 | `make signoff SIGNOFF_ARGS=--release` (releases 1.1, 1.2 and 1.3), then `make digests-1.3` | run 22 |
 | 1.2 | 3041ee2 | `make signoff SIGNOFF_ARGS=--release`, then `make digests-1.2` | run 19 |
 | 1.1 | 1ffd7c5 | `make signoff SIGNOFF_ARGS=--release`, then `make digests` | run 16 |

@@ -522,10 +522,13 @@ These points were not checked, or hold the least margin:
   (+0.213 ns).
 - No noise analysis was run. The place-and-route tool warns that
   switching neighbours could move the ``clk_fab`` reset synchronizer's
-  output, on its 508 um route to the test-mode reset multiplexer, by up to
-  0.63 of the supply (0.64 to 0.68 in releases 1.1 to 1.3), assuming every
-  neighbour switches at once. A glitch there would reset the ``clk_fab``
-  domain.
+  output by up to 0.63 of the supply (0.64 to 0.68 in releases 1.1 to
+  1.3), assuming every neighbour switches at once. The synchronizer is the
+  last flop of scan chain 15, and one net carries its output 508 um to the
+  ``scan_out[15]`` pin and into the test-mode reset multiplexer, which
+  selects it in functional mode. A glitch there would reset the
+  ``clk_fab`` domain. A buffer at the pin driving the port alone would
+  take the long route off the reset net.
 - The block is one flat level, so no flat timing across levels was run
   inside it, and no flat timing of a chip that holds it.
 - Only the static drop was checked, fed at landing points every 150 um. The

@@ -209,8 +209,11 @@ What was not run here
 - The sign-off command compared no record, since this run wrote release 2.0's first row.
 - No noise analysis. The place-and-route tool's resizer warns at the clock tree, routing and ECO
   stages that switching neighbours could move one net ahead of reset pins by 0.63 of the supply
-  (0.67 at the tree stage): the ``clk_fab`` reset synchronizer's output (``u_rst_fab.stage2``),
-  after its hold buffers, on a 508 um route from ``port_buffer19294`` to the slew buffer in
-  front of the test-mode reset multiplexer, whose functional input it is. The builds of
-  releases 1.1 to 1.3 carry the same warning at 0.64 to 0.68 of the supply. The net was neither
-  cleared by an analysis nor fixed.
+  (0.67 at the tree stage): ``net16171``, the ``clk_fab`` reset synchronizer's output
+  (``u_rst_fab.stage2``, the last flop of scan chain 15) after its hold buffers. Its driver,
+  ``port_buffer19294``, sits beside the flop, and the net runs 508 um to the ``scan_out[15]`` pin
+  on the north edge while it also feeds the slew buffer in front of the test-mode reset
+  multiplexer, whose functional input it is. The builds of releases 1.1 to 1.3 carry the same
+  warning at 0.64 to 0.68 of the supply. A buffer at the pin that drives the port alone would
+  take the long route off the reset net; the net was neither cleared by an analysis nor fixed
+  here, since the fix means a new layout and a new sign-off.

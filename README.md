@@ -137,9 +137,11 @@ states 131, and the test of 129 stays a strict expected failure). The
 place-and-route tool warns at the clock tree, routing and ECO stages that
 switching neighbours could move one net ahead of reset pins by up to 0.63
 of the supply: in release 2.0 the output of the `clk_fab` reset
-synchronizer, after its hold buffers, on a 508 um route to the test-mode
-reset multiplexer near the north pins, which selects it in functional
-mode. The same warning, at 0.64 to 0.68 of the supply, stands in the builds
+synchronizer, which is also the last flop of scan chain 15: its output,
+after hold buffers and a port buffer beside the flop, runs 508 um to the
+`scan_out[15]` pin and, on the same net, into the test-mode reset
+multiplexer that selects it in functional mode. A buffer at the pin
+driving the port alone would take the long route off the reset net. The same warning, at 0.64 to 0.68 of the supply, stands in the builds
 of releases 1.1 to 1.3. Its estimate assumes every neighbour switching at
 once; sign-off runs no noise analysis and none was run here, so the net is
 neither cleared nor fixed. The cell

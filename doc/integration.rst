@@ -499,20 +499,21 @@ These points were not checked, or hold the least margin:
 
 - The sign-off configuration leaves out the kit's extra DRC rules
   (``extra_rules = false``, as the command does for a release of over
-  10,000 cells). They were run on release 1.2's GDS (``make
-  drc-extra-1.2``, run 19) and on release 1.0's (run 12): 862 rules, no
-  marker. They were not run on release 1.1's layout.
+  10,000 cells). They were run on release 2.0's GDS (``make drc-extra``,
+  run 25), as on releases 1.3, 1.2 and 1.0 (runs 21, 19 and 12): 862
+  rules, no marker. They were not run on release 1.1's layout.
 - The block carries no metal fill, and its timing was signed off without
-  fill. The kit's density rules on release 1.2's GDS (``make
-  drc-density-1.2``, run 19) fail on the global minimum of every metal:
-  Metal1 32.3%, Metal2 17.7%, Metal3 23.2%, Metal4 21.3%, Metal5 14.8%
+  fill. The kit's density rules on release 2.0's GDS (``make
+  drc-density``, run 25) fail on the global minimum of every metal:
+  Metal1 32.4%, Metal2 17.9%, Metal3 23.4%, Metal4 21.7%, Metal5 15.2%
   against 35%, TopMetal1 8.4% and TopMetal2 0% against 25%; and on the
   minimum of 25% in 800 x 800 um windows on Metal2 (27 windows), Metal3
-  (20), Metal4 (19) and Metal5 (28). Activ (35.7%) and GatPoly (20.2%)
-  pass, and no maximum is broken. The chip's fill must bring the block's
-  area to these densities. Fill next to the block's wires adds coupling
-  capacitance that its timing has not seen; the margins that it has
-  (setup +0.525 ns, hold +0.051 ns) were not measured with fill.
+  (18), Metal4 (19) and Metal5 (27). Activ (35.7%) and GatPoly (20.1%)
+  pass, and no maximum is broken. Release 1.3's figures are within half a
+  point (run 21). The chip's fill must bring the block's area to these
+  densities. Fill next to the block's wires adds coupling capacitance that
+  its timing has not seen; the margins that it has (setup +0.213 ns, hold
+  +0.057 ns) were not measured with fill.
 - Sign-off's own RTL match rests 1,968 of 65,381 compare points (moment lane
   registers) on random simulation in release 2.0's run 24; the number moves
   from run to run (1,988 of 65,375 in release 1.3's run 21). The project's

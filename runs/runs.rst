@@ -263,3 +263,14 @@ standard-cell area as the run reports it, macros excluded unless stated.
      - 0 (router), 0 (kit deck), LVS clean
      - 2,457,740 um2 of cells, 133,987 cells, 76% routed; 87.76 mW; IR 0.154%; port skew 0.18 /
        0.37 ns; SIGNOFF PASS (zel_125)
+   * - :doc:`25-release-2.0-rebuild`
+     - cb10021, 7622311
+     - release 2.0: clean checkout, make signoff SIGNOFF_ARGS=--release, make digests; the kit's
+       extra rules and density rules on its GDS; CI on a clean clone
+     - as run 24
+     - 0
+     - as run 24
+     - none
+     - 0 (router), 0 (kit deck), 0 of 862 extra rules; density fails without fill
+     - as run 24; SIGNOFF PASS with the release bars and the record check in 53 minutes; DEF,
+       netlist and GDS equal byte for byte; CI 20.3 minutes

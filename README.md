@@ -104,6 +104,7 @@ gate-level runs carry no delays.
 | DRC, LVS | clean | 0 DRC markers, LVS clean | sign-off run 24 |
 | coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 | 98.8%, 97.1%; 28 of 30, 17 of 20 | sign-off run 24 |
 | hand-off views | GDS, LEF, Liberty at both corners, netlist with SPEF, SDC | all written and checked, 0 failures; models compared with release 1.3's arc by arc | `make checks-2.0`, `make compare-models`, run 24 |
+| kit's extra DRC rules, metal density | | 0 markers of 862 extra rules; density fails without fill on every metal's minimum (Metal1 32.4%, Metal2 17.9%, Metal5 15.2% against 35%), as on releases 1.0 to 1.3 | `make drc-extra`, `make drc-density`, run 25 |
 | release rebuild | a clean checkout with empty build folder and HOME passes with the release bars | `make signoff SIGNOFF_ARGS=--release`: SIGNOFF PASS, 31 passed, nothing pending, the record check against run 24 passed; DEF, netlist and GDS equal to the committed digests; 53 minutes | run 25, cb10021 |
 
 What is closed: the specification with the register map and the row
@@ -260,7 +261,8 @@ and pass-through checks on the routed netlist, runs the sign-off command's
 placement, macro, grid, routing and antenna checks on it, and proves the
 routed netlist equal to the RTL. These parts run side by side as their
 inputs are ready, four at a time (`CI_JOBS`), and each part's output is
-printed when it ends. Run 25 gives its time on a clean clone.
+printed when it ends. `.ci/run` on a clean clone of commit 7622311 with an
+empty HOME and a bare PATH passed in 20.3 minutes (run 25).
 
 `make gds` builds release 2.0's layout, `make digests` compares its routed
 DEF, netlist and GDS with `runs/layout-2.0.sha256`, and `make views` writes

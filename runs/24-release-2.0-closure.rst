@@ -135,6 +135,25 @@ The pass-through lead stays 0.1 ns (F4); the pass-through's port registers sit a
 from the ``clk_pix`` mean, and the record port's at most 0.365 ns from the ``clk_fab`` mean,
 against the port-skew limit of 0.5 ns.
 
+Timing models against release 1.3
+---------------------------------
+
+``make compare-models RELEASE13_VIEWS=...`` compared release 2.0's hand-off Liberty with release
+1.3's, whose views came from a build of release 1.3 whose routed DEF, netlist and GDS equal
+``runs/layout-1.3.sha256`` (so the target did not build the worktree of 683b3e1 here):
+
+.. code-block:: text
+
+   zel_func_slow.lib: 3036 arcs on 502 pins; largest arc difference 1.41453 ns (pass_in_data[12]
+     from clk_pix setup_rising rise_constraint); largest pin capacitance difference 0.552900 pF
+     (rec_data[39]); 1431 tables with other breakpoints
+   PASS: the same pins and arcs; the differences are above
+
+The per-port spreads (``models_by_port.csv``) that the integration notes quote: the ``clk_pix``
+tree paths are 0.3 ns shorter and ``clk_fab``'s 0.25 ns longer, the pixel and pass-through
+inputs need up to 0.63 and 1.23 ns more setup and much less hold, and ``rec_data`` leaves up to
+0.8 ns later while ``rec_ready`` needs 1.0 ns less setup.
+
 Releases 1.3 and 2.0
 --------------------
 

@@ -150,8 +150,8 @@ Timing models against release 1.3
    PASS: the same pins and arcs; the differences are above
 
 The per-port spreads (``models_by_port.csv``) that the integration notes quote: the ``clk_pix``
-tree paths are 0.3 ns shorter and ``clk_fab``'s 0.25 ns longer, the pixel and pass-through
-inputs need up to 0.63 and 1.23 ns more setup and much less hold, and ``rec_data`` leaves up to
+tree paths are 0.30 to 0.37 ns shorter and ``clk_fab``'s 0.26 to 0.27 ns longer, the pixel and pass-through
+inputs need up to 0.74 and 1.23 ns more setup and much less hold, and ``rec_data`` leaves up to
 0.8 ns later while ``rec_ready`` needs 1.0 ns less setup.
 
 Releases 1.3 and 2.0

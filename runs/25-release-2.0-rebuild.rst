@@ -122,4 +122,6 @@ routed checks (routed design, clock figures, link loop, pin tables, spare clocks
 shift through 16 chains, the four-state reset and the pass-through on the routed netlist, the
 command's placement, grid, macro, antenna and routing checks, and the equivalence proof of the
 routed netlist. CI now builds release 2.0 alone; with releases 1.1 to 1.3 it took 25 to 29
-minutes (runs 21 and 22).
+minutes (runs 21 and 22). Once more on a clean clone of ecc3f7d, the commit before this record's
+last line, alone on the machine, it passed in 940 s (15.7 minutes), again with 367 passed and 1
+expected failure.

@@ -261,8 +261,9 @@ and pass-through checks on the routed netlist, runs the sign-off command's
 placement, macro, grid, routing and antenna checks on it, and proves the
 routed netlist equal to the RTL. These parts run side by side as their
 inputs are ready, four at a time (`CI_JOBS`), and each part's output is
-printed when it ends. `.ci/run` on a clean clone of commit 7622311 with an
-empty HOME and a bare PATH passed in 20.3 minutes (run 25).
+printed when it ends. `.ci/run` on a clean clone with an empty HOME and a
+bare PATH passed in 20.3 minutes on commit 7622311, beside two DRC runs, and
+in 15.7 minutes alone on commit ecc3f7d (run 25).
 
 `make gds` builds release 2.0's layout, `make digests` compares its routed
 DEF, netlist and GDS with `runs/layout-2.0.sha256`, and `make views` writes

@@ -594,16 +594,27 @@ def frame_floors_at_writer(events):
     return frames
 
 
+def pixel_period():
+    """clk_pix period of the design file, at which the block bench runs."""
+    clocks = json.loads((ROOT / "design.json").read_text())["clocks"]
+    periods = [clock["period_ns"] for clock in clocks if clock["port"] == "clk_pix"]
+    assert len(periods) == 1, "design.json names no single clk_pix period"
+    return periods[0]
+
+
 def run_bench(committed, case):
     files, _ = committed
+    period = pixel_period()
     folder = BUILD / "cases"
     frames = case.write(str(folder))
     trace = BUILD / f"probe_{case.name}.txt"
     if trace.exists():
         trace.unlink()
     output = simulate([*files, ROOT / "tb" / "zel_tb.sv", UNIT / "floor_probe.sv", "--top", "zel_tb",
-                       "--top", "floor_probe", f"+test={case.name}", f"+cases={folder}", f"+probe={trace}"],
+                       "--top", "floor_probe", f"+test={case.name}", f"+cases={folder}", f"+probe={trace}",
+                       f"+period_ns={period}"],
                       BUILD / f"bench_{case.name}.log")
+    assert f"clk_pix {period:.3f} ns" in output, output[-3000:]
     assert "BENCH PASS" in output, output[-3000:]
     assert f"in {len(frames)} of {len(frames)} frames" in output, output[-3000:]
     events = parse_probe(trace)

@@ -62,9 +62,9 @@ module zel_contour #(
   logic tag_gclk;
   logic [9:0] step_floor;
 
-  // The floor in force for a candidate is its own frame's. The previous frame's last candidates
-  // are still in the lanes when the next frame start reaches the front, so the filter keeps its
-  // own copy, loaded when the frame start reaches the contour writer.
+  // The floor in force for a candidate is its own frame's. The front's step_min switches at the
+  // next frame's first word, while this frame's last run can still be presenting slots, so the
+  // filter keeps its own copy, loaded when the frame start reaches the contour writer.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step_floor <= '0;

@@ -116,8 +116,12 @@ module zel_window (
   assign present_y = run_start ? run_y : slot_y;
   assign present_suppress = !run_start & (suppress | cut);
   assign emit_end = !present & end_pending;
-  assign emit_start = !present & !end_pending & start_pending;
   assign start_waiting = start_pending & !emit_start;
+
+  // A frame start waits for its frame's first run, whose start reaches this unit undelayed five
+  // cycles ahead of the run. A frame that ends before it presents a slot leaves no marker, so the
+  // contour writer's event queue never takes markers faster than frames with slots can come.
+  assign emit_start = !present & !end_pending & start_pending & event_run_start;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -133,7 +137,7 @@ module zel_window (
     end
   end
 
-  // A frame whose start is still waiting when it ends had no slots; it is dropped.
+  // A frame whose start is still waiting when it ends had no slots, and it is dropped.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       start_pending <= 1'b0;
@@ -156,6 +160,14 @@ module zel_window (
       end
     end
   end
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    event_run_start & start_pending |-> emit_start)
+    else $error("frame start blocked ahead of its first run");
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    run_start |-> !start_pending)
+    else $error("slot presented ahead of its frame start");
 
   // DETECT TAG
   always_ff @(posedge clk or negedge rst_n) begin

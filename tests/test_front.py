@@ -289,13 +289,15 @@ def test_trace_presents_whole_runs_between_frame_markers():
     words = frame_stream(rows) + row_words(rows[0], frame_start=True) + idle_words(10)
     trace = front.front_trace(words)
     kinds = [("start" if e["frame_start"] else "end" if e["frame_end"] else "slot") for e in trace]
-    assert kinds[0] == "start" and kinds[-2:] == ["end", "start"]
+    # The second frame presents no slot, so it has no markers.
+    assert kinds[0] == "start" and kinds[-1] == "end" and kinds.count("start") == 1 and kinds.count("end") == 1
     slots = [e for e in trace if e["slot"]]
+    assert trace[0]["cycle"] == slots[0]["cycle"] - front.RUN_LOOKAHEAD
     assert len(slots) == 3 * 1022
     assert [e["k"] for e in slots[:1022]] == list(range(1, 1023))
     assert all(b["cycle"] == a["cycle"] + 1 for a, b in zip(slots[:1021], slots[1:1022]))
     assert slots[0]["row_first"] and slots[1021]["row_last"]
-    assert trace[-2]["frame_short"]
+    assert trace[-1]["frame_short"]
     # Slot k of centre row y leaves 9 cycles after the word of pair k+1 of row y+3.
     row6_start = 6 * (1024 + 192)
     assert slots[0]["cycle"] == row6_start + 2 + front.SLOT_LATENCY
@@ -313,4 +315,4 @@ def test_cut_run_is_presented_whole_with_candidates_suppressed():
     assert not any(e["cand_even"] or e["cand_odd"] for e in run if e["suppressed"])
     ends = [i for i, e in enumerate(trace) if e["frame_end"]]
     assert trace[ends[0] - 1]["row_last"] and trace[ends[0]]["frame_short"]
-    assert trace[ends[0] + 1]["frame_start"]
+    assert ends == [len(trace) - 1]

@@ -491,11 +491,14 @@ class FloorCase(cases.Case):
                 for word in self.words[:start]:
                     parser.step(word)
                 prefix = front.grid_packet(0, [node if node is not None else (0, 0) for node in parser.grid])
-            taken = self.frame_starts(start, end)
+            # Only a frame that presents a slot has markers.
             words = prefix + self.words[start:]
+            shown = stream.presented(words)
+            taken = [first for first, slot in zip(self.frame_starts(start, end), shown) if slot]
+            floors = [floor for floor, slot in zip(frame_floors(words), shown) if slot]
             writer = writer_model(self.lanes)
             model = []
-            for frame, floor in zip(stream.frames(words, self.lanes), frame_floors(words)):
+            for frame, floor in zip(stream.frames(words, self.lanes), floors):
                 model.append({'words': writer.frame(frame['rows'], short=frame['short'], last_y=frame['last_y'],
                                                     frame_end_lost=not frame['ended'], step_floor=floor),
                               'ended': frame['ended'], 'floor': floor, 'rows': frame['rows'],
@@ -572,7 +575,7 @@ def frame_floors_at_writer(events):
     every candidate that the writer judged by it.
 
     The frame start that leaves the slot sequencer belongs to the latest frame start taken at the front
-    before it: a frame whose start is still waiting there when the next one comes is dropped.
+    before it: a frame that ends before it presents a slot is dropped there, with its start.
     """
     latency = events["C"][0][0] - events["W"][0][0]
     waits = {cycle for (cycle,) in events["W"]}
@@ -780,9 +783,10 @@ def boundary_case(name, full_rows):
     """Five frames whose starts follow each other as closely as the stream allows.
 
     The first frame's last row is cut at pair 4, just after its last run began, by the packet and the
-    second frame start, which then waits in the sequencer for the whole run. The second frame has
+    second frame start, which then waits in the sequencer for its own first run. The second frame has
     full_rows rows and a cut one, whose packet and the third frame start follow at once. The fourth
-    frame ends after ten words, so the fifth frame start overtakes it.
+    frame ends after ten words, so it presents no slot and is dropped whole, and the fifth frame start
+    follows it.
     """
     seed = 36
     case = FloorCase(name)
@@ -808,23 +812,24 @@ def boundary_case(name, full_rows):
 
 def check_boundary(committed, case, floors):
     frames, _, writer = run_bench(committed, case)
-    assert [frame['floor'] for frame in frames] == floors
-    assert [frame["floor"] for frame in writer] == floors
+    # The fourth frame presents no slot, so neither the records nor the contour writer see it.
+    presented = floors[:3] + floors[4:]
+    assert [frame['floor'] for frame in frames] == presented
+    assert [frame["floor"] for frame in writer] == presented
     waited = writer[1]
-    assert waited["writer"] - waited["front"] > 1000, "the second frame start did not wait for the last run"
+    assert waited["writer"] - waited["front"] > 6 * front.PAIRS, "the second frame start did not wait for its run"
     assert waited["candidates"] and waited["next_front"] > waited["writer"]
     assert any(record['step'] < floors[2] for record in records(frames[1]))
-    overtaken = writer[3]
-    assert overtaken["next_front"] < overtaken["writer"] and overtaken["taken"] == floors[4]
-    assert not overtaken["candidates"]
+    last = writer[3]
+    assert last["front"] > writer[2]["next_front"] and last["taken"] == floors[4] and last["candidates"]
     margins = [frame["next_front"] - frame["writer"] for frame in writer if frame["candidates"] and frame["next_front"]]
     print(f"latest frame start at the writer {max(f['writer'] - f['front'] for f in writer)} cycles after the front; "
           f"least margin before the next front start {min(margins)} cycles")
 
 
 def test_block_frame_boundary_at_close_spacing(committed):
-    """A frame start reaches the front before the previous one reaches the contour writer only when that
-    previous frame has no slots: a frame with candidates spans at least six rows at the front."""
+    """A frame that presents no slot sends no frame start to the contour writer, and each frame with slots
+    takes its own floor there: a frame with candidates spans at least six rows at the front."""
     check_boundary(committed, *boundary_case("step_floor_boundary", 7))
 
 

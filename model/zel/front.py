@@ -33,6 +33,7 @@ DEFAULT_RELEASE = "1.1"
 
 # Cycles from a port word to the parser's registered events, and to the tag sequencer.
 EVENT_DELAY = 7
+RUN_LOOKAHEAD = 5
 # Cycles from the port word of pair k + 1 to the front's outputs for slot k.
 SLOT_LATENCY = 10
 
@@ -335,9 +336,12 @@ def front_trace(words):
     parser = StreamParser()
     events_at = defaultdict(list)
     shadow_at = {}
+    run_ahead = set()
     for cycle, word in enumerate(words):
         for event in parser.step(word):
             events_at[cycle + EVENT_DELAY].append(event)
+            if event[0] == 'run_start':
+                run_ahead.add(cycle + EVENT_DELAY - RUN_LOOKAHEAD)
         shadow_at[cycle + 2] = tuple(parser.shadow)
 
     last_cycle = len(words) + PAIRS + 16
@@ -385,7 +389,8 @@ def front_trace(words):
             tag.update(frame_end=1, frame_short=int(short_pending))
             end_pending = False
             emit_start = False
-        elif start_pending:
+        elif start_pending and cycle in run_ahead:
+            # A frame start waits for its frame's first run, so a frame without slots has no markers.
             tag.update(frame_start=1)
             emit_start = True
         else:

@@ -126,9 +126,10 @@ def expected_frames(result, lanes=2, release=front.DEFAULT_RELEASE):
             nodes = [node if node is not None else (0, 0) for node in parser.grid]
             prefix = front.grid_packet(0, nodes)
         taken = _frame_starts(result, start, end)
-        model = stream.run_frames(prefix + result.words[start:], lanes, release)
+        words = prefix + result.words[start:]
+        model = stream.run_frames(words, lanes, release)
         if number + 1 < len(segments):
-            model = model[:len(taken)]
+            model = model[:sum(stream.presented(words, release)[:len(taken)])]
         for frame in model:
             if not frame['ended']:
                 raise ProgramError("a frame never ends; the model writes its frame-end marker only at its end")

@@ -18,6 +18,15 @@ def last_centre_row(frame):
     return last
 
 
+def presented(words, release=front.DEFAULT_RELEASE):
+    """For each frame of a stream that starts after reset, in order, whether it presents a slot.
+
+    Only a frame that presents a slot has markers, so these flags pair the frame-start words that the
+    design takes with the frames of frames() and run_frames().
+    """
+    return [last_centre_row(frame) is not None for frame in front.parse_stream(words, release)]
+
+
 def slot_candidates(frame, lanes):
     """Candidate positions of a frame as {y: [x, ...]} in raster order.
 
@@ -57,19 +66,22 @@ def frames(words, lanes=2, release=front.DEFAULT_RELEASE):
     """Frames of a stream that starts after reset, each as a dict.
 
     A frame holds its rows of measured candidates ('rows'), whether it ended
-    ('ended'), its 'short' flag, the centre row of its last slot ('last_y', 0
-    when it presented no slot) and the step_min taken at its frame start
-    ('step_floor', always 0 under release 1.1). The rows keep the candidates
-    below the floor, which the contour writer removes.
+    ('ended'), its 'short' flag, the centre row of its last slot ('last_y')
+    and the step_min taken at its frame start ('step_floor', always 0 under
+    release 1.1). The rows keep the candidates below the floor, which the
+    contour writer removes. A frame that presents no slot is left out, since
+    the front gives it no markers.
     """
     result = []
     for frame in front.parse_stream(words, release):
         last = last_centre_row(frame)
+        if last is None:
+            continue
         result.append({
             'rows': frame_rows(frame, lanes),
             'ended': frame['ended'],
             'short': frame['short'],
-            'last_y': 0 if last is None else last,
+            'last_y': last,
             'step_floor': frame['step_min'],
         })
     return result

@@ -94,6 +94,24 @@ def restart_case(lanes, with_restarts=True):
     return case
 
 
+# Cycles from the port word of pair 3 of a frame's row 6 to its frame start at the writer's offer stage
+FRAME_START_DELAY = 40
+
+
+def start_case():
+    """Two frames with slots, the first with no blanking between its rows and a frame start three cycles
+    after its last pair, the second with row gaps of 0 and 57 cycles."""
+    case = MarkerCase("start_delay", 2)
+    case.setup()
+    image = dense_image()
+    case.image(image[:8], last_blanking=0)
+    case.blank(3)
+    for y in range(8):
+        case.row(case.base(image[y]), 0, y == 0, 0 if y == 2 else 57)
+    case.end()
+    return case
+
+
 # Frame-start words in a row, and the cycles from one to the next
 SPACINGS = [1, 2, 3, 4]
 ONE_WORD_FRAMES = 16
@@ -122,8 +140,9 @@ def pixel_period():
     return periods[0]
 
 
-def run_bench(case):
-    """Runs the top-level testbench on the case; returns the return code, the output and the frames."""
+def run_bench(case, probe=None):
+    """Runs the top-level testbench on the case, with the start probe when a trace file is given; returns
+    the return code, the output and the frames."""
     design = json.loads((ROOT / "design.json").read_text())
     files = [ROOT / name for name in design["files"]]
     folder = BUILD / "cases"
@@ -131,6 +150,9 @@ def run_bench(case):
     period = pixel_period()
     tops = ["--top", "zel_tb"] + (["--top", "one_lane"] if case.lanes == 1 else [])
     extra = [UNIT / "one_lane.sv"] if case.lanes == 1 else []
+    if probe is not None:
+        tops += ["--top", "start_probe"]
+        extra += [UNIT / "start_probe.sv", f"+probe={probe}"]
     command = [ROOT / "tools" / "sim", *files, ROOT / "tb" / "zel_tb.sv", *extra, *tops,
                f"+test={case.name}", f"+cases={folder}", f"+period_ns={period}"]
     result = subprocess.run(list(map(str, command)), cwd=ROOT, capture_output=True, text=True, timeout=900)
@@ -140,8 +162,8 @@ def run_bench(case):
     return result.returncode, output, [frame for _, frame in frames]
 
 
-def check_bench(case):
-    code, output, frames = run_bench(case)
+def check_bench(case, probe=None):
+    code, output, frames = run_bench(case, probe)
     assert OVERFLOW not in output, output[-3000:]
     assert code == 0 and "BENCH PASS" in output, output[-3000:]
     assert f"in {len(frames)} of {len(frames)} frames" in output, output[-3000:]
@@ -193,3 +215,21 @@ def test_frame_restarted_twice_behind_a_capped_row(lanes):
 def test_run_of_one_word_frames(lanes):
     frames = check_bench(one_word_case(lanes))
     assert len(frames) == len(SPACINGS)
+
+
+def test_frame_start_reaches_the_writer_after_row_6():
+    """A frame start reaches the writer's offer stage a fixed delay after pair 3 of the frame's row 6, so at
+    least 6,147 + FRAME_START_DELAY cycles after its frame-start word, whatever the blanking."""
+    probe = BUILD / "start_probe.txt"
+    if probe.exists():
+        probe.unlink()
+    frames = check_bench(start_case(), probe)
+    events = {"P": [], "R": [], "S": []}
+    for line in probe.read_text().splitlines():
+        kind, cycle, *rest = line.split()
+        events[kind].append(int(cycle))
+    assert len(frames) == 2 and len(events["P"]) == 2 and len(events["S"]) == 2
+    for start, writer in zip(events["P"], events["S"]):
+        rows = [cycle for cycle in events["R"] if cycle > start]
+        assert writer == rows[5] + 3 + FRAME_START_DELAY
+        assert writer - start >= 6 * front.PAIRS + 3 + FRAME_START_DELAY

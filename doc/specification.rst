@@ -521,7 +521,9 @@ pixels with whole values at pixel centres, so a step between pixels 999 and
      - 9
      - 0 to 255
    * - 32:17
-     - records dropped since the last row marker that was written (sticky)
+     - records dropped since the last row marker that was written (sticky);
+       it counts records only, so a refused or dropped row marker adds
+       nothing to it
      - 16
      - saturates at 65,535
    * - 16
@@ -549,15 +551,17 @@ pixels with whole values at pixel centres, so a step between pixels 999 and
      - width
      - range
    * - 61:51
-     - centre row of the frame's last slot, 0 when the frame presented none
+     - centre row of the frame's last slot; a frame that presents no slot
+       has no markers
      - 11
-     - 0 to 1,532
+     - 3 to 1,532
    * - 50:31
      - candidate records delivered in the frame
      - 20
      - saturates at 1,048,575
    * - 30:11
-     - records dropped in the frame, markers' own drops included
+     - records dropped in the frame, and one for each of its row markers
+       that was refused or dropped in an interruption
      - 20
      - saturates at 1,048,575
    * - 10
@@ -569,7 +573,8 @@ pixels with whole values at pixel centres, so a step between pixels 999 and
      - 1
      -
    * - 8
-     - lost marker: a row marker of the frame was refused
+     - lost marker: a row marker of the frame was refused or dropped in an
+       interruption
      - 1
      -
    * - 7:0

@@ -285,10 +285,14 @@ one entry stays free.
 Once a record of a row is refused, the rest of that row's records are
 dropped even if space returns, so the numbers 0 to n - 1 that were delivered
 stay valid. The row marker then has the cut bit set and n delivered records.
-Drops of every kind add to the sticky count and to the frame's count. A
-written row marker carries the sticky count and clears it. A refused row
-marker leaves it to the next row marker, even in a later frame, adds one to
-the frame's drops and sets the frame-end marker's lost-marker bit.
+Every dropped record adds one to the sticky count and to the frame's count,
+whether the cut rule, the cap or an interruption dropped it. The cap's drops
+of a row are added when the row's marker is offered. A written row marker
+carries the sticky count and clears it. A refused row marker, and a row
+marker dropped because its frame was interrupted, adds one to the frame's
+drops and sets the frame-end marker's lost-marker bit. It adds nothing to
+the sticky count, which counts records only, and leaves that count to the
+next row marker, even in a later frame.
 
 Resets and interruptions
 ------------------------
@@ -301,12 +305,15 @@ links in its first row.
 
 While ``fifo_ready`` is low nothing is written. Once ``fifo_ready`` has been
 low in any cycle of a frame, the frame is interrupted: its remaining records
-and row markers are dropped and counted, and its frame-end marker is written
-if the FIFO is ready with one free entry at that point, with the interrupted
-bit set. Records that the FIFO had taken before its reset count as delivered.
-At the next ``tag.frame_start`` the writer starts a clean frame if
-``fifo_ready`` is high, and an interrupted one otherwise. The sticky count
-survives frames and is cleared only by ``rst_n`` and by a written row marker.
+and row markers are dropped and counted as FIFO space gives, and its
+frame-end marker is written if the FIFO is ready with one free entry at that
+point, with the interrupted bit set. Records that the FIFO had taken before
+its reset count as delivered. At the next ``tag.frame_start`` the writer
+starts a clean frame if ``fifo_ready`` is high, and an interrupted one
+otherwise. The interface notes (Resets) give the time at which a frame
+start reaches the offer stage, where this is decided. The sticky count
+survives frames and is cleared only by ``rst_n`` and by a written row
+marker.
 
 A reset of the writer in mid-frame ends that frame's words where it falls,
 with no row or frame-end marker, and the tags of the rest of the frame are
@@ -342,6 +349,14 @@ and of candidates dropped by the cap. The pick stage takes a row end only once
 it has picked that many records of the row, and it resets its record count
 there, so the count's low bit always names the bank of the next record. A row
 without candidates sends no event.
+
+The event queue never holds more than two events. A row end waits at the
+head only while its row's records drain, at most 128 of them (Record
+queue), and the frame end can follow it at once. The next event, the next row's end
+or the next frame's start, comes at least 1,022 cycles later, because a run
+takes 1,022 cycles and the front presents a frame start only ahead of the
+frame's first run (front, Window and slot tags). The queue's overflow
+assertion checks this in every simulation of the RTL.
 
 The queue's banks are built from plain flops with one clock gate per record
 entry, enabled by that entry's write. The capture registers, the link word
@@ -418,3 +433,11 @@ and runs dense bursts at the end of one row and the start of the next at the
 to 40 cycles. The testbench checks every word written against the free count
 that its decision saw (three entries for a record, two for a row marker, one
 for a frame-end marker).
+
+The block tests in ``tests/test_frame_markers_rtl.py`` run the top-level
+testbench, with two lanes and with one, on frames restarted twice right
+behind a row capped at its end and on runs of one-word frames at spacings of
+one to four cycles, each followed by frames with slots. Every word must
+match the model and the overflow assertion must stay silent. A probe beside
+the bench checks the frame start's delay to the offer stage that the
+interface notes give (Resets).

@@ -244,11 +244,12 @@ BIST access
 
 The BIST unit (``zel_bist``) connects the BIST port to port A of all twelve
 macros through their BIST pins. It runs only while both reset pins are
-asserted, so every functional enable of the macros is low. Its own registers
-are reset whenever either pin is released. That reset comes straight from the
-pins, so it also holds in test mode, and its release is not synchronized.
-Every register that it releases loads a value gated by a synchronized copy
-of "both pins asserted", which is still low at that moment.
+asserted, so every functional enable of the macros is low. Its reset is the
+one of the interface notes (Resets, Test mode and scan): outside
+``test_mode`` its registers are reset at once when either pin is released,
+and released through the unit's own two-flop synchronizer on ``clk_pix``
+only while both pins are low. In ``test_mode`` the unit follows
+``rst_pix_n`` alone.
 
 The port's signals are registered at the port. The BIST enable of the
 macros is one register shared by all twelve macros. It changes only after a

@@ -183,17 +183,25 @@ rules:
   running row, because their measure windows would need pairs that never
   arrived. Those slots are still presented, with both candidate flags low.
   A row cut before pair 3 presents no slots.
-* Frame ends and frame starts are held as pending markers and presented in
-  cycles without a slot, the end before the start. ``frame_short`` comes
-  with the end.
-* A frame whose start has not been presented when its end arrives is
-  dropped: neither marker is presented. Such a frame has no slots, and this
-  happens only when frames begin and end while a cut row's run completes.
+* A frame start is held until the run start of the frame's first run
+  (centre row 3, from pair 3 of row 6). The sequencer takes that event
+  undelayed, five cycles ahead of the run's first slot, and presents the
+  frame start then. The tag leaves the front 4 cycles after the port word
+  of pair 3 of row 6.
+* A frame end is held and presented in the first cycle without a slot, so
+  after the frame's last run has completed. ``frame_short`` comes with the
+  end.
+* A frame that ends before it presents a slot, that is before pair 3 of its
+  row 6 has been taken, is dropped whole: neither of its markers is
+  presented.
 * In cycles without a slot ``k`` and ``y`` are 0.
 
 So the tag stream of a frame is ``frame_start``, then the runs of centre rows
 3 to 1,532 in order, then ``frame_end``, with idle cycles between them. A
-short frame has fewer runs.
+short frame has fewer runs, and every frame in the tag stream has at least
+one. The frame-start words of two frames with slots are more than 6,147
+cycles apart, so a frame start follows the previous frame's end by more
+than 5,000 cycles (contour writer, Timing and structure).
 
 Gradient
 --------
@@ -252,7 +260,7 @@ position.
 The gradient keeps its own copy of ``threshold`` and the region, loaded from
 the shadow registers when the frame-start tag passes. So every slot of a
 frame uses the values that the frame started with, also when the next
-frame's start arrives in the blanking right after the last row.
+frame's start word arrives in the blanking right after the last row.
 
 The gradient computes the column sums and differences of the two new columns
 of rows y-2 to y+2 in each cycle, then gx, gy and m of columns 2k+1 and
@@ -348,7 +356,8 @@ every 37th slot, pixel by pixel, wherever the window lies inside the data.
      - register and grid packets before the first frame (one grid address
        past 824), a row with no blanking, a frame ended by a packet, a row
        cut by a gap, rows without a frame, a row start in mid-row, a frame
-       start in mid-row, and a frame dropped while a cut row's run completes
+       start in mid-row, and a frame of 100 words that has no slots and is
+       dropped
    * - mid frame
      - rows without a frame start after reset, then a packet, more such
        rows and a frame

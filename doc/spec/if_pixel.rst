@@ -82,11 +82,15 @@ never be mistaken for a row, also after a reset in mid-frame.
 
 A register packet has one payload word per register, and writes the
 registers from the first address upwards. Release 1.1 takes addresses 0 to
-4 and releases 1.2 and 1.3 addresses 0 to 5 (see Registers). Higher addresses are
+4 and later releases addresses 0 to 5 (see Registers). Higher addresses are
 skipped without effect.
 
 A grid packet has two payload words per node, first the x offset and then
-the y offset. Node (i, j) of the 33 x 25 grid is at address 33 j + i.
+the y offset, and writes the nodes from the first address upwards. Node
+(i, j) of the 33 x 25 grid is at address 33 j + i.
+
+Addresses count upward from the first address and do not wrap at 1,023, so
+registers above 5 (above 4 in release 1.1) and nodes above 824 are skipped.
 
 .. list-table:: Payload words
    :header-rows: 1
@@ -211,6 +215,11 @@ The outcome of each case is fixed:
      - the frame ends short and the packet is accepted
    * - frame start or packet header between rows, before the 1,536th row
      - the frame ends short; the word is then taken as usual
+   * - frame that ends, by any of the cases above, before pair 3 of its
+       row 6 has been taken
+     - the frame presents no slot and is dropped whole: no records, no row
+       or frame-end marker; its frame-start word has copied the pending
+       registers into the shadow registers as usual
    * - row longer than 1,024 words
      - the words after the 1,024th are ignored
    * - plain word outside a row or packet
@@ -229,3 +238,11 @@ centre rows whose slots had been presented before the cut keep all of their
 slots, from k = 1 to 1,022, so every row in the tag stream has both
 ``row_first`` and ``row_last``. The slots that would need pixels of the cut
 row that never arrived have no candidates.
+
+A frame presents its first slot once pair 3 of its row 6 has been taken,
+and only a frame with slots has markers. So frame starts at any spacing, a
+sensor that restarts a frame within its first six rows and runs of one-word
+frames leave no trace in the records, and the frames with slots that follow
+them come out as they would without them. Releases 1.0 to 2.0 presented markers
+of some frames without slots, and a run of such frames could overrun the
+contour writer's event queue there; release 2.1 has the rule above.

@@ -123,6 +123,14 @@ After the later of the two synchronized releases, ``ready`` rises within 10
 ``clk_pix`` plus 10 ``clk_fab`` cycles, and from then on the read side takes
 records. ``free`` reads 512 from the second cycle with ``ready`` high.
 
+A frame is delivered clean when ``ready`` is high at the moment its frame
+start reaches the contour writer's decision, 40 ``clk_pix`` cycles after the
+port word of pair 3 of the frame's row 6, so at least 6,187 ``clk_pix``
+cycles after its frame-start word. A frame whose frame-start word comes
+after both pins have been released, even the first word that the block
+takes, is therefore delivered clean at the rated clocks, since 10 ``clk_fab``
+cycles are far shorter than 6,000 ``clk_pix`` cycles.
+
 The FIFO needs no more than the following reset lengths, with both clocks
 running throughout:
 

@@ -99,15 +99,15 @@ FRAME_START_DELAY = 40
 
 
 def start_case():
-    """Two frames with slots, the first with no blanking between its rows and a frame start three cycles
-    after its last pair, the second with row gaps of 0 and 57 cycles."""
+    """Two frames with slots, the first with row gaps of 192 cycles and a frame start three cycles after its
+    last pair, the second with row gaps of 400 and 193 cycles."""
     case = MarkerCase("start_delay", 2)
     case.setup()
     image = dense_image()
     case.image(image[:8], last_blanking=0)
     case.blank(3)
     for y in range(8):
-        case.row(case.base(image[y]), 0, y == 0, 0 if y == 2 else 57)
+        case.row(case.base(image[y]), 0, y == 0, 400 if y == 2 else 193)
     case.end()
     return case
 
@@ -127,6 +127,40 @@ def one_word_case(lanes, with_frames=True):
             case.blank(spacing - 1)
         case.blank(200)
         case.image(dense_image(), last_blanking=300)
+    case.end()
+    return case
+
+
+# Ways to end a frame in mid-row: a gap, a row start, a frame start or a packet header
+CUTS = ["gap", "row", "frame", "header", "none"]
+
+
+def random_case(lanes, seed):
+    """Frames of six to nine rows, half of them capped at the end of their last row, with row gaps of at
+    least the specification's 192 cycles, cut in mid-row at random by each kind of marker or by a gap,
+    with runs of one-word frames at random spacings between them."""
+    rng = np.random.default_rng(seed)
+    case = MarkerCase(f"random_{lanes}_{seed}", lanes)
+    case.setup()
+    images = [capped_tail_image(), dense_image()]
+    for _ in range(12):
+        image = images[int(rng.integers(2))]
+        rows = int(rng.integers(6, 10))
+        for y in range(rows):
+            case.row(case.base(image[y]), 0, y == 0, int(rng.choice([192, 193, 250, 400])))
+        cut = CUTS[int(rng.integers(len(CUTS)))]
+        if cut != "none" and rows < 9:
+            case.partial_row(case.base(image[rows]), 0, int(rng.integers(1, 40)))
+        if cut == "gap":
+            case.blank(int(rng.integers(1, 30)))
+        elif cut == "row":
+            case.stream_words([(1, 0, 1, 0x7D07D0)])
+            case.blank(int(rng.integers(1, 30)))
+        elif cut == "header":
+            case.registers(0)
+        for _ in range(int(rng.choice([0, 0, 3, 16]))):
+            case.stream_words([(1, 1, 1, 0x7D07D0)])
+            case.blank(int(rng.integers(0, 6)))
     case.end()
     return case
 
@@ -233,3 +267,10 @@ def test_frame_start_reaches_the_writer_after_row_6():
         rows = [cycle for cycle in events["R"] if cycle > start]
         assert writer == rows[5] + 3 + FRAME_START_DELAY
         assert writer - start >= 6 * front.PAIRS + 3 + FRAME_START_DELAY
+
+
+@pytest.mark.parametrize("lanes", [2, 1])
+@pytest.mark.parametrize("seed", [1, 2, 3])
+def test_random_malformed_frames(lanes, seed):
+    frames = check_bench(random_case(lanes, seed))
+    assert frames

@@ -18,6 +18,7 @@ CHECKS = ("clk_pix", "clk_fab", "async", "max_delay", "gating")
 EMPTY_BY_CONSTRAINT = {(scene, "max_delay", "hold") for scene in SCENES} | {
     ("shift_slow", "async", "hold"), ("shift_fast", "async", "hold")}
 COUNT = re.compile(r"^(router|antenna) violations: (\d+)$")
+PIN_LOADS = re.compile(r"^internal loads on output pin nets: (\d+)$")
 
 
 def pending_keys(path):
@@ -45,10 +46,19 @@ def main():
     keys = pending_keys(Path(args.pending))
     faults = []
     counts = {}
+    pin_loads = None
     for line in Path(args.summary).read_text().splitlines():
         match = COUNT.match(line.strip())
         if match:
             counts[match.group(1)] = int(match.group(2))
+        match = PIN_LOADS.match(line.strip())
+        if match:
+            pin_loads = int(match.group(1))
+    # An output's buffer drives its pin alone, so no cell inside the block loads the pin's net.
+    if pin_loads is None:
+        faults.append(f"no count of internal loads on output pin nets in {args.summary}")
+    elif pin_loads:
+        faults.append(f"{pin_loads} internal loads on output pin nets")
     for kind, check in (("router", "routing"), ("antenna", "antenna")):
         if kind not in counts:
             faults.append(f"no {kind} violation count in {args.summary}")

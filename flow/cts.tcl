@@ -188,6 +188,36 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 puts "port buffers: $port_buffers inserted"
 
+# A buffer inserted on a net takes every load of it, so the loads inside the block followed the
+# output's buffer onto the wire to the pin. They go back to the buffer's input: the pin's wire
+# then carries no internal load, the chip's load and coupling on it reach no register or gate, and
+# the abstract counts no gate of the block on an output pin.
+set moved_loads 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getIoType] ne "OUTPUT"} {
+    continue
+  }
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "NULL" || ![regexp {^sg13g2_buf_} [[$driver getMaster] getName]]} {
+    continue
+  }
+  set driver_net [[$driver findITerm A] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $driver_net
+      incr moved_loads
+    }
+  }
+}
+puts "loads moved off output pin nets: $moved_loads"
+
 # Later repairs took the buffers off both reset ports and one output, so every cell right at a
 # port is held.
 foreach name $port_nets {

@@ -58,10 +58,24 @@ foreach net [[ord::get_db_block] getNets] {
 }
 set antennas [check_antennas -report_file $final/antenna.rpt]
 
+# LOADS ON OUTPUT PIN NETS
+set pin_loads 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr pin_loads
+    }
+  }
+}
+
 set summary [open $final/final_summary.txt w]
 puts $summary [format "signal wire length %.0f um" [dbu_to_um $wire_length]]
 puts $summary "router violations: [count_markers [stage_dir eco]/drc.rpt]"
 puts $summary "antenna violations: $antennas"
+puts $summary "internal loads on output pin nets: $pin_loads"
 with_output_to_variable area report_design_area
 puts $summary [string trim $area]
 close $summary

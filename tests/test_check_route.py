@@ -5,7 +5,8 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 SCRIPT = ROOT / "flow" / "check_route.py"
 
-SUMMARY = "signal wire length 100 um\nrouter violations: {router}\nantenna violations: {antenna}\n"
+SUMMARY = ("signal wire length 100 um\nrouter violations: {router}\nantenna violations: {antenna}\n"
+           "internal loads on output pin nets: {loads}\n")
 SCENES = ("func_slow", "func_fast", "shift_slow", "shift_fast")
 CHECKS = ("clk_pix", "clk_fab", "async", "max_delay", "gating")
 
@@ -30,11 +31,14 @@ def timing_lines(changed=None, dropped=None):
     return "\n".join(lines) + "\n"
 
 
-def check(tmp_path, router=0, antenna=0, setup="0.172", pending="", changed=None, dropped=None):
+def check(tmp_path, router=0, antenna=0, setup="0.172", pending="", changed=None, dropped=None, loads="0"):
     summary = tmp_path / "final_summary.txt"
     timing = tmp_path / "timing_summary.txt"
     listed = tmp_path / "pending"
-    summary.write_text(SUMMARY.format(router=router, antenna=antenna))
+    text = SUMMARY.format(router=router, antenna=antenna, loads=loads)
+    if loads is None:
+        text = "\n".join(line for line in text.splitlines() if "pin nets" not in line) + "\n"
+    summary.write_text(text)
     changed = dict(changed or {})
     changed.setdefault(("func_slow", "clk_pix", "setup"), setup)
     timing.write_text(timing_lines(changed, dropped))
@@ -52,6 +56,16 @@ def test_clean_route_passes(tmp_path):
 def test_router_violation_fails(tmp_path):
     code, out = check(tmp_path, router=3)
     assert code == 1 and "3 router violations" in out
+
+
+def test_internal_load_on_an_output_pin_net_fails(tmp_path):
+    code, out = check(tmp_path, loads="2")
+    assert code == 1 and "2 internal loads on output pin nets" in out
+
+
+def test_missing_pin_load_count_fails(tmp_path):
+    code, out = check(tmp_path, loads=None)
+    assert code == 1 and "no count of internal loads" in out
 
 
 def test_negative_slack_fails_unless_listed(tmp_path):

@@ -62,10 +62,15 @@ $(SYNTH_UNITS): $(SYNTH_DIR)/inputs.sha256 | $(SYNTH_NETLIST)
 
 # EQUIVALENCE
 # $(call eqcheck_recipe,work folder,candidate netlist,held inputs,removed outputs)
+# The search splits its work by thread, so the thread count changes its course. At four threads
+# it left release 2.1's routed netlist undecided after 3,600 s (the edge solvers' products), and
+# at eight it proved it in 7 minutes (run 26). It runs on cores of its own beside the other jobs.
 EQ_WALL_S ?= 3600
+EQ_THREADS ?= 8
+EQ_CPUS ?= 4-11
 define eqcheck_recipe
 rm -f $@
-$(PIN) tools/eqcheck/run.sh $(1) $(2) $(SYNTH_DIR)/stages $(TOOL_THREADS) $(EQ_WALL_S) '$(3)' '$(4)' \
+taskset -c $(EQ_CPUS) tools/eqcheck/run.sh $(1) $(2) $(SYNTH_DIR)/stages $(EQ_THREADS) $(EQ_WALL_S) '$(3)' '$(4)' \
   $(CELL_LIB) $(MACRO_LIBS) -- $(RTL_FILES)
 touch $@
 endef

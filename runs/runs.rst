@@ -274,3 +274,14 @@ standard-cell area as the run reports it, macros excluded unless stated.
      - 0 (router), 0 (kit deck), 0 of 862 extra rules; density fails without fill
      - as run 24; SIGNOFF PASS with the release bars and the record check in 53 minutes; DEF,
        netlist and GDS equal byte for byte; CI 20.3 minutes
+   * - :doc:`26-release-2.1-closure`
+     - 4ed0700, d30093f
+     - release 2.1: frame starts presented with the frame's first run, output pins free of
+       internal loads; whole sign-off run of zel_125 with ``--record`` on d30093f
+     - +0.230 / +1.487 (flow); +0.268 sign-off worst
+     - 0
+     - +0.076 (sign-off, fast)
+     - none
+     - 0 (router), 0 (kit deck), LVS clean
+     - 2,471,982 um2 of cells, 134,869 cells, 76% routed; 89.39 mW; IR 0.142%; port skew 0.29 /
+       0.35 ns; SIGNOFF PASS (zel_125); the first layout (4ed0700) failed the views check

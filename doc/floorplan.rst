@@ -438,7 +438,11 @@ port register is within 0.19 ns of the mean (runs 09 and 10).
 
 The tree's cells are then held against the repairs, every switching port meets a buffer, and the
 constraints are read again with propagated clocks, so that the port budgets count from the
-built tree.
+built tree. A buffer inserted on a net takes all of its loads, so the loads inside the block
+that read an output are moved back to the input of the output's buffer, which then drives its
+pin alone: the chip's load and coupling on the wire to the pin reach no register or gate of the
+block. The final stage counts the input loads on output pin nets, and the routed-design check
+requires none.
 
 Repair, routing and ECO
 -----------------------

@@ -3,12 +3,58 @@ Integration notes
 
 These notes are for the chip's integration of the ``zel`` block. The ports
 and their behaviour are in :doc:`interface`, and the physical plan is in
-:doc:`floorplan`. There are two parts: release 2.0, the 125 MHz speed grade,
-and release 1.3, the 112 MHz part. Release 2.0 is commit cb10021, rebuilt
-from a clean checkout with the release bars in run 25. Figures come from
-release 2.0's sign-off run 24 in the run records (layout of commit 03e5c98)
-unless a row names another source. Release 1.3's figures are in its sign-off run 21 (layout of
-commit e6ac135) and in these notes at commit 683b3e1.
+:doc:`floorplan`. There are two parts: release 2.1, the 125 MHz speed grade,
+and release 1.3, the 112 MHz part. Release 2.1 replaces release 2.0, the
+first 125 MHz release. Figures come from release 2.1's sign-off run 26 in the
+run records (layout of commit d30093f) unless a row names another
+source. Release 2.0's figures are in its sign-off run 24 (layout of commit
+03e5c98), and release 1.3's in its sign-off run 21 (layout of commit
+e6ac135) and in these notes at commit 683b3e1.
+
+Release 2.1 against release 2.0
+-------------------------------
+
+Release 2.1 mends release 2.0's front, which could lose frame markers, or
+deliver every later frame's markers one event late, after a frame restarted
+right behind a capped row or a run of frame starts a few cycles apart. It
+is a new layout in release 2.0's outline. For a chip team:
+
+- Function: a frame that ends before it presents a slot, that is before
+  pair 3 of its row 6 has been taken, has no markers and no records
+  (interface notes, Malformed input). Release 2.0 wrote a short frame-end
+  marker for some such frames. Every frame with slots gives the words that
+  it gives in release 2.0, and every committed bench case gives the same
+  words. Registers, record formats, latencies and the pass-through are
+  unchanged.
+- A frame's start reaches the contour writer when its first run begins, so
+  a frame whose first word follows a reset is delivered clean (interface
+  notes, Resets).
+- Outline, pins and pin order: unchanged (``make check-pins``). The base
+  layers are new, so the chip takes release 2.1's GDS and views whole.
+- Output pins: each output's buffer now drives its pin alone. In release
+  2.0, 141 inputs inside the block read output pin nets behind their
+  buffers (112 scan inputs, 5 register data inputs and 24 gate inputs), so
+  the chip's load and coupling on those wires reached inside the block.
+- Timing models: ``make compare-models-2.0`` compares release 2.1's
+  Liberty with release 2.0's, which it builds from commit cb10021. Pins and
+  arcs are the same; the values are those of a new layout. At the slow
+  corner, taking each table's value at the smallest slew and load: the
+  ``clk_pix`` tree path is 1.23 to 2.33 ns (was 1.13 to 2.03 ns) and
+  ``clk_fab``'s 1.01 to 1.97 ns (was 1.27 to 2.21 ns); ``pix_*`` setup is
+  -0.75 to -0.58 ns (was -0.82 to -0.45 ns) and ``pass_in_*`` setup -0.83
+  to -0.03 ns (was -0.88 to +0.09 ns) with 0.22 to 1.01 ns of hold;
+  ``rec_data`` leaves 2.13 to 3.52 ns after ``clk_fab`` (was 2.59 to
+  3.86 ns), ``rec_valid`` 3.19 to 3.40 ns, ``pass_out_data`` and
+  ``pass_out_byte_enable`` 2.57 to 4.82 ns (was 2.30 to 4.21 ns),
+  ``pass_out_valid`` 4.34 to 4.71 ns (was 3.12 to 3.28 ns, see Open items),
+  ``bist_rdata`` 2.92 to 3.93 ns, and ``rec_ready`` needs 2.58 to 2.63 ns
+  of setup (was 1.85 to 1.92 ns). The ``clk_pix`` minimum period of the
+  model is 7.037 ns. The hand-off views, netlists, SPEF and constraints
+  hold for release 2.1's layout only.
+- Spare cells: the same 155 groups on the 147 um grid, at new places in
+  ``doc/spare_cells.csv``, every spare flop on a free-running ``clk_pix``
+  leaf.
+- Power, clock trees and margins: the figures below (run 26).
 
 Release 2.0 against release 1.3
 -------------------------------
@@ -134,7 +180,7 @@ Spare cells
 
 Each group holds an inverter, a NAND2, a NOR2, an AOI21 (``a21oi``), a MUX2,
 a scan flop (``sg13g2_sdfrbpq_1``), a tie-low and a tie-high cell, eight
-cells of 125 um2 in all. In release 2.0 the 155 groups lie on a grid of
+cells of 125 um2 in all. In releases 2.0 and 2.1 the 155 groups lie on a grid of
 147 um over the core, two rows clear of the macros' 12 um halos and of the
 pass-through corridor; ``doc/spare_cells.csv`` gives every cell with its
 position (written by ``scripts/spare_table.py`` from the routed DEF, ``make
@@ -148,7 +194,7 @@ spare-table``). Release 1.2's 153 groups lay on a 149 um grid, and release
   ``dont_touch``, so that a repair leaves them alone.
 - Each spare flop has its data and reset on the tie-high, takes
   ``scan_enable`` from its buffer tree, and sits in a scan chain, so the
-  scan and clock checks hold for it. In release 2.0 its clock comes from a
+  scan and clock checks hold for it. In releases 2.0 and 2.1 its clock comes from a
   free-running leaf of ``clk_pix``, since its clock pin joined the port net
   before the trees were built (155 flops on 137 leaves in the trial build).
   In release 1.2, 8 hung on the free-running tree and 145 behind clock
@@ -156,7 +202,7 @@ spare-table``). Release 1.2's 153 groups lay on a 149 um grid, and release
 - A metal-only fix takes the gates and flops it needs from the nearest
   groups, disconnects their inputs from the ties, connects them to the
   fix's nets and routes again; a spare flop used in the function stays in
-  its chain. The base layers then stay as they are. In release 2.0 no spare
+  its chain. The base layers then stay as they are. In releases 2.0 and 2.1 no spare
   flop's clock pin must move for a ``clk_pix`` register; a ``clk_fab``
   register would need one.
 
@@ -247,8 +293,8 @@ in the table of signed-off figures below.
 Signed-off figures
 ------------------
 
-Release 2.0's figures; release 1.3's are in the README's table of the two
-releases.
+Release 2.1's figures; those of releases 1.3 and 2.0 are in the README's
+table of the releases.
 
 .. list-table::
    :header-rows: 1
@@ -258,44 +304,44 @@ releases.
      - value
      - source
    * - static drop on VDD from the landing points, the block's share
-     - 0.154% (1.85 mV)
-     - sign-off run 24
+     - 0.142% (1.71 mV)
+     - sign-off run 26
    * - static drop on VSS from the landing points, the block's share
-     - 0.108% (1.29 mV)
-     - sign-off run 24
+     - 0.116% (1.39 mV)
+     - sign-off run 26
    * - left to the chip's grid, VDD and VSS
-     - 2.846%, 2.892%
+     - 2.858%, 2.884%
      - 3% less the block's share
    * - power on the bench run ``workload`` at 8.000 ns, typical corner
        (1.2 V, 25 C)
-     - 87.76 mW
-     - sign-off run 24
+     - 89.39 mW
+     - sign-off run 26
    * - ``clk_pix`` insertion delay at the flops, slow corner: least, mean,
        greatest
-     - 1.743, 1.909, 2.099 ns
-     - ``make clock-report``, run 24
+     - 1.929, 2.097, 2.401 ns
+     - ``make clock-report``, run 26
    * - ``clk_pix`` insertion delay at the flops, fast corner
-     - 0.754, 0.812, 0.971 ns
-     - ``make clock-report``, run 24
+     - 0.872, 0.935, 1.173 ns
+     - ``make clock-report``, run 26
    * - ``clk_pix`` insertion delay at the SRAM clock pins, slow and fast
        corner (mean)
-     - 1.287 ns, 0.555 ns
-     - ``make clock-report``, run 24
+     - 1.456 ns, 0.665 ns
+     - ``make clock-report``, run 26
    * - ``clk_fab`` insertion delay at the flops, slow corner: least, mean,
        greatest
-     - 1.748, 2.114, 2.309 ns
-     - ``make clock-report``, run 24
+     - 1.456, 1.800, 2.049 ns
+     - ``make clock-report``, run 26
    * - ``clk_fab`` insertion delay at the flops, fast corner
-     - 0.774, 0.977, 1.093 ns
-     - ``make clock-report``, run 24
+     - 0.650, 0.814, 0.980 ns
+     - ``make clock-report``, run 26
    * - ``clk_fab`` insertion delay at the FIFO macros' port B, slow and fast
        corner
-     - 1.398 ns, 0.658 ns
-     - ``make clock-report``, run 24
+     - 1.107 ns, 0.506 ns
+     - ``make clock-report``, run 26
    * - port registers against the mean arrival, ``clk_pix`` and ``clk_fab``,
        slow corner
-     - 0.177 ns, 0.365 ns (limit 0.5 ns)
-     - sign-off run 24
+     - 0.288 ns, 0.346 ns (limit 0.5 ns)
+     - sign-off run 26
 
 Timing at the boundary
 ----------------------
@@ -304,8 +350,8 @@ Every port budget counts from the mean clock arrival at the block's
 registers, so the chip balances its own sinks of each clock against the
 insertion delay above. The timing models give the shortest and longest tree
 paths at each clock pin. The functional budgets, from the block's
-constraints, with release 2.0's figures at 8.000 ns and release 1.3's at
-8.928 ns:
+constraints, with the 125 MHz part's figures at 8.000 ns and release 1.3's
+at 8.928 ns:
 
 .. list-table::
    :header-rows: 1
@@ -314,7 +360,7 @@ constraints, with release 2.0's figures at 8.000 ns and release 1.3's at
    * - ports
      - clock
      - share of the period
-     - release 2.0
+     - releases 2.0, 2.1
      - release 1.3
    * - ``pix_valid``, ``pix_frame_start``, ``pix_row_start``, ``pix_data``
      - ``clk_pix``
@@ -377,13 +423,14 @@ constraints, with release 2.0's figures at 8.000 ns and release 1.3's at
 Minimum delays are zero. The budgets assume that each data input is driven
 by ``sg13g2_buf_4`` and each clock by ``sg13g2_buf_8``, and that each output
 drives 20 fF. The setup uncertainty is 3% of the period (0.240 ns on
-``clk_pix`` in release 2.0, 0.268 ns in release 1.3, and 0.400 ns on
+``clk_pix`` at 125 MHz, 0.268 ns in release 1.3, and 0.400 ns on
 ``clk_fab``) and the hold uncertainty 0.05 ns. The ``pass_out_*`` budget
 counts from the mean ``clk_pix`` arrival at the block's registers, so the
 insertion delay cancels and the block keeps about 8.000 - 3.600 - 0.240 =
 4.16 ns from its stage-2 registers' clock to the pins, plus the 0.1 ns lead
-that the stage-2 registers are asked for; sign-off gave those paths
-+1.608 ns at the slow corner (run 24). In the scan shift mode both clocks
+that the stage-2 registers are asked for; the flat block gives those paths
++1.175 ns at the slow corner (views check, run 26), +1.608 ns in release
+2.0 (sign-off run 24). In the scan shift mode both clocks
 run at 40 ns and every budget is 40% of it. The two clocks are
 asynchronous, and only the record FIFO and the reset hand-shake cross
 between them, inside the block.
@@ -473,10 +520,11 @@ bench run ``bist`` does this.
 Hold margin inside the block
 ----------------------------
 
-The worst hold slack inside release 2.0 is +0.057 ns at the fast corner
-(1.32 V, -40 C), from the BIST's address register into LS6's BIST address
-pin (``u_bist.request_addr[5]`` to ``A_BIST_ADDR[5]``), in sign-off run 24
-(release 1.3: +0.050 ns, FIFO0's read register into the FIFO's held data).
+The worst hold slack inside release 2.1 is +0.076 ns at the fast corner
+(1.32 V, -40 C), from a grid node's data register into GRID's data pin
+(``u_front.u_input.grid_data[12]`` to ``A_DIN[12]``), in sign-off run 26
+(release 2.0: +0.057 ns, the BIST's address into LS6; release 1.3:
++0.050 ns, FIFO0's read register into the FIFO's held data).
 It is counted after the constraints' hold uncertainty of 0.05 ns. The SRAM
 clock pins come about 0.6 ns ahead of the registers for the read paths,
 which makes the paths into the macros the tightest hold paths; the other
@@ -488,7 +536,7 @@ to launch and capture, so its delay cancels and its derate is removed as
 reconvergence pessimism. Only the slew at the clock pins and the parasitics
 at the boundary move the internal paths, and the block's clock pins are
 driven by its own root buffers. We have not timed the block flat inside a
-chip. The 57 ps that the block keeps, with the 0.05 ns uncertainty on top of
+chip. The 76 ps that the block keeps, with the 0.05 ns uncertainty on top of
 it, is several times such a shift, so no hold repair inside the block is
 expected at the chip.
 
@@ -501,7 +549,7 @@ These points were not checked, or hold the least margin:
   (``extra_rules = false``, as the command does for a release of over
   10,000 cells). They were run on release 2.0's GDS (``make drc-extra``,
   run 25), as on releases 1.3, 1.2 and 1.0 (runs 21, 19 and 12): 862
-  rules, no marker. They were not run on release 1.1's layout.
+  rules, no marker. They were not run on the GDS of release 2.1 or 1.1.
 - The block carries no metal fill, and its timing was signed off without
   fill. The kit's density rules on release 2.0's GDS (``make
   drc-density``, run 25) fail on the global minimum of every metal:
@@ -510,26 +558,30 @@ These points were not checked, or hold the least margin:
   minimum of 25% in 800 x 800 um windows on Metal2 (27 windows), Metal3
   (18), Metal4 (19) and Metal5 (27). Activ (35.7%) and GatPoly (20.1%)
   pass, and no maximum is broken. Release 1.3's figures are within half a
-  point (run 21). The chip's fill must bring the block's area to these
-  densities. Fill next to the block's wires adds coupling capacitance that
-  its timing has not seen; the margins that it has (setup +0.213 ns, hold
-  +0.057 ns) were not measured with fill.
-- Sign-off's own RTL match rests 1,968 of 65,381 compare points (moment lane
-  registers) on random simulation in release 2.0's run 24; the number moves
-  from run to run (1,988 of 65,375 in release 1.3's run 21). The project's
-  own equivalence proof of the routed netlist against the RTL is complete.
-- The least margins of release 2.0 are the hold into LS6's BIST address at
-  the fast corner (+0.057 ns) and the line-store reads at the slow corner
-  (+0.213 ns).
-- No noise analysis was run. The place-and-route tool warns that
-  switching neighbours could move the ``clk_fab`` reset synchronizer's
-  output by up to 0.63 of the supply (0.64 to 0.68 in releases 1.1 to
-  1.3), assuming every neighbour switches at once. The synchronizer is the
-  last flop of scan chain 15, and one net carries its output 508 um to the
-  ``scan_out[15]`` pin and into the test-mode reset multiplexer, which
-  selects it in functional mode. A glitch there would reset the
-  ``clk_fab`` domain. A buffer at the pin driving the port alone would
-  take the long route off the reset net.
+  point (run 21). They were not run on release 2.1, whose cells and wire
+  length are within 1% of release 2.0's. The chip's fill must bring the
+  block's area to these densities. Fill next to the block's wires adds
+  coupling capacitance that its timing has not seen; the margins that it
+  has (setup +0.268 ns, hold +0.076 ns) were not measured with fill.
+- Sign-off's own RTL match rests 1,961 of 65,381 compare points (moment lane
+  registers) on random simulation in release 2.1's run 26; the number moves
+  from run to run (1,968 in release 2.0's run 24). The project's own
+  equivalence proof of the routed netlist against the RTL is complete. It
+  runs at eight threads: at four, its search left 19 bits of an edge
+  solver's product undecided after an hour on release 2.1's netlist.
+- The least margins of release 2.1 are the hold into GRID's data pins at
+  the fast corner (+0.076 ns) and the line-store reads at the slow corner
+  (+0.268 ns).
+- ``pass_out_valid`` leaves 1.2 to 1.4 ns later than in release 2.0 at the
+  slow corner: the buffer that drives it, put in by an early timing repair,
+  stands 1 mm from the pin (0.5 mm in release 2.0). The pass-through
+  outputs keep 1.175 ns of their budget at the slow corner.
+- No noise analysis was run. The place-and-route tool's coupling estimate
+  flags no net ahead of reset pins in release 2.1. In releases 1.1 to 2.0
+  it flagged the ``clk_fab`` reset synchronizer's output at up to 0.63 to
+  0.68 of the supply, whose net ran 508 um to the ``scan_out[15]`` pin and
+  into the test-mode reset multiplexer; release 2.1 keeps every internal
+  load off the output pins' wires.
 - The block is one flat level, so no flat timing across levels was run
   inside it, and no flat timing of a chip that holds it.
 - Only the static drop was checked, fed at landing points every 150 um. The
@@ -698,9 +750,11 @@ the check is loose there.
 Check on the current layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make check-views`` passed on release 2.0's layout (``make checks-2.0``,
-run 24, commit 03e5c98) with 229 PASS lines and no failure, as on release
-1.2's (run 17, 231 lines) and release 1.1's (run 15, 229 lines). The spare
+``make check-views`` passed on release 2.1's layout (``make checks``, run
+26, commit d30093f) with 229 PASS lines and no failure, as on release 2.0's
+(run 24, 229 lines), release 1.2's (run 17, 231 lines) and release 1.1's
+(run 15, 229 lines). On the first layout of run 26 it failed once, on
+``scan_out[12]``'s gate area (the run record gives the cause). The spare
 gates' 775 open outputs are counted apart from the drivers that the SPEF
 must annotate. The hand-off constraints gave every port group's worst setup
 and hold slack exactly as the project's did (88 comparisons, 0.00 ps). The
@@ -715,20 +769,20 @@ models against the flat block:
      - least distance to a bound
    * - ``func``, slow
      - 22
-     - +57.6 to +273.2 ps
-     - 61.3 ps (``pass_out`` hold)
+     - +64.2 to +294.7 ps
+     - 56.5 ps (``scan_out`` hold)
    * - ``func``, fast
      - 22
-     - +23.8 to +123.7 ps
-     - 22.6 ps (``bist_rdata`` hold)
+     - +27.7 to +133.1 ps
+     - 21.3 ps (record outputs, hold)
    * - ``shift``, slow
      - 22
-     - +57.6 to +273.2 ps
-     - 61.3 ps (``bist_rdata`` hold)
+     - +64.2 to +294.7 ps
+     - 56.4 ps (``scan_out`` hold)
    * - ``shift``, fast
      - 22
-     - +23.8 to +123.7 ps
-     - 22.6 ps (``bist_rdata`` hold)
+     - +27.7 to +133.1 ps
+     - 21.3 ps (record outputs, hold)
 
 The comparisons are the same in both modes because every port group is
 constrained in both, with the shift budgets at 40% of 40 ns. On release

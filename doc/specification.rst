@@ -4,7 +4,7 @@ Ravello-ZEL specification
 Ravello-ZEL locates step edges to a fraction of a pixel in a 2,048 x 1,536
 pixel stream. It sits between the sensor interface and the frame store of a
 gauging vision processor in IHP SG13G2. Pixels arrive two per ``clk_pix``
-cycle, at 125 MHz in release 2.0 and at 112 MHz in release 1.3. Each edge
+cycle, at 125 MHz in releases 2.0 and 2.1 and at 112 MHz in release 1.3. Each edge
 candidate is measured with Zernike moments over a 7 x 7 window, corrected
 through a calibration grid, linked to the contour of the row above, and
 written as a 64-bit record into a dual-clock FIFO that the fabric drains on
@@ -282,10 +282,12 @@ straight from their pins.
 Clock ratio
 ~~~~~~~~~~~
 
-Release 2.0 is the 125 MHz speed grade for a sensor of 250 Mpixel/s. It
-keeps ``clk_fab`` at 75 MHz, so the fabric now has 0.600 ``clk_fab`` cycles
-for each ``clk_pix`` cycle where release 1.3 had 0.670. The function, the
-records and the bench words are those of release 1.3. The following figures
+Releases 2.0 and 2.1 are the 125 MHz speed grade for a sensor of 250
+Mpixel/s. They keep ``clk_fab`` at 75 MHz, so the fabric now has 0.600
+``clk_fab`` cycles for each ``clk_pix`` cycle where release 1.3 had 0.670.
+The function, the records and the bench words are those of release 1.3,
+except that release 2.1 gives no markers to a frame without slots (Front,
+Window and slot tags). The following figures
 count one clock against the other, so they change with the release. Each
 still holds at 125 MHz.
 
@@ -295,7 +297,7 @@ still holds at 125 MHz.
 
    * - figure
      - release 1.3 (112 MHz)
-     - release 2.0 (125 MHz)
+     - releases 2.0 and 2.1 (125 MHz)
    * - ``clk_pix`` period
      - 8.928 ns
      - 8.000 ns
@@ -328,9 +330,9 @@ no vertical blanking. The other figures are derived as follows:
   row marker. The fabric keeps pace with a band of such capped rows if it
   takes a record in 256 of the ``clk_fab`` cycles of each row period. With
   a smaller share the backlog grows by the difference in every row until
-  the writer cuts rows. The share rises with release 2.0, so a fabric that
+  the writer cuts rows. The share rises at 125 MHz, so a fabric that
   takes between 31.4% and 35.1% of its cycles keeps pace with release 1.3
-  but loses records in a long capped band of release 2.0.
+  but loses records in a long capped band of releases 2.0 and 2.1.
 * The densest stream puts 255 records at the end of one row and 255 at the
   start of the next. The record queue empties 129 cycles after a row's last
   slot, and the next row's first slot follows 194 cycles after that slot,
@@ -351,7 +353,7 @@ Bounds by release.
 
 The bench run ``workload`` at ``+period_ns=8.0`` presents 32 centre rows of
 234 to 240 candidates to a fabric that is always ready. It loses no record
-to a full FIFO and streams 250.0 Mpixel/s (release 2.0's sign-off, run 24).
+to a full FIFO and streams 250.0 Mpixel/s (release 2.1's sign-off, run 26).
 The rate is the bench's own stimulus; that the block keeps it rests on
 sign-off setup of at least zero at 8.000 ns in the same run. ``tests/test_clock_ratio.py``
 runs the contour writer with the record FIFO at 8.000 ns and 13.333 ns.
@@ -397,7 +399,7 @@ placed design shows 0.70 ns with ideal clocks. So each read register is
 placed at its macro's pins, and the clock tree must reach the macro's clock
 pin no later than the register's.
 
-At release 2.0's 8.000 ns, with 0.240 ns of uncertainty, the same read has
+At 8.000 ns, with 0.240 ns of uncertainty, the same read has
 no margin left with ideal clocks: the first placement read -0.20 ns on every
 1024 x 32 macro (run 23). The clock tree therefore brings each macro's clock
 pin ahead of its read registers. We ask 0.6 ns, and the tree built 0.42 to
@@ -442,6 +444,12 @@ adds two flops. The sign-off configuration ``zel_125`` holds release 2.0 to rele
 and to 2,502,000 um2 of placed standard cells: the outline's synthesized-cell budget of about
 2,234,000 um2 (63% within the floorplan check's 1.5 points) and 12% for the clock trees, ties,
 spare groups and repair buffers.
+
+Release 2.1 changes the frozen RTL at commit 4ed0700, for a failing test: frame markers of
+frames without slots could overrun the contour writer's event queue, so the front now presents
+a frame's start only with its first run and drops a frame that ends before it (Front, Window
+and slot tags). The change is one term of the tag sequencer and two assertions, and release
+2.1 is held to release 2.0's die and cell area.
 
 Release 1.0 froze the RTL at commit 4a9ef5f, with 2,028,254 um2 of cells, 323,718 um2 more for
 the scan flops and 22,302 flops, on a die of 1,932.48 x 2,899.26 um (5,602,762 um2) and a core

@@ -49,9 +49,9 @@ reason = "asynchronous reset pins, asserted at once and released through a reset
 committed = "signoff/zel.power.toml"
 built = "build/zel/final/power_sources.toml"
 
-# Release 2.0's own goals, set before its first run: release 1.1's die, and the synthesized-cell
-# budget of the fixed outline (2,234,000 um2 with scan flops, 63% of the free rows) plus 12% for
-# clock trees, ties, spare groups and repair buffers.
+# The 125 MHz part's own goals, set before release 2.0's first run and kept for release 2.1:
+# release 1.1's die, and the synthesized-cell budget of the fixed outline (2,234,000 um2 with scan
+# flops, 63% of the free rows) plus 12% for clock trees, ties, spare groups and repair buffers.
 [[goal]]
 figure = "die_area_um2"
 max = 5342173.0

@@ -12,142 +12,151 @@ dual-clock FIFO that the fabric drains at 75 MHz. A configuration register,
 they are numbered, and each row marker reports how many it dropped. A
 145-bit frame-store write bus crosses the block with exactly two register
 stages. The block is one flat level, `zel`, with twelve SRAM macros and
-about 134,000 placed cells, 155 groups of spare cells among them.
+about 135,000 placed cells, 155 groups of spare cells among them.
 
-There are two parts. Release 2.0 is the 125 MHz speed grade (`clk_pix` at
+There are two parts. Release 2.1 is the 125 MHz speed grade (`clk_pix` at
 8.000 ns, 250 Mpixel/s), and release 1.3 the 112 MHz part (8.928 ns,
-224 Mpixel/s). They have the same function, records and bench words, the
-same outline, pin places and pin order; release 2.0 is a new set of base
-layers.
+224 Mpixel/s). They have the same records and bench words and the same
+outline, pin places and pin order. Release 2.1 gives no markers to a frame
+that ends before it presents a slot, and it is a new set of base layers.
+Release 2.1 replaces release 2.0, the first 125 MHz release, whose front
+could lose frame markers, or deliver every later frame's markers one event
+late, after a frame restarted right behind a capped row or a run of frame
+starts a few cycles apart.
 
-![Routed layout](runs/routed-2.0.png)
+![Routed layout](runs/routed-2.1.png)
 
-The picture is the routed design of release 2.0 (run 24, commit 03e5c98):
+The picture is the routed design of release 2.1 (run 26, commit d30093f):
 line-store SRAMs in rows along the north and south edges, the grid, link and
 FIFO macros in the east column, and the pass-through corridor along the
 south edge.
 
 ## Status
 
-Release 2.0, the 125 MHz speed grade, is released as commit cb10021.
-`make signoff SIGNOFF_ARGS=--record` on commit 03e5c98 gave SIGNOFF PASS
-for `signoff/zel_125.toml` with the locked `zel_125` limits and the
-release's own goals (release 1.1's die, 2,502,000 um2 of cells), and all of
-the project's own checks passed (run 24). A clean checkout of cb10021, whose
-layout inputs are those of 03e5c98, rebuilt it with `make signoff
-SIGNOFF_ARGS=--release` to SIGNOFF PASS, with the record check against run
-24 and the routed DEF, netlist and GDS equal to `runs/layout-2.0.sha256`
-(run 25). Later commits change documents and CI alone. Release 1.3
-(commit 683b3e1, signed off in run 21, rebuilt in run 22) stays the
-112 MHz part.
+Release 2.1, the 125 MHz speed grade, is signed off. On the layout of
+commit d30093f, `signoff run signoff/zel_125.toml --record` gave SIGNOFF
+PASS with the locked `zel_125` limits and the goals of release 2.0 (release
+1.1's die, 2,502,000 um2 of cells), and all of the project's own checks
+(`make checks`) passed (run 26). Release 1.3 (commit 683b3e1,
+signed off in run 21, rebuilt in run 22) stays the 112 MHz part. Release
+2.0 (commit cb10021, runs 24 and 25) is replaced.
 
-Release 2.0 took release 1.3's function into the RTL as plain logic (the
-patches of releases 1.2 and 1.3 merged, the removed count synthesized with
-the rest), and closed at 8.000 ns with two changes from the plan's review:
-FIFO0's and FIFO1's BIST read registers placed at their macros' pins, and a
-copy of `pair_valid` for each line-store macro row (RTL freeze at db36735).
-No pipeline stage was added and no latency changed. The spare groups are
-seeded in the main flow with every spare flop on a free-running clock leaf,
-and the pins are placed from release 1.3's routed DEF. Run 23 is the first
-synthesis and placement at 8.000 ns by path class, run 24 each change's
-before and after and the sign-off.
+Release 2.1 makes two changes to release 2.0, both written up in run 26:
 
-| figure | release 1.3, 112 MHz (run 21, e6ac135) | release 2.0, 125 MHz (run 24, 03e5c98) |
-|---|---|---|
-| `clk_pix`, setup uncertainty | 8.928 ns, 0.268 ns | 8.000 ns, 0.240 ns |
-| `clk_fab` | 13.333 ns | 13.333 ns |
-| placed standard cells | 133,491 | 133,987 |
-| standard-cell area (goal) | 2,446,270 um2 (2,451,000) | 2,457,740 um2 (2,502,000) |
-| synthesized cells with scan flops, utilization at the floorplan | release 1.1's frozen netlist, 2,188,226 um2, 62.9% | 2,200,042 um2, 63.24% (budget about 2,234,000 um2) |
-| routed utilization | 75.3% | 76% |
-| die | 1,886.88 x 2,831.22 um (5,342,172 um2) | the same outline, pins and pin order |
-| power, `workload` run, typical corner | 78.98 mW, clock network 15.28 mW (19%) | 87.76 mW, clock trees and gates 16.11 mW (18%) |
-| setup, slow corner, 5% OCV | +0.461 ns (FIFO1 BIST read) | +0.213 ns (LS6 read) |
-| hold, fast corner | +0.050 ns (FIFO0 read data) | +0.057 ns (BIST address into LS6) |
-| link loop, single cycle, no exception (slow, fast) | +2.273 ns, +6.105 ns | +1.723 ns, +5.351 ns |
-| `clk_pix` insertion at the flops, slow (least, mean, greatest) | 2.056, 2.212, 2.449 ns | 1.743, 1.909, 2.099 ns |
-| `clk_pix` insertion at the flops, fast | 0.876, 0.941, 1.016 ns | 0.754, 0.812, 0.971 ns |
-| `clk_fab` insertion at the flops, slow | 1.577, 1.856, 2.039 ns | 1.748, 2.114, 2.309 ns |
-| clock skew at the flops, slow (range), clock slew (typical) | 0.46 ns, 110 ps | 0.36 ns, 99 ps |
-| port skew against the mean arrival, slow (limit 0.5 ns) | 0.156 ns `clk_pix`, 0.278 ns `clk_fab` | 0.177 ns `clk_pix`, 0.365 ns `clk_fab` |
-| SRAM clock lead as built (asked 0.6 ns), slow | about 0.5 ns | 0.57 to 0.74 ns by macro group (run 24) |
-| static IR drop, VDD / VSS (limit 3%) | 0.114% / 0.098% | 0.154% / 0.108% |
-| scan chains (at most 2,000 flops) | 16, longest 1,408 | 16, longest 1,384 |
-| spare groups | 153, 8 flops on free-running leaves; release 1.3 used 187 cells | 155, all 155 flops on free-running leaves |
-| latencies | pass-through 2 cycles; those of the specification | unchanged |
-| coverage, mutants | 98.8% lines, 97.1% branches; 28 of 30, 17 of 20 | 98.8% lines, 97.1% branches; 28 of 30, 17 of 20 |
+- The front presents a frame's start only with the frame's first run, and
+  drops a frame that ends before it presents a slot (commit 4ed0700). The
+  contour writer's event queue of four had no guard against a fifth event,
+  and frames without slots could fill it while a row end waited behind a
+  capped row. Only frames with slots now have markers, and they begin more
+  than 6,147 cycles apart, so the queue holds at most two events. Every frame with slots gives release
+  2.0's words, and so does every committed bench case.
+- Each output's buffer drives its pin alone (commit d30093f). The clock-tree
+  stage had hung every internal load of an output, 141 of them in release
+  2.0, behind the output's buffer on the wire to the pin, so the chip's
+  load and coupling on those wires reached inside the block, and the
+  hand-off abstract of the first release 2.1 layout overstated one pin's
+  gate area.
+
+No pipeline stage was added and no latency changed.
+
+| figure | release 1.3, 112 MHz (run 21, e6ac135) | release 2.0, 125 MHz (run 24, 03e5c98) | release 2.1, 125 MHz (run 26, d30093f) |
+|---|---|---|---|
+| `clk_pix`, setup uncertainty | 8.928 ns, 0.268 ns | 8.000 ns, 0.240 ns | 8.000 ns, 0.240 ns |
+| `clk_fab` | 13.333 ns | 13.333 ns | 13.333 ns |
+| placed standard cells | 133,491 | 133,987 | 134,869 |
+| standard-cell area (goal) | 2,446,270 um2 (2,451,000) | 2,457,740 um2 (2,502,000) | 2,471,982 um2 (2,502,000) |
+| synthesized cells with scan flops, utilization at the floorplan | release 1.1's frozen netlist, 2,188,226 um2, 62.9% | 2,200,042 um2, 63.24% (budget about 2,234,000 um2) | 2,202,235 um2, 63.31% (budget about 2,234,000 um2) |
+| routed utilization | 75.3% | 76% | 76% |
+| die | 1,886.88 x 2,831.22 um (5,342,172 um2) | the same outline, pins and pin order | the same outline, pins and pin order |
+| power, `workload` run, typical corner | 78.98 mW, clock network 15.28 mW (19%) | 87.76 mW, clock trees and gates 16.11 mW (18%) | 89.39 mW, clock trees and gates 16.96 mW (19%) |
+| setup, slow corner, 5% OCV | +0.461 ns (FIFO1 BIST read) | +0.213 ns (LS6 read) | +0.268 ns (LS2 read) |
+| hold, fast corner | +0.050 ns (FIFO0 read data) | +0.057 ns (BIST address into LS6) | +0.076 ns (grid node data into GRID) |
+| link loop, single cycle, no exception (slow, fast) | +2.273 ns, +6.105 ns | +1.723 ns, +5.351 ns | +1.834 ns, +5.368 ns |
+| `clk_pix` insertion at the flops, slow (least, mean, greatest) | 2.056, 2.212, 2.449 ns | 1.743, 1.909, 2.099 ns | 1.929, 2.097, 2.401 ns |
+| `clk_pix` insertion at the flops, fast | 0.876, 0.941, 1.016 ns | 0.754, 0.812, 0.971 ns | 0.872, 0.935, 1.173 ns |
+| `clk_fab` insertion at the flops, slow | 1.577, 1.856, 2.039 ns | 1.748, 2.114, 2.309 ns | 1.456, 1.800, 2.049 ns |
+| clock skew at the flops, slow (range), clock slew (typical) | 0.46 ns, 110 ps | 0.36 ns, 99 ps | 0.47 ns, 69 ps |
+| port skew against the mean arrival, slow (limit 0.5 ns) | 0.156 ns `clk_pix`, 0.278 ns `clk_fab` | 0.177 ns `clk_pix`, 0.365 ns `clk_fab` | 0.288 ns `clk_pix`, 0.346 ns `clk_fab` |
+| SRAM clock lead as built (asked 0.6 ns), slow | about 0.5 ns | 0.57 to 0.74 ns by macro group | 0.63 to 0.86 ns by macro |
+| static IR drop, VDD / VSS (limit 3%) | 0.114% / 0.098% | 0.154% / 0.108% | 0.142% / 0.116% |
+| scan chains (at most 2,000 flops) | 16, longest 1,408 | 16, longest 1,384 | 16, longest 1,384 |
+| spare groups | 153, 8 flops on free-running leaves; release 1.3 used 187 cells | 155, all 155 flops on free-running leaves | 155, all 155 flops on free-running leaves |
+| internal loads on output pin nets | not counted | 141 | 0 |
+| latencies | pass-through 2 cycles; those of the specification | unchanged | unchanged |
+| coverage, mutants | 98.8% lines, 97.1% branches; 28 of 30, 17 of 20 | 98.8% lines, 97.1% branches; 28 of 30, 17 of 20 | 98.8% lines, 97.1% branches; 28 of 30, 17 of 20 |
 
 The figures of each column come from its run's sign-off report and the
 project's own checks on that layout (`make clock-report`, `make link-loop`;
-`make checks-1.3` at 683b3e1, `make checks-2.0` here). The pixel rate of
-250 Mpixel/s rests on the sign-off setup slack at 8.000 ns at both corners
-(run 24), since the bench prints the rate from its own stimulus and its
-gate-level runs carry no delays.
+`make checks-1.3` at 683b3e1, `make checks-2.0` at cb10021, `make checks`
+here). The pixel rate of 250 Mpixel/s rests on the sign-off setup slack at
+8.000 ns at both corners (run 26), since the bench prints the rate from its
+own stimulus and its gate-level runs carry no delays.
 
-| target | specification | release 2.0 | run, commit |
+| target | specification | release 2.1 | run, commit |
 |---|---|---|---|
-| pixel rate | 250 Mpixel/s at 125 MHz | setup +0.213 ns at 8.000 ns, slow corner; the bench at 8.0 ns streams 250.0 Mpixel/s | sign-off run 24, 03e5c98 |
-| record overflows over a 32-row dense band | 0 | 0; every word equal to the model | bench `workload` at 8.0 ns, run 24 |
-| function | release 1.3's, every bench word | all 12 bench runs pass at `+period_ns=8.0` on the RTL, the synthesis and the routed netlist | sign-off run 24 |
-| die area | at most 5,602,762 um2 (locked); release 1.1's die as the release's goal | 5,342,172 um2 | sign-off run 24 goals |
-| outline, pin places, pin order | those of release 1.3 | equal: the pin tables written from the routed DEF equal the committed ones | `make check-pins`, run 24 |
-| setup, slow corner, 5% OCV, both clocks | WNS >= 0 at 8.000 and 13.333 ns | +0.213 ns | sign-off run 24 |
-| hold, all corners, both modes | >= 0 | +0.057 ns | sign-off run 24 |
-| link loop, single cycle, no exception | positive at both corners | +1.723 ns slow, +5.351 ns fast, 23 cells deep; no exception on it | `make link-loop`, run 24 |
-| port skew against the mean arrival | 0.5 ns | 0.177 ns, 0.365 ns | sign-off run 24 |
-| pass-through latency | exactly 2 cycles | 2 cycles in all 12 RTL bench runs, on both netlists, and in simulation of the routed netlist | bench, gatesim, `passthrough-check`, run 24 |
-| scan chains | at most 2,000 flops | 16, longest 1,384; all shift in simulation of the routed netlist | `make checks-2.0`, run 24 |
-| clock gating | throughout | 241 gates; every gate proved as an enable | sign-off run 24 |
-| routing layers | signals on Metal1 to Metal5, the grid on Metal5 and TopMetal1 | as required | sign-off run 24 |
-| router and antenna violations | 0 | 0 | sign-off run 24 |
-| static IR drop | 3% per rail | 0.154% VDD, 0.108% VSS | sign-off run 24 |
-| DRC, LVS | clean | 0 DRC markers, LVS clean | sign-off run 24 |
-| coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 | 98.8%, 97.1%; 28 of 30, 17 of 20 | sign-off run 24 |
-| hand-off views | GDS, LEF, Liberty at both corners, netlist with SPEF, SDC | all written and checked, 0 failures; models compared with release 1.3's arc by arc | `make checks-2.0`, `make compare-models`, run 24 |
-| kit's extra DRC rules, metal density | | 0 markers of 862 extra rules; density fails without fill on every metal's minimum (Metal1 32.4%, Metal2 17.9%, Metal5 15.2% against 35%), as on releases 1.0 to 1.3 | `make drc-extra`, `make drc-density`, run 25 |
-| release rebuild | a clean checkout with empty build folder and HOME passes with the release bars | `make signoff SIGNOFF_ARGS=--release`: SIGNOFF PASS, 31 passed, nothing pending, the record check against run 24 passed; DEF, netlist and GDS equal to the committed digests; 53 minutes | run 25, cb10021 |
+| pixel rate | 250 Mpixel/s at 125 MHz | setup +0.268 ns at 8.000 ns, slow corner; the bench at 8.0 ns streams 250.0 Mpixel/s | sign-off run 26, d30093f |
+| record overflows over a 32-row dense band | 0 | 0; every word equal to the model | bench `workload` at 8.0 ns, run 26 |
+| function | release 1.3's records for every frame with slots; no markers for a frame without slots | all 12 bench runs pass at `+period_ns=8.0` on the RTL, the synthesis and the routed netlist; the frame-marker block tests pass with two lanes and with one | sign-off run 26; `tests/test_frame_markers_rtl.py` |
+| contour writer's event queue | no input at the pixel port overruns it | at most two events held, by the front's rule; its overflow assertion silent in every RTL simulation | specification (Contour writer); bench and block tests |
+| die area | at most 5,602,762 um2 (locked); release 1.1's die as the release's goal | 5,342,172 um2 | sign-off run 26 goals |
+| outline, pin places, pin order | those of release 1.3 | equal: the pin tables written from the routed DEF equal the committed ones | `make check-pins`, run 26 |
+| setup, slow corner, 5% OCV, both clocks | WNS >= 0 at 8.000 and 13.333 ns | +0.268 ns | sign-off run 26 |
+| hold, all corners, both modes | >= 0 | +0.076 ns | sign-off run 26 |
+| link loop, single cycle, no exception | positive at both corners | +1.834 ns slow, +5.368 ns fast, 24 cells deep; no exception on it | `make link-loop`, run 26 |
+| port skew against the mean arrival | 0.5 ns | 0.288 ns, 0.346 ns | sign-off run 26 |
+| pass-through latency | exactly 2 cycles | 2 cycles in all 12 RTL bench runs, on both netlists, and in simulation of the routed netlist | bench, gatesim, `passthrough-check`, run 26 |
+| scan chains | at most 2,000 flops | 16, longest 1,384; all shift in simulation of the routed netlist | `make checks`, run 26 |
+| clock gating | throughout | 241 gates; every register's clock proved equal to the synthesized netlist's | sign-off run 26 |
+| routing layers | signals on Metal1 to Metal5, the grid on Metal5 and TopMetal1 | as required | sign-off run 26 |
+| router and antenna violations | 0 | 0 | sign-off run 26 |
+| static IR drop | 3% per rail | 0.142% VDD, 0.116% VSS | sign-off run 26 |
+| DRC, LVS | clean | 0 DRC markers, LVS clean | sign-off run 26 |
+| coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 | 98.8%, 97.1%; 28 of 30, 17 of 20 | sign-off run 26 |
+| hand-off views | GDS, LEF, Liberty at both corners, netlist with SPEF, SDC | all written and checked, 0 failures; models compared with release 2.0's arc by arc | `make checks`, `make compare-models-2.0`, run 26 |
+| kit's extra DRC rules, metal density | | not run on release 2.1; on release 2.0, 0 markers of 862 extra rules, and density fails without fill on every metal's minimum, as on releases 1.0 to 1.3 | run 25 (release 2.0) |
 
 What is closed: the specification with the register map and the row
 marker by release, the bounds that depend on the clock ratio at 112 and
-125 MHz, its format tables and the model; the RTL of every unit at full
-size (release 2.0, frozen at db36735); the top-level testbench with twelve
-runs at 8.0 ns, line and branch coverage, mutants, and unit tests of the
-filter, the removed count, the FIFO and contour writer at both clock ratios
-and the line store's enable copies; the constraints of both modes at
-8.000 ns; synthesis with an equivalence proof; the floorplan with release
-1.3's pin places, power grid, spare groups, scan stitching and its order by
-clock leaf, placement, clock trees, routing, the ECO stage and the GDS
-merge; the equivalence of the routed netlist with the RTL; the project's
-own scan shift, four-state reset, pass-through, clock figure, link loop,
-pin place and spare clock checks; the hand-off views and their check, and
-the comparison of release 2.0's timing models with release 1.3's.
+125 MHz, the front's frame-marker rule and the contour writer's event bound,
+its format tables and the model; the RTL of every unit at full size
+(release 2.1: release 2.0's freeze at db36735 and the front's change at
+4ed0700); the top-level testbench with twelve runs at 8.0 ns, line and
+branch coverage, mutants, the block tests of malformed frames with two lanes
+and one, and unit tests of the filter, the removed count, the FIFO and
+contour writer at both clock ratios and the line store's enable copies; the
+constraints of both modes at 8.000 ns; synthesis with an equivalence proof;
+the floorplan with release 1.3's pin places, power grid, spare groups, scan
+stitching and its order by clock leaf, placement, clock trees with output
+pins free of internal loads, routing, the ECO stage and the GDS merge; the
+equivalence of the routed netlist with the RTL; the project's own scan
+shift, four-state reset, pass-through, clock figure, link loop, pin place,
+spare clock and output pin load checks; the hand-off views and their check,
+and the comparison of release 2.1's timing models with release 2.0's.
 
 What is open: the block has no metal fill, so the kit's density rules fail
-on it (run 12 and later on releases 1.0 to 1.3; release 2.0 in run 25), and
-its timing was signed off without fill; the chip's fill must bring the
-block's area to the kit's densities. The command's RTL match rests some
-compare points on random simulation (1,968 of 65,381 in run 24); the
-project's own equivalence proof of the routed netlist is complete. Five
-mutants of the standard draw survive, with their arguments in the mutant
-record. Two hand-made faults of the removed count survive the block bench
-(a restart at frame start alone, and `frame_open` left out of the removal,
-which no output shows; the second survives the unit tests too), and the
-plan's read bound of 129 cycles for the held count misstates the pipeline
-(the RTL reads it 3 to 131 cycles after its first write; the specification
-states 131, and the test of 129 stays a strict expected failure). The
-place-and-route tool warns at the clock tree, routing and ECO stages that
-switching neighbours could move one net ahead of reset pins by up to 0.63
-of the supply: in release 2.0 the output of the `clk_fab` reset
-synchronizer, which is also the last flop of scan chain 15: its output,
-after hold buffers and a port buffer beside the flop, runs 508 um to the
-`scan_out[15]` pin and, on the same net, into the test-mode reset
-multiplexer that selects it in functional mode. A buffer at the pin
-driving the port alone would take the long route off the reset net. The same warning, at 0.64 to 0.68 of the supply, stands in the builds
-of releases 1.1 to 1.3. Its estimate assumes every neighbour switching at
-once; sign-off runs no noise analysis and none was run here, so the net is
-neither cleared nor fixed. The cell
-area stays above the requirements' estimate. The block is one flat level,
-so there is no flat-timing script across levels, and it was not timed flat
+on it (run 12 and later on releases 1.0 to 1.3, release 2.0 in run 25; not
+run on release 2.1, nor were the kit's extra rules), and its timing was
+signed off without fill; the chip's fill must bring the block's area to the
+kit's densities. The command's RTL match rests some compare points on
+random simulation (1,961 of 65,381 in run 26); the project's own
+equivalence proof of the routed netlist is complete, at eight threads (at
+four its search left 19 bits of an edge solver's product undecided after an
+hour). Five mutants of the standard draw survive, with their arguments in
+the mutant record. Two hand-made faults of the removed count survive the
+block bench (a restart at frame start alone, and `frame_open` left out of
+the removal, which no output shows; the second survives the unit tests
+too), and the plan's read bound of 129 cycles for the held count misstates
+the pipeline (the RTL reads it 3 to 131 cycles after its first write; the
+specification states 131, and the test of 129 stays a strict expected
+failure). No noise analysis was run; the place-and-route tool's coupling
+estimate, which flagged the `clk_fab` reset synchronizer's output on
+`scan_out[15]`'s wire in releases 1.1 to 2.0, flags no net in release 2.1.
+`pass_out_valid` leaves 1.2 to 1.4 ns later than in release 2.0 at the slow
+corner, since the buffer that drives it, put in by an early timing repair,
+stands 1 mm from its pin (0.5 mm in release 2.0); the pass-through outputs
+keep 1.175 ns of setup slack at the slow corner (views check, run 26). The cell
+area stays above the requirements' estimate. The block is one flat level, so
+there is no flat-timing script across levels, and it was not timed flat
 inside a chip. The tools are listed in `tools/README.rst`.
 
 ## Rebuilding a release
@@ -223,18 +232,19 @@ seconds. A model test runs it again and fails when a figure changes.
 | folder | contents |
 |---|---|
 | `doc/` | specification, interface, floorplan, integration notes, design review (reStructuredText), pin tables and the spare-cell table |
-| `rtl/` | SystemVerilog, one module per file; `zel.sv` is the top (release 2.0, frozen) |
+| `rtl/` | SystemVerilog, one module per file; `zel.sv` is the top (release 2.1) |
 | `model/` | bit-exact Python model (`model/zel/`) |
 | `tb/` | top-level self-checking testbench |
-| `tests/` | model and unit tests (pytest), test cases in `tests/cases/` with their generator |
+| `tests/` | model, unit and block tests (pytest), test cases in `tests/cases/` with their generator |
 | `constraints/` | SDC for the `func` and `shift` modes at 8.000 ns |
 | `flow/` | layout stages, one Tcl script each, the pin places, and the floorplan check |
 | `tools/` | the team's synthesis, place-and-route, simulation and equivalence tools: commands, scripts and versions (see `tools/README.rst`) |
-| `signoff/` | release 2.0's sign-off configuration (`zel_125.toml`), the locked limits and the IR-drop sources (the chip's TopMetal2 landing points); nothing is pending |
+| `signoff/` | the 125 MHz part's sign-off configuration (`zel_125.toml`), the locked limits and the IR-drop sources (the chip's TopMetal2 landing points); nothing is pending |
+| `eco/` | the ECO patches, stages, scripts and sign-off configurations of releases 1.2 and 1.3, outside the build and CI; they run at commit 683b3e1 (see `eco/README.rst`) |
 | `runs/` | run table, run records, layout digests and pictures |
 
-Releases 1.0 to 1.3 keep their configurations, ECO patches and stages at
-their own commits (above).
+Each release builds from its own commit (above). The ECO files of releases
+1.2 and 1.3 stand in `eco/` and run at commit 683b3e1.
 
 ## Building and testing
 
@@ -247,7 +257,7 @@ The test command, which `.ci/run` calls:
 
     make ci
 
-It places release 2.0 (synthesis, floorplan, scan, power grid, spare groups,
+It places release 2.1 (synthesis, floorplan, scan, power grid, spare groups,
 placement) and checks it against the floorplan and scan targets, runs the
 model, unit and clock-ratio tests, the sign-off command's lock, design,
 bench, coverage and mutant checks and its early checks on the placed design,
@@ -256,26 +266,28 @@ design to zero violations and non-negative slack in every check that
 sign-off times (register paths, recovery and removal, the crossing bounds
 and the clock gate enables, at both RC corners), reports the clock figures
 and the link loop, compares the pin tables with the committed ones, follows
-every spare flop's clock to the port, runs the scan shift, four-state reset
-and pass-through checks on the routed netlist, runs the sign-off command's
-placement, macro, grid, routing and antenna checks on it, and proves the
-routed netlist equal to the RTL. These parts run side by side as their
-inputs are ready, four at a time (`CI_JOBS`), and each part's output is
-printed when it ends. `.ci/run` on a clean clone with an empty HOME and a
+every spare flop's clock to the port, holds every output pin net free of
+internal loads, runs the scan shift, four-state reset and pass-through
+checks on the routed netlist, runs the sign-off command's placement, macro,
+grid, routing and antenna checks on it, and proves the routed netlist equal
+to the RTL (eight threads on cores 4 to 11). These parts run side by side as
+their inputs are ready, four at a time (`CI_JOBS`), and each part's output
+is printed when it ends. `.ci/run` on a clean clone with an empty HOME and a
 bare PATH passed in 20.3 minutes on commit 7622311, beside two DRC runs, and
 in 15.7 minutes alone on commit ecc3f7d (run 25).
 
-`make gds` builds release 2.0's layout, `make digests` compares its routed
-DEF, netlist and GDS with `runs/layout-2.0.sha256`, and `make views` writes
+`make gds` builds release 2.1's layout, `make digests` compares its routed
+DEF, netlist and GDS with `runs/layout-2.1.sha256`, and `make views` writes
 its hand-off views (GDS, LEF, Liberty of both modes at the slow and fast
 corners, netlists with and without supplies, SPEF at nominal and at each RC
-corner, stand-alone constraints of each mode and corner). `make checks-2.0`
+corner, stand-alone constraints of each mode and corner). `make checks`
 runs all of the project's own checks on the routed design, the views check
 and the equivalence proof among them, and `make signoff` runs them and then
 the sign-off command (`SIGNOFF_ARGS=--release` adds the release bars).
-`make compare-models` compares the timing models with release 1.3's, which
-it builds from commit 683b3e1 in a worktree under `build/` (about an hour;
-`RELEASE13_VIEWS` may name views already built). `make path-classes
+`make compare-models-2.0` compares the timing models with release 2.0's,
+which it builds from commit cb10021 in a worktree under `build/` (about 15
+minutes; `RELEASE20_VIEWS` may name views already built), and `make
+compare-models` with release 1.3's, from commit 683b3e1 (about an hour). `make path-classes
 PATH_STAGE=place PATH_SLACK=0.5` sorts a stage's setup endpoints by class.
 `make drc-extra` and `make drc-density` run the kit's extra DRC rules and
 its density rules on the GDS, outside `make ci` and `make signoff`. `make

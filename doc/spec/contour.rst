@@ -201,7 +201,7 @@ the 192 cycles of horizontal blanking, 194 cycles later, while a row drains
 in at most 129 cycles after its last slot (128 records and its marker). The
 tags of consecutive rows must be at least 130 cycles apart. The writer never
 waits for FIFO space, so these bounds count only ``clk_pix`` cycles and hold
-in release 2.0 as in release 1.3 (specification, Clock ratio).
+at 125 MHz as in release 1.3 (specification, Clock ratio).
 
 Markers
 -------
@@ -397,9 +397,9 @@ synthesis must therefore keep the 1.2 ns as a margin in its constraints.
    * - window to the record's link field by the path report
      - +2.05 ns at 7.728 ns
 
-The link loop is not the writer's critical path. On release 2.0's routed
-layout at 8.000 ns it keeps +1.723 ns at the slow corner and +5.351 ns at
-the fast one (run 24). The pick stage (event
+The link loop is not the writer's critical path. On release 2.1's routed
+layout at 8.000 ns it keeps +1.834 ns at the slow corner and +5.368 ns at
+the fast one (run 26). The pick stage (event
 head, due test, queue read and offer multiplexer) and the offer stage's
 counters are. To keep the FIFO space test off the frame drop counter, the
 offer stage registers each cycle's drops and adds them in the next cycle, and

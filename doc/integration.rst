@@ -5,7 +5,8 @@ These notes are for the chip's integration of the ``zel`` block. The ports
 and their behaviour are in :doc:`interface`, and the physical plan is in
 :doc:`floorplan`. There are two parts: release 2.1, the 125 MHz speed grade,
 and release 1.3, the 112 MHz part. Release 2.1 replaces release 2.0, the
-first 125 MHz release. Figures come from release 2.1's sign-off run 26 in the
+first 125 MHz release. Release 2.1 is commit fb6449e, rebuilt from a clean
+clone with the release bars in run 27. Figures come from release 2.1's sign-off run 26 in the
 run records (layout of commit d30093f) unless a row names another
 source. Release 2.0's figures are in its sign-off run 24 (layout of commit
 03e5c98), and release 1.3's in its sign-off run 21 (layout of commit

@@ -268,6 +268,6 @@ What was not run here
 ---------------------
 
 - The kit's extra DRC rules and its density rules on release 2.1's GDS.
-- A clean rebuild with the release bars (see the README for what was run).
+- A clean rebuild with the release bars; run 27 gives it.
 - No noise analysis; the place-and-route tool's coupling estimate flags no net in this layout.
 - The one-lane build is simulated in the block tests only, as before; it has no layout.

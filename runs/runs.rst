@@ -285,3 +285,14 @@ standard-cell area as the run reports it, macros excluded unless stated.
      - 0 (router), 0 (kit deck), LVS clean
      - 2,471,982 um2 of cells, 134,869 cells, 76% routed; 89.39 mW; IR 0.142%; port skew 0.29 /
        0.35 ns; SIGNOFF PASS (zel_125); the first layout (4ed0700) failed the views check
+   * - :doc:`27-release-2.1-rebuild`
+     - fb6449e
+     - release 2.1: CI on a clean clone, then make digests and make signoff
+       SIGNOFF_ARGS=--release in it
+     - as run 26
+     - 0
+     - as run 26
+     - none
+     - 0 (router), 0 (kit deck), LVS clean
+     - as run 26; DEF, netlist and GDS equal byte for byte; SIGNOFF PASS with the release bars
+       and the record check; CI 22.4 minutes

@@ -33,11 +33,15 @@ south edge.
 
 ## Status
 
-Release 2.1, the 125 MHz speed grade, is signed off. On the layout of
+Release 2.1, the 125 MHz speed grade, is released as commit fb6449e. On the layout of
 commit d30093f, `signoff run signoff/zel_125.toml --record` gave SIGNOFF
 PASS with the locked `zel_125` limits and the goals of release 2.0 (release
 1.1's die, 2,502,000 um2 of cells), and all of the project's own checks
-(`make checks`) passed (run 26). Release 1.3 (commit 683b3e1,
+(`make checks`) passed (run 26). A clean clone of commit fb6449e, whose
+layout inputs are those of d30093f, passed CI, built the routed DEF,
+netlist and GDS equal to `runs/layout-2.1.sha256`, and gave SIGNOFF PASS
+with `make signoff SIGNOFF_ARGS=--release` and the record check against run
+26 (run 27). Later commits change documents alone. Release 1.3 (commit 683b3e1,
 signed off in run 21, rebuilt in run 22) stays the 112 MHz part. Release
 2.0 (commit cb10021, runs 24 and 25) is replaced.
 
@@ -114,6 +118,7 @@ own stimulus and its gate-level runs carry no delays.
 | coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 | 98.8%, 97.1%; 28 of 30, 17 of 20 | sign-off run 26 |
 | hand-off views | GDS, LEF, Liberty at both corners, netlist with SPEF, SDC | all written and checked, 0 failures; models compared with release 2.0's arc by arc | `make checks`, `make compare-models-2.0`, run 26 |
 | kit's extra DRC rules, metal density | | not run on release 2.1; on release 2.0, 0 markers of 862 extra rules, and density fails without fill on every metal's minimum, as on releases 1.0 to 1.3 | run 25 (release 2.0) |
+| release rebuild | a clean checkout with empty build folder and HOME passes with the release bars | CI passed; DEF, netlist and GDS equal to the committed digests; `make signoff SIGNOFF_ARGS=--release`: SIGNOFF PASS, 31 passed, nothing left out, the record check against run 26 passed | run 27, fb6449e |
 
 What is closed: the specification with the register map and the row
 marker by release, the bounds that depend on the clock ratio at 112 and
@@ -167,6 +172,7 @@ the checkout's parent folder:
 
 | release | commit | command | record |
 |---|---|---|---|
+| 2.1, 125 MHz | fb6449e | `make signoff SIGNOFF_ARGS=--release`, then `make digests` (against `runs/layout-2.1.sha256`) | run 27 |
 | 2.0, 125 MHz | cb10021 | `make signoff SIGNOFF_ARGS=--release`, then `make digests` (against `runs/layout-2.0.sha256`) | run 25 |
 | 1.3, 112 MHz | 683b3e1 | `make signoff SIGNOFF_ARGS=--release` (releases 1.1, 1.2 and 1.3), then `make digests-1.3` | run 22 |
 | 1.2 | 3041ee2 | `make signoff SIGNOFF_ARGS=--release`, then `make digests-1.2` | run 19 |
@@ -273,8 +279,7 @@ grid, routing and antenna checks on it, and proves the routed netlist equal
 to the RTL (eight threads on cores 4 to 11). These parts run side by side as
 their inputs are ready, four at a time (`CI_JOBS`), and each part's output
 is printed when it ends. `.ci/run` on a clean clone with an empty HOME and a
-bare PATH passed in 20.3 minutes on commit 7622311, beside two DRC runs, and
-in 15.7 minutes alone on commit ecc3f7d (run 25).
+bare PATH passed in 22.4 minutes alone on commit fb6449e (run 27).
 
 `make gds` builds release 2.1's layout, `make digests` compares its routed
 DEF, netlist and GDS with `runs/layout-2.1.sha256`, and `make views` writes

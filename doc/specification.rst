@@ -147,11 +147,17 @@ removes a candidate. The rules:
 * With the floor at 0 every candidate passes, and the records and markers
   are those of release 1.1.
 
-The front loads its shadow copy when the frame-start word arrives, while
-the previous frame's last candidates are still in the lanes and the
-correction. The contour writer therefore keeps a third copy, loaded when
-``tag.frame_start`` reaches it, which is after the previous frame's last
-slot. The compare is registered into the candidates' valid bits ahead of
+The front loads its shadow copy when the frame-start word arrives. The
+previous frame's candidates can still be in the front, the lanes and the
+correction then: a packet may cut the previous frame right after pair 3 of
+its row 6, so that the next frame-start word comes three cycles after that
+pair. The gradient therefore copies the shadow ``step_min`` with the
+threshold and the region when the frame start leaves the front with the
+frame's first run (Front, Gradient), and the contour writer keeps its own
+copy of the gradient's, loaded when ``tag.frame_start`` reaches it, 32
+cycles later. The next frame start leaves the front more than 6,147 cycles
+after the frame's, so the writer's copy is the frame's own from its first
+slot to its last. The compare is registered into the candidates' valid bits ahead of
 the numbering, so the link loop gains no logic. In release 1.2 the record
 and marker formats, the ports and the latencies are those of release 1.1.
 The model takes the release as a parameter, 1.1 unless it is given, and

@@ -109,7 +109,7 @@ module zel #(
   logic grid_write;
   logic [9:0] grid_addr;
   logic [31:0] grid_data;
-  logic [9:0] step_min;
+  logic [9:0] frame_step_min;
 
   zel_front u_front (
     .clk            (clk_pix),
@@ -127,7 +127,7 @@ module zel #(
     .grid_write     (grid_write),
     .grid_addr      (grid_addr),
     .grid_data      (grid_data),
-    .step_min       (step_min),
+    .frame_step_min (frame_step_min),
     .bist_ls        (bist_req[6:0]),
     .ls_rdata       (bist_macro_rdata[6:0])
   );
@@ -284,7 +284,7 @@ module zel #(
     .cg_test    (cg_test),
     .tag        (contour_tag),
     .lanes      (contour_lanes),
-    .step_min   (step_min),
+    .step_min   (frame_step_min),
     .fifo_write (fifo_write),
     .fifo_wdata (fifo_wdata),
     .fifo_free  (fifo_free),

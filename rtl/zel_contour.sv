@@ -10,7 +10,7 @@ module zel_contour #(
   input  zel_pkg::tag_t tag,
   input  zel_pkg::lane_result_t [LANES-1:0] lanes,
 
-  // STEP-HEIGHT FLOOR: the front's shadow register, taken for each frame at its frame start here
+  // STEP-HEIGHT FLOOR: the gradient's frame copy of step_min, taken here at each frame start
   input  logic [9:0] step_min,
 
   // RECORD FIFO
@@ -62,9 +62,11 @@ module zel_contour #(
   logic tag_gclk;
   logic [9:0] step_floor;
 
-  // The floor in force for a candidate is its own frame's. The front's step_min switches at the
-  // next frame's first word, while this frame's last run can still be presenting slots, so the
-  // filter keeps its own copy, loaded when the frame start reaches the contour writer.
+  // The floor in force for a candidate is its own frame's. The gradient's frame copy is loaded
+  // when the frame start leaves the front, and this copy when the same frame start arrives here,
+  // LAT_LANE + LAT_CORRECTION cycles later. The next frame start leaves the front only with that
+  // frame's first run, more than 6,147 cycles later, so the copy here is the frame's own and
+  // holds until the next frame start arrives, after the frame's last slot.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step_floor <= '0;

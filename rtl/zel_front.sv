@@ -22,8 +22,8 @@ module zel_front (
   output logic [9:0] grid_addr,
   output logic [31:0] grid_data,
 
-  // STEP-HEIGHT FLOOR
-  output logic [9:0] step_min,
+  // STEP-HEIGHT FLOOR: the gradient's frame copy of step_min
+  output logic [9:0] frame_step_min,
 
   // LINE STORE BIST
   input  zel_pkg::bist_req_t [6:0] bist_ls,
@@ -49,6 +49,7 @@ module zel_front (
   logic [10:0] x1;
   logic [10:0] y0;
   logic [10:0] y1;
+  logic [9:0] step_min;
 
   zel_input u_input (
     .clk              (clk),
@@ -138,10 +139,12 @@ module zel_front (
     .x1             (x1),
     .y0             (y0),
     .y1             (y1),
+    .step_min       (step_min),
     .tag            (tag),
     .cand_even      (cand_even),
     .cand_odd       (cand_odd),
-    .pick_odd       (pick_odd)
+    .pick_odd       (pick_odd),
+    .frame_step_min (frame_step_min)
   );
 
 endmodule

@@ -16,12 +16,16 @@ module zel_gradient (
   input  logic [10:0] x1,
   input  logic [10:0] y0,
   input  logic [10:0] y1,
+  input  logic [9:0] step_min,
 
   // SLOT OUTPUTS
   output zel_pkg::tag_t tag,
   output logic cand_even,
   output logic cand_odd,
-  output logic pick_odd
+  output logic pick_odd,
+
+  // STEP-HEIGHT FLOOR: the frame copy of step_min, for the contour writer
+  output logic [9:0] frame_step_min
 );
 
   import zel_pkg::*;
@@ -189,6 +193,12 @@ module zel_gradient (
   logic [10:0] frame_y0;
   logic [10:0] frame_y1;
 
+  // The copy is taken three clock edges after the port register samples pair 3 of the frame's row
+  // 6, as the frame start leaves the slot sequencer. The shadow registers take new pending values
+  // only at a frame-start word after a packet, and a packet that cuts the row takes at least two
+  // words after the pair, so the shadow changes four edges after the pair at the earliest. The
+  // step-height floor is copied with the others, because the contour writer judges the frame's
+  // candidates later, when the next frame's start word can already have loaded the shadow.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_threshold <= '0;
@@ -196,12 +206,14 @@ module zel_gradient (
       frame_x1 <= 11'd2047;
       frame_y0 <= '0;
       frame_y1 <= 11'd1535;
+      frame_step_min <= '0;
     end else if (detect_tag.frame_start) begin
       frame_threshold <= threshold;
       frame_x0 <= x0;
       frame_x1 <= x1;
       frame_y0 <= y0;
       frame_y1 <= y1;
+      frame_step_min <= step_min;
     end
   end
 

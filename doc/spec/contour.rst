@@ -34,8 +34,9 @@ Ports
        aligned with ``tag``
    * - ``step_min[9:0]``
      - in
-     - from release 1.2: the front's shadow ``step_min``, copied into the
-       writer's own floor on ``tag.frame_start``
+     - from release 1.2: the frame's ``step_min``, the front's
+       ``frame_step_min``, copied into the writer's own floor on
+       ``tag.frame_start``
    * - ``fifo_write``, ``fifo_wdata[63:0]``
      - out
      - one word into the record FIFO, both driven from registers

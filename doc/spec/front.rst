@@ -46,6 +46,10 @@ Ports
    * - ``grid_write``, ``grid_addr[9:0]``, ``grid_data[31:0]``
      - out
      - one grid node from a grid packet, ``{y offset, x offset}``
+   * - ``frame_step_min[9:0]``
+     - out
+     - the gradient's frame copy of ``step_min``, for the contour writer's
+       floor (see Gradient)
    * - ``bist_ls[6:0]``, ``ls_rdata[6:0]``
      - in, out
      - BIST port A of LS0 to LS6 and their registered read data
@@ -257,10 +261,18 @@ two pixels wide gives one candidate, the earlier one.
 one is not or the odd magnitude is strictly larger. A tie goes to the even
 position.
 
-The gradient keeps its own copy of ``threshold`` and the region, loaded from
-the shadow registers when the frame-start tag passes. So every slot of a
-frame uses the values that the frame started with, also when the next
-frame's start word arrives in the blanking right after the last row.
+The gradient keeps its own copy of ``threshold``, the region and
+``step_min``, loaded from the shadow registers when the frame-start tag
+passes, three clock edges after the port register samples pair 3 of the
+frame's row 6. The shadow registers take new values only at a frame-start
+word that follows a packet, and a packet that cuts the row takes at least
+two words after the pair, so they change four edges after the pair at the
+earliest. So every slot of a frame uses the values that the frame started
+with, also when a packet cuts the frame right after pair 3 of its row 6 and
+the next frame's start word follows the packet at once. The copy of
+``step_min`` leaves the front as ``frame_step_min``; the contour writer,
+which judges the frame's candidates 32 cycles and more later, copies it
+again when the frame start reaches it (specification, Step-height floor).
 
 The gradient computes the column sums and differences of the two new columns
 of rows y-2 to y+2 in each cycle, then gx, gy and m of columns 2k+1 and

@@ -30,6 +30,7 @@ module tb_front_floor;
   logic grid_write;
   logic [9:0] grid_addr;
   logic [31:0] grid_data;
+  logic [9:0] frame_step_min;
   logic [9:0] step_min;
   logic [6:0][31:0] ls_rdata;
 
@@ -49,10 +50,13 @@ module tb_front_floor;
     .grid_write     (grid_write),
     .grid_addr      (grid_addr),
     .grid_data      (grid_data),
-    .step_min       (step_min),
+    .frame_step_min (frame_step_min),
     .bist_ls        ('0),
     .ls_rdata       (ls_rdata)
   );
+
+  // The shadow register inside the input unit; the port carries the gradient's frame copy.
+  assign step_min = u_dut.u_input.step_min;
 
   assign {pix_valid, pix_frame_start, pix_row_start, pix_data} = (cycle >= 0 && cycle < words) ? memory[cycle] : 27'b0;
 

@@ -193,6 +193,13 @@ module zel #(
     .contour_tag   (contour_tag)
   );
 
+  // The contour writer copies the front's frame_step_min when a frame start reaches it, which is
+  // LAT_LANE + LAT_CORRECTION cycles after the frame start left the front and the gradient took
+  // the copy: the copy must still hold the value that it took then.
+  assert property (@(posedge clk_pix) disable iff (!rst_pix_sync_n)
+    contour_tag.frame_start |-> frame_step_min == $past(frame_step_min, LAT_LANE + LAT_CORRECTION))
+    else $error("the contour writer took another frame's step_min");
+
   // With two lanes the parity is the lane's own, so only a single lane delays it.
   if (MOMENT_LANES == 2) begin : g_odd_fixed
     assign correction_odd = lane_in_odd;

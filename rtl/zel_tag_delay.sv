@@ -66,14 +66,6 @@ module zel_tag_delay #(
     end
   end
 
-  // The contour writer copies the gradient's frame copy of step_min when a frame start leaves this
-  // line, so a frame start may enter only while no other is inside.
-  for (genvar i = 0; i < DEPTH; i++) begin : g_one_start
-    assert property (@(posedge clk) disable iff (!rst_n)
-      in_tag.frame_start |-> !(markers[i][0] & !markers[i][1]))
-      else $error("frame start left the front while another was on its way to the contour writer");
-  end
-
   // SLOTS AT THE CORRECTION
   // A run presents slots 1 to 1,022 on consecutive cycles and always completes, so the run whose
   // slot LANE_DEPTH enters now starts at the output in the next cycle. Its row is taken then and

@@ -69,9 +69,14 @@ set_wire_values
 # The builder puts the pass-through registers' leaf buffers above the south row, about 400 um
 # from their sinks, and a leaf net that detoured round the macros reached 0.34 ns of clock slew
 # at the typical corner. Each such leaf buffer moves to the middle of its registers, so that the
-# long wire is the buffer's input and the registers see a short net.
+# long wire is the buffer's input and the registers see a short net. The tree cell that drives
+# that wire was sized for the short one that the builder saw: one layout had 20 of them at drive
+# 1 or 2, whose 0.15 pF of wire gave 1 ns of slew and put the pass-through registers 0.88 ns
+# after the clk_pix mean, over the port-skew limit. Each is raised to corridor_drive.
 set corridor_box [lindex [$corridor getBoundaries] 0]
 set moved_leaves 0
+set corridor_leaves {}
+set corridor_drive 8
 foreach net [[ord::get_db_block] getNets] {
   if {![string match clknet_* [$net getName]]} {
     continue
@@ -102,8 +107,23 @@ foreach net [[ord::get_db_block] getNets] {
   set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
   $driver setLocation $x $y
   incr moved_leaves
+  lappend corridor_leaves $driver
 }
 puts "corridor leaves moved to their registers: $moved_leaves"
+set raised_parents 0
+foreach leaf [lsort -unique $corridor_leaves] {
+  foreach iterm [[[$leaf findITerm A] getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set parent [$iterm getInst]
+    if {[regexp {^(sg13g2_(?:buf|inv))_([0-9]+)$} [[$parent getMaster] getName] -> kind drive] && $drive < $corridor_drive} {
+      $parent swapMaster [[ord::get_db] findMaster ${kind}_$corridor_drive]
+      incr raised_parents
+    }
+  }
+}
+puts "tree cells driving corridor leaves raised to drive $corridor_drive: $raised_parents"
 adopt_corridor_cells
 $corridor setRegionType EXCLUSIVE
 

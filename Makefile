@@ -222,7 +222,7 @@ $(LAYOUT_DIR)/final/power_sources.toml: $(LAYOUT_DIR)/final/zel.odb flow/power_s
 	python3 flow/power_sources.py $(LAYOUT_DIR)/final/zel.def $@
 
 # PIN PLACES
-# Releases 2.0 and 2.1 keep the outline, pin places and pin order of releases 1.1 to 1.3, which the
+# Releases 2.0 to 2.2 keep the outline, pin places and pin order of releases 1.1 to 1.3, which the
 # integration notes' pin tables give. The tables are written again from the routed DEF and must
 # equal the committed ones.
 .PHONY: check-pins
@@ -262,27 +262,27 @@ compare-models: views $(RELEASE13_VIEWS)/zel_func_slow.lib
 	python3 scripts/compare_models.py $(RELEASE13_VIEWS) $(VIEWS_DIR) --out $(LAYOUT_DIR)/final/models_compared.csv \
 	  --by-port $(LAYOUT_DIR)/final/models_by_port.csv
 
-# RELEASE 2.0 VIEWS
-# Release 2.1's timing models are also compared with those of release 2.0, built from its own
-# commit in a worktree of its own, so that a chip team that holds release 2.0's views sees what
+# RELEASE 2.1 VIEWS
+# Release 2.2's timing models are also compared with those of release 2.1, built from its own
+# commit in a worktree of its own, so that a chip team that holds release 2.1's views sees what
 # the new layout moved. The build takes about 20 minutes and is not part of ci or signoff.
-RELEASE20_COMMIT := cb10021
-RELEASE20_DIR := $(abspath $(BUILD_DIR))/release-2.0
-RELEASE20_VIEWS ?= $(RELEASE20_DIR)/build/zel/views
+RELEASE21_COMMIT := fb6449e
+RELEASE21_DIR := $(abspath $(BUILD_DIR))/release-2.1
+RELEASE21_VIEWS ?= $(RELEASE21_DIR)/build/zel/views
 
-.PHONY: views-2.0 compare-models-2.0
-views-2.0: $(RELEASE20_VIEWS)/zel_func_slow.lib
+.PHONY: views-2.1 compare-models-2.1
+views-2.1: $(RELEASE21_VIEWS)/zel_func_slow.lib
 
-$(RELEASE20_VIEWS)/zel_func_slow.lib:
-	test -d $(RELEASE20_DIR) || git worktree add --detach $(RELEASE20_DIR) $(RELEASE20_COMMIT)
-	$(MAKE) -C $(RELEASE20_DIR) views
+$(RELEASE21_VIEWS)/zel_func_slow.lib:
+	test -d $(RELEASE21_DIR) || git worktree add --detach $(RELEASE21_DIR) $(RELEASE21_COMMIT)
+	$(MAKE) -C $(RELEASE21_DIR) views
 
-compare-models-2.0: views $(RELEASE20_VIEWS)/zel_func_slow.lib
-	python3 scripts/compare_models.py $(RELEASE20_VIEWS) $(VIEWS_DIR) --out $(LAYOUT_DIR)/final/models_compared_2.0.csv \
-	  --by-port $(LAYOUT_DIR)/final/models_by_port_2.0.csv
+compare-models-2.1: views $(RELEASE21_VIEWS)/zel_func_slow.lib
+	python3 scripts/compare_models.py $(RELEASE21_VIEWS) $(VIEWS_DIR) --out $(LAYOUT_DIR)/final/models_compared_2.1.csv \
+	  --by-port $(LAYOUT_DIR)/final/models_by_port_2.1.csv
 
 # SIGN-OFF
-# The whole run of the sign-off command on the routed design of release 2.1, after the project's
+# The whole run of the sign-off command on the routed design of release 2.2, after the project's
 # own checks on the routed netlist.
 ROUTED_CHECKS := CHECK_NETLIST=$(LAYOUT_DIR)/final/zel_final.v CHECK_DEF=$(LAYOUT_DIR)/final/zel.def \
   SCAN_RECORD=$(LAYOUT_DIR)/cts/scan_chains.txt CHECK_DIR=$(BUILD_DIR)/dft-routed
@@ -347,19 +347,19 @@ spare-clocks: $(LAYOUT_DIR)/final/zel.odb flow/spare_clocks.tcl
 	tail -n 5 $(LAYOUT_DIR)/final/spare_clocks.txt
 
 # SPARE TABLE
-# The integration notes' table of release 2.1's spare cells
+# The integration notes' table of release 2.2's spare cells
 .PHONY: spare-table
 spare-table: $(LAYOUT_DIR)/final/zel.odb
-	python3 scripts/spare_table.py $(LAYOUT_DIR)/final/zel.def doc/spare_cells.csv --release 2.1
+	python3 scripts/spare_table.py $(LAYOUT_DIR)/final/zel.def doc/spare_cells.csv --release 2.2
 
 # LAYOUT DIGESTS
-# SHA-256 of the routed DEF, netlist and GDS. A rebuild of release 2.1 must give the digests
-# committed in runs/layout-2.1.sha256, byte for byte.
+# SHA-256 of the routed DEF, netlist and GDS. A rebuild of release 2.2 must give the digests
+# committed in runs/layout-2.2.sha256, byte for byte.
 .PHONY: digests
 digests: $(LAYOUT_DIR)/final/zel.gds
 	cd $(LAYOUT_DIR)/final && sha256sum zel.def zel_final.v zel.gds > digests.txt
 	cat $(LAYOUT_DIR)/final/digests.txt
-	diff runs/layout-2.1.sha256 $(LAYOUT_DIR)/final/digests.txt
+	diff runs/layout-2.2.sha256 $(LAYOUT_DIR)/final/digests.txt
 
 clean:
 	rm -rf $(LAYOUT_DIR) $(SYNTH_DIR)

@@ -296,3 +296,16 @@ standard-cell area as the run reports it, macros excluded unless stated.
      - 0 (router), 0 (kit deck), LVS clean
      - as run 26; DEF, netlist and GDS equal byte for byte; SIGNOFF PASS with the release bars
        and the record check; CI 22.4 minutes
+   * - :doc:`28-release-2.2-closure`
+     - 28c32cf, 446d91d
+     - release 2.2: the gradient's frame copy of step_min for the contour writer, tree cells above
+       moved corridor leaves at drive 8; whole sign-off run of zel_125 with ``--record`` on
+       446d91d
+     - +0.174 / +1.304 (flow); +0.187 sign-off worst
+     - 0
+     - +0.079 (sign-off, fast)
+     - none
+     - 0 (router), 0 (kit deck), LVS clean
+     - 2,472,174 um2 of cells, 135,008 cells, 76% routed; 90.49 mW; IR 0.152%; port skew 0.13 /
+       0.12 ns; SIGNOFF PASS (zel_125); the first layout (28c32cf) failed the clock report's port
+       skew (0.876 ns)

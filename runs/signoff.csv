@@ -18,19 +18,19 @@ zel,wire_length_um,8.64466e+06
 zel_125,bench_cycles,48015
 zel_125,bench_pixel_rate_mpps,250
 zel_125,bench_record_overflows,0
-zel_125,cell_area_um2,2.47198e+06
+zel_125,cell_area_um2,2.47217e+06
 zel_125,core_area_um2,5.27039e+06
 zel_125,die_area_um2,5.34217e+06
-zel_125,excepted_endpoints,2070
+zel_125,excepted_endpoints,2090
 zel_125,exceptions,12
-zel_125,hold_slack_ns,0.076021
+zel_125,hold_slack_ns,0.079117
 zel_125,max_delays_ns,12
 zel_125,period_ns,8
-zel_125,power_mw,89.393
-zel_125,setup_slack_ns,0.268286
-zel_125,synth_cells,109971
-zel_125,timed_endpoints,89247
-zel_125,wire_length_um,9.09414e+06
+zel_125,power_mw,90.4924
+zel_125,setup_slack_ns,0.187499
+zel_125,synth_cells,110118
+zel_125,timed_endpoints,89307
+zel_125,wire_length_um,8.84785e+06
 zel_eco,bench_cycles,48015
 zel_eco,bench_pixel_rate_mpps,224
 zel_eco,bench_record_overflows,0

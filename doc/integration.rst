@@ -3,19 +3,64 @@ Integration notes
 
 These notes are for the chip's integration of the ``zel`` block. The ports
 and their behaviour are in :doc:`interface`, and the physical plan is in
-:doc:`floorplan`. There are two parts: release 2.1, the 125 MHz speed grade,
-and release 1.3, the 112 MHz part. Release 2.1 replaces release 2.0, the
-first 125 MHz release. Release 2.1 is commit fb6449e, rebuilt from a clean
-clone with the release bars in run 27. Figures come from release 2.1's sign-off run 26 in the
-run records (layout of commit d30093f) unless a row names another
-source. Release 2.0's figures are in its sign-off run 24 (layout of commit
-03e5c98), and release 1.3's in its sign-off run 21 (layout of commit
-e6ac135) and in these notes at commit 683b3e1.
+:doc:`floorplan`. There are two parts: release 2.2, the 125 MHz speed grade,
+and release 1.3, the 112 MHz part. Release 2.2 replaces release 2.1, which
+replaced release 2.0, the first 125 MHz release. Figures come from release
+2.2's sign-off run 28 in the run records (layout of commit 446d91d) unless
+a row names another source. Release 2.1's figures are in its sign-off run
+26 (layout of commit d30093f, release commit fb6449e), release 2.0's in its
+sign-off run 24 (layout of commit 03e5c98), and release 1.3's in its
+sign-off run 21 (layout of commit e6ac135) and in these notes at commit
+683b3e1.
+
+Release 2.2 against release 2.1
+-------------------------------
+
+Release 2.2 mends release 2.1's contour writer, which could judge a frame
+cut by a packet a few pairs after pair 3 of its row 6 with the next
+frame's step-height floor, when the next frame's start word followed the
+packet within 34 cycles. It is a new layout in release 2.1's outline. For a
+chip team:
+
+- Function: every frame's candidates are judged with the floor, the
+  threshold and the region that its own frame-start word loaded
+  (interface notes, Registers). Release 2.1 lost or wrongly wrote the
+  candidates of such a cut frame. Every other frame gives the words that it
+  gives in release 2.1, and every committed bench case gives the same
+  words. Ports, registers, record formats, latencies and the pass-through
+  are unchanged.
+- Outline, pins and pin order: unchanged (``make check-pins``). The base
+  layers are new, so the chip takes release 2.2's GDS and views whole.
+- Timing models: ``make compare-models-2.1`` compares release 2.2's
+  Liberty with release 2.1's (commit fb6449e). Pins and arcs are the same;
+  the values are those of a new layout. At the slow corner, taking each
+  table's value at the smallest slew and load: the ``clk_pix`` tree path is
+  1.31 to 2.21 ns (was 1.23 to 2.33 ns) and ``clk_fab``'s 1.18 to 1.96 ns
+  (was 1.01 to 1.97 ns); ``pix_*`` setup is -1.03 to -0.76 ns (was -0.75
+  to -0.58 ns) and ``pass_in_*`` setup -1.36 to -0.94 ns (was -0.83 to
+  -0.03 ns), with 1.07 to 1.50 ns of hold (was 0.22 to 1.01 ns);
+  ``rec_data`` leaves 2.37 to 3.72 ns after ``clk_fab`` (was 2.13 to
+  3.52 ns), ``rec_valid`` 3.73 to 4.03 ns (was 3.19 to 3.40 ns),
+  ``pass_out_data`` and ``pass_out_byte_enable`` 2.55 to 5.04 ns (was 2.57
+  to 4.82 ns), ``pass_out_valid`` 3.93 to 4.22 ns (was 4.34 to 4.71 ns),
+  ``bist_rdata`` 2.83 to 3.78 ns, and ``rec_ready`` needs 2.71 to 2.78 ns
+  of setup (was 2.58 to 2.63 ns). The ``clk_pix`` minimum period of the
+  model is 7.152 ns. The ``pass_in_*`` inputs need about 0.5 ns more hold
+  than in release 2.1, inside their budget: their worst hold slack in
+  sign-off is +0.079 ns, the block's least. The hand-off views, netlists,
+  SPEF and constraints hold for release 2.2's layout only.
+- Clock trees: the pass-through registers' ``clk_pix`` comes within
+  0.126 ns of the mean at the slow corner (0.288 ns in release 2.1), and
+  the arrivals at the flops span 0.258 ns (0.472 ns).
+- Spare cells: the same 155 groups on the 147 um grid, at new places in
+  ``doc/spare_cells.csv``, every spare flop on a free-running ``clk_pix``
+  leaf.
+- Power, clock trees and margins: the figures below (run 28).
 
 Release 2.1 against release 2.0
 -------------------------------
 
-Release 2.1 mends release 2.0's front, which could lose frame markers, or
+Release 2.1 (commit fb6449e, runs 26 and 27) mends release 2.0's front, which could lose frame markers, or
 deliver every later frame's markers one event late, after a frame restarted
 right behind a capped row or a run of frame starts a few cycles apart. It
 is a new layout in release 2.0's outline. For a chip team:
@@ -55,7 +100,8 @@ is a new layout in release 2.0's outline. For a chip team:
 - Spare cells: the same 155 groups on the 147 um grid, at new places in
   ``doc/spare_cells.csv``, every spare flop on a free-running ``clk_pix``
   leaf.
-- Power, clock trees and margins: the figures below (run 26).
+- Power, clock trees and margins: those of run 26 in the README's table
+  of the releases.
 
 Release 2.0 against release 1.3
 -------------------------------
@@ -181,7 +227,7 @@ Spare cells
 
 Each group holds an inverter, a NAND2, a NOR2, an AOI21 (``a21oi``), a MUX2,
 a scan flop (``sg13g2_sdfrbpq_1``), a tie-low and a tie-high cell, eight
-cells of 125 um2 in all. In releases 2.0 and 2.1 the 155 groups lie on a grid of
+cells of 125 um2 in all. In releases 2.0 to 2.2 the 155 groups lie on a grid of
 147 um over the core, two rows clear of the macros' 12 um halos and of the
 pass-through corridor; ``doc/spare_cells.csv`` gives every cell with its
 position (written by ``scripts/spare_table.py`` from the routed DEF, ``make
@@ -195,7 +241,7 @@ spare-table``). Release 1.2's 153 groups lay on a 149 um grid, and release
   ``dont_touch``, so that a repair leaves them alone.
 - Each spare flop has its data and reset on the tie-high, takes
   ``scan_enable`` from its buffer tree, and sits in a scan chain, so the
-  scan and clock checks hold for it. In releases 2.0 and 2.1 its clock comes from a
+  scan and clock checks hold for it. In releases 2.0 to 2.2 its clock comes from a
   free-running leaf of ``clk_pix``, since its clock pin joined the port net
   before the trees were built (155 flops on 137 leaves in the trial build).
   In release 1.2, 8 hung on the free-running tree and 145 behind clock
@@ -203,7 +249,7 @@ spare-table``). Release 1.2's 153 groups lay on a 149 um grid, and release
 - A metal-only fix takes the gates and flops it needs from the nearest
   groups, disconnects their inputs from the ties, connects them to the
   fix's nets and routes again; a spare flop used in the function stays in
-  its chain. The base layers then stay as they are. In releases 2.0 and 2.1 no spare
+  its chain. The base layers then stay as they are. In releases 2.0 to 2.2 no spare
   flop's clock pin must move for a ``clk_pix`` register; a ``clk_fab``
   register would need one.
 
@@ -294,7 +340,7 @@ in the table of signed-off figures below.
 Signed-off figures
 ------------------
 
-Release 2.1's figures; those of releases 1.3 and 2.0 are in the README's
+Release 2.2's figures; those of releases 1.3 and 2.1 are in the README's
 table of the releases.
 
 .. list-table::
@@ -305,44 +351,44 @@ table of the releases.
      - value
      - source
    * - static drop on VDD from the landing points, the block's share
-     - 0.142% (1.71 mV)
-     - sign-off run 26
+     - 0.152% (1.83 mV)
+     - sign-off run 28
    * - static drop on VSS from the landing points, the block's share
-     - 0.116% (1.39 mV)
-     - sign-off run 26
+     - 0.109% (1.31 mV)
+     - sign-off run 28
    * - left to the chip's grid, VDD and VSS
-     - 2.858%, 2.884%
+     - 2.848%, 2.891%
      - 3% less the block's share
    * - power on the bench run ``workload`` at 8.000 ns, typical corner
        (1.2 V, 25 C)
-     - 89.39 mW
-     - sign-off run 26
+     - 90.49 mW
+     - sign-off run 28
    * - ``clk_pix`` insertion delay at the flops, slow corner: least, mean,
        greatest
-     - 1.929, 2.097, 2.401 ns
-     - ``make clock-report``, run 26
+     - 2.019, 2.116, 2.277 ns
+     - ``make clock-report``, run 28
    * - ``clk_pix`` insertion delay at the flops, fast corner
-     - 0.872, 0.935, 1.173 ns
-     - ``make clock-report``, run 26
+     - 0.847, 0.893, 0.980 ns
+     - ``make clock-report``, run 28
    * - ``clk_pix`` insertion delay at the SRAM clock pins, slow and fast
        corner (mean)
-     - 1.456 ns, 0.665 ns
-     - ``make clock-report``, run 26
+     - 1.521 ns, 0.637 ns
+     - ``make clock-report``, run 28
    * - ``clk_fab`` insertion delay at the flops, slow corner: least, mean,
        greatest
-     - 1.456, 1.800, 2.049 ns
-     - ``make clock-report``, run 26
+     - 1.833, 1.955, 2.054 ns
+     - ``make clock-report``, run 28
    * - ``clk_fab`` insertion delay at the flops, fast corner
-     - 0.650, 0.814, 0.980 ns
-     - ``make clock-report``, run 26
+     - 0.808, 0.880, 0.942 ns
+     - ``make clock-report``, run 28
    * - ``clk_fab`` insertion delay at the FIFO macros' port B, slow and fast
        corner
-     - 1.107 ns, 0.506 ns
-     - ``make clock-report``, run 26
+     - 1.318 ns, 0.545 ns
+     - ``make clock-report``, run 28
    * - port registers against the mean arrival, ``clk_pix`` and ``clk_fab``,
        slow corner
-     - 0.288 ns, 0.346 ns (limit 0.5 ns)
-     - sign-off run 26
+     - 0.126 ns, 0.117 ns (limit 0.5 ns)
+     - sign-off run 28
 
 Timing at the boundary
 ----------------------
@@ -361,7 +407,7 @@ at 8.928 ns:
    * - ports
      - clock
      - share of the period
-     - releases 2.0, 2.1
+     - releases 2.0 to 2.2
      - release 1.3
    * - ``pix_valid``, ``pix_frame_start``, ``pix_row_start``, ``pix_data``
      - ``clk_pix``
@@ -521,11 +567,15 @@ bench run ``bist`` does this.
 Hold margin inside the block
 ----------------------------
 
-The worst hold slack inside release 2.1 is +0.076 ns at the fast corner
-(1.32 V, -40 C), from a grid node's data register into GRID's data pin
-(``u_front.u_input.grid_data[12]`` to ``A_DIN[12]``), in sign-off run 26
-(release 2.0: +0.057 ns, the BIST's address into LS6; release 1.3:
-+0.050 ns, FIFO0's read register into the FIFO's held data).
+The worst hold slack of release 2.2 is +0.079 ns at the fast corner
+(1.32 V, -40 C), from the pass-through input ``pass_in_data[16]`` into its
+first register, against the input's budget, in sign-off run 28. At the
+slow and typical corners the least hold is that of a grid node's data
+register into GRID's data pin (``u_front.u_input.grid_data[11]`` to
+``A_DIN[11]``, +0.134 ns typical). Release 2.1
+had +0.076 ns (grid node data into GRID), release 2.0 +0.057 ns (the BIST's
+address into LS6) and release 1.3 +0.050 ns (FIFO0's read register into
+the FIFO's held data).
 It is counted after the constraints' hold uncertainty of 0.05 ns. The SRAM
 clock pins come about 0.6 ns ahead of the registers for the read paths,
 which makes the paths into the macros the tightest hold paths; the other
@@ -537,7 +587,7 @@ to launch and capture, so its delay cancels and its derate is removed as
 reconvergence pessimism. Only the slew at the clock pins and the parasitics
 at the boundary move the internal paths, and the block's clock pins are
 driven by its own root buffers. We have not timed the block flat inside a
-chip. The 76 ps that the block keeps, with the 0.05 ns uncertainty on top of
+chip. The 79 ps that the block keeps, with the 0.05 ns uncertainty on top of
 it, is several times such a shift, so no hold repair inside the block is
 expected at the chip.
 
@@ -550,7 +600,7 @@ These points were not checked, or hold the least margin:
   (``extra_rules = false``, as the command does for a release of over
   10,000 cells). They were run on release 2.0's GDS (``make drc-extra``,
   run 25), as on releases 1.3, 1.2 and 1.0 (runs 21, 19 and 12): 862
-  rules, no marker. They were not run on the GDS of release 2.1 or 1.1.
+  rules, no marker. They were not run on the GDS of release 2.2, 2.1 or 1.1.
 - The block carries no metal fill, and its timing was signed off without
   fill. The kit's density rules on release 2.0's GDS (``make
   drc-density``, run 25) fail on the global minimum of every metal:
@@ -559,30 +609,31 @@ These points were not checked, or hold the least margin:
   minimum of 25% in 800 x 800 um windows on Metal2 (27 windows), Metal3
   (18), Metal4 (19) and Metal5 (27). Activ (35.7%) and GatPoly (20.1%)
   pass, and no maximum is broken. Release 1.3's figures are within half a
-  point (run 21). They were not run on release 2.1, whose cells and wire
-  length are within 1% of release 2.0's. The chip's fill must bring the
+  point (run 21). They were not run on releases 2.1 and 2.2, whose cell
+  areas are within 1% and wire lengths within 2% of release 2.0's. The chip's fill must bring the
   block's area to these densities. Fill next to the block's wires adds
   coupling capacitance that its timing has not seen; the margins that it
-  has (setup +0.268 ns, hold +0.076 ns) were not measured with fill.
-- Sign-off's own RTL match rests 1,961 of 65,381 compare points (moment lane
-  registers) on random simulation in release 2.1's run 26; the number moves
-  from run to run (1,968 in release 2.0's run 24). The project's own
+  has (setup +0.187 ns, hold +0.079 ns) were not measured with fill.
+- Sign-off's own RTL match rests 1,962 of 65,411 compare points (moment lane
+  registers) on random simulation in release 2.2's run 28; the number moves
+  from run to run (1,961 in release 2.1's run 26). The project's own
   equivalence proof of the routed netlist against the RTL is complete. It
   runs at eight threads: at four, its search left 19 bits of an edge
   solver's product undecided after an hour on release 2.1's netlist.
-- The least margins of release 2.1 are the hold into GRID's data pins at
-  the fast corner (+0.076 ns) and the line-store reads at the slow corner
-  (+0.268 ns).
-- ``pass_out_valid`` leaves 1.2 to 1.4 ns later than in release 2.0 at the
-  slow corner: the buffer that drives it, put in by an early timing repair,
-  stands 1 mm from the pin (0.5 mm in release 2.0). The pass-through
-  outputs keep 1.175 ns of their budget at the slow corner.
+- The least margins of release 2.2 are the hold of the ``pass_in_*``
+  inputs at the fast corner (+0.079 ns) and the line-store reads at the
+  slow corner (+0.187 ns, LS0).
+- ``pass_out_valid`` leaves 0.8 to 0.9 ns later than in release 2.0 at the
+  slow corner (3.93 to 4.22 ns, against 3.12 to 3.28 ns; release 2.1 had
+  4.34 to 4.71 ns), since the buffer that drives it stands far from its
+  pin; the pass-through outputs keep 0.958 ns of setup slack at the slow
+  corner in sign-off (``pass_out_data[115]``).
 - No noise analysis was run. The place-and-route tool's coupling estimate
-  flags no net ahead of reset pins in release 2.1. In releases 1.1 to 2.0
+  flags no net ahead of reset pins in releases 2.1 and 2.2. In releases 1.1 to 2.0
   it flagged the ``clk_fab`` reset synchronizer's output at up to 0.63 to
   0.68 of the supply, whose net ran 508 um to the ``scan_out[15]`` pin and
-  into the test-mode reset multiplexer; release 2.1 keeps every internal
-  load off the output pins' wires.
+  into the test-mode reset multiplexer; releases 2.1 and 2.2 keep every
+  internal load off the output pins' wires.
 - The block is one flat level, so no flat timing across levels was run
   inside it, and no flat timing of a chip that holds it.
 - Only the static drop was checked, fed at landing points every 150 um. The
@@ -751,11 +802,12 @@ the check is loose there.
 Check on the current layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make check-views`` passed on release 2.1's layout (``make checks``, run
-26, commit d30093f) with 229 PASS lines and no failure, as on release 2.0's
-(run 24, 229 lines), release 1.2's (run 17, 231 lines) and release 1.1's
-(run 15, 229 lines). On the first layout of run 26 it failed once, on
-``scan_out[12]``'s gate area (the run record gives the cause). The spare
+``make check-views`` passed on release 2.2's layout (``make checks``, run
+28, commit 446d91d) with 229 PASS lines and no failure, as on release 2.1's
+(run 26, 229 lines), release 2.0's (run 24, 229 lines), release 1.2's (run
+17, 231 lines) and release 1.1's (run 15, 229 lines). On the first layout
+of run 26 it failed once, on ``scan_out[12]``'s gate area (that run's
+record gives the cause). The spare
 gates' 775 open outputs are counted apart from the drivers that the SPEF
 must annotate. The hand-off constraints gave every port group's worst setup
 and hold slack exactly as the project's did (88 comparisons, 0.00 ps). The
@@ -770,20 +822,20 @@ models against the flat block:
      - least distance to a bound
    * - ``func``, slow
      - 22
-     - +64.2 to +294.7 ps
-     - 56.5 ps (``scan_out`` hold)
+     - +76.0 to +325.3 ps
+     - 57.5 ps (``scan_out`` hold)
    * - ``func``, fast
      - 22
-     - +27.7 to +133.1 ps
-     - 21.3 ps (record outputs, hold)
+     - +27.6 to +143.8 ps
+     - 21.9 ps (``pass_out`` hold)
    * - ``shift``, slow
      - 22
-     - +64.2 to +294.7 ps
-     - 56.4 ps (``scan_out`` hold)
+     - +76.0 to +325.3 ps
+     - 57.4 ps (``scan_out`` hold)
    * - ``shift``, fast
      - 22
-     - +27.7 to +133.1 ps
-     - 21.3 ps (record outputs, hold)
+     - +27.6 to +143.8 ps
+     - 21.9 ps (``pass_out`` hold)
 
 The comparisons are the same in both modes because every port group is
 constrained in both, with the shift budgets at 40% of 40 ns. On release

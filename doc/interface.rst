@@ -4,8 +4,8 @@ Ravello-ZEL interface
 The block has two clocks, two resets and five port groups, the same in
 every release. Release 1.2 adds the register ``step_min``, and release 1.3,
 with release 1.2's register map, reports in the row marker the candidates
-that it removes. Releases 2.0 and 2.1 run ``clk_pix`` at 125 MHz, and
-release 2.1 gives no markers to a frame without slots (Pixel stream,
+that it removes. Releases 2.0 to 2.2 run ``clk_pix`` at 125 MHz, and
+releases 2.1 and 2.2 give no markers to a frame without slots (Pixel stream,
 Malformed input). Every port is registered inside the block, apart from the
 clocks, the resets and the two static test controls. This chapter fixes what can be seen at the ports. The
 data path behind them is in the specification (:doc:`specification`).
@@ -22,7 +22,7 @@ Clocks
      - period in ``shift``
    * - ``clk_pix``
      - pixel stream, data path, pass-through, BIST port, FIFO write side
-     - 8.000 ns (125 MHz) in releases 2.0 and 2.1, 8.928 ns (112 MHz) in release 1.3
+     - 8.000 ns (125 MHz) in releases 2.0 to 2.2, 8.928 ns (112 MHz) in release 1.3
      - 40 ns
    * - ``clk_fab``
      - record port and the FIFO's read side

@@ -4,7 +4,7 @@ Ravello-ZEL specification
 Ravello-ZEL locates step edges to a fraction of a pixel in a 2,048 x 1,536
 pixel stream. It sits between the sensor interface and the frame store of a
 gauging vision processor in IHP SG13G2. Pixels arrive two per ``clk_pix``
-cycle, at 125 MHz in releases 2.0 and 2.1 and at 112 MHz in release 1.3. Each edge
+cycle, at 125 MHz in releases 2.0 to 2.2 and at 112 MHz in release 1.3. Each edge
 candidate is measured with Zernike moments over a 7 x 7 window, corrected
 through a calibration grid, linked to the contour of the row above, and
 written as a 64-bit record into a dual-clock FIFO that the fabric drains on
@@ -288,12 +288,12 @@ straight from their pins.
 Clock ratio
 ~~~~~~~~~~~
 
-Releases 2.0 and 2.1 are the 125 MHz speed grade for a sensor of 250
+Releases 2.0 to 2.2 are the 125 MHz speed grade for a sensor of 250
 Mpixel/s. They keep ``clk_fab`` at 75 MHz, so the fabric now has 0.600
 ``clk_fab`` cycles for each ``clk_pix`` cycle where release 1.3 had 0.670.
 The function, the records and the bench words are those of release 1.3,
-except that release 2.1 gives no markers to a frame without slots (Front,
-Window and slot tags). The following figures
+except that releases 2.1 and 2.2 give no markers to a frame without slots
+(Front, Window and slot tags). The following figures
 count one clock against the other, so they change with the release. Each
 still holds at 125 MHz.
 
@@ -303,7 +303,7 @@ still holds at 125 MHz.
 
    * - figure
      - release 1.3 (112 MHz)
-     - releases 2.0 and 2.1 (125 MHz)
+     - releases 2.0 to 2.2 (125 MHz)
    * - ``clk_pix`` period
      - 8.928 ns
      - 8.000 ns
@@ -338,7 +338,7 @@ no vertical blanking. The other figures are derived as follows:
   a smaller share the backlog grows by the difference in every row until
   the writer cuts rows. The share rises at 125 MHz, so a fabric that
   takes between 31.4% and 35.1% of its cycles keeps pace with release 1.3
-  but loses records in a long capped band of releases 2.0 and 2.1.
+  but loses records in a long capped band of releases 2.0 to 2.2.
 * The densest stream puts 255 records at the end of one row and 255 at the
   start of the next. The record queue empties 129 cycles after a row's last
   slot, and the next row's first slot follows 194 cycles after that slot,
@@ -359,7 +359,7 @@ Bounds by release.
 
 The bench run ``workload`` at ``+period_ns=8.0`` presents 32 centre rows of
 234 to 240 candidates to a fabric that is always ready. It loses no record
-to a full FIFO and streams 250.0 Mpixel/s (release 2.1's sign-off, run 26).
+to a full FIFO and streams 250.0 Mpixel/s (release 2.2's sign-off, run 28).
 The rate is the bench's own stimulus; that the block keeps it rests on
 sign-off setup of at least zero at 8.000 ns in the same run. ``tests/test_clock_ratio.py``
 runs the contour writer with the record FIFO at 8.000 ns and 13.333 ns.
@@ -456,6 +456,12 @@ frames without slots could overrun the contour writer's event queue, so the fron
 a frame's start only with its first run and drops a frame that ends before it (Front, Window
 and slot tags). The change is one term of the tag sequencer and two assertions, and release
 2.1 is held to release 2.0's die and cell area.
+
+Release 2.2 changes the frozen RTL at commit 28c32cf, for a failing test: a frame cut by a
+packet right after pair 3 of its row 6 could take the next frame's step-height floor, so the
+gradient copies ``step_min`` with the threshold and the region and the contour writer copies
+the gradient's copy (Step-height floor). The change is ten flops and one assertion, and release
+2.2 is held to release 2.0's die and cell area.
 
 Release 1.0 froze the RTL at commit 4a9ef5f, with 2,028,254 um2 of cells, 323,718 um2 more for
 the scan flops and 22,302 flops, on a die of 1,932.48 x 2,899.26 um (5,602,762 um2) and a core

@@ -398,9 +398,9 @@ synthesis must therefore keep the 1.2 ns as a margin in its constraints.
    * - window to the record's link field by the path report
      - +2.05 ns at 7.728 ns
 
-The link loop is not the writer's critical path. On release 2.1's routed
-layout at 8.000 ns it keeps +1.834 ns at the slow corner and +5.368 ns at
-the fast one (run 26). The pick stage (event
+The link loop is not the writer's critical path. On release 2.2's routed
+layout at 8.000 ns it keeps +1.840 ns at the slow corner and +5.412 ns at
+the fast one (run 28). The pick stage (event
 head, due test, queue read and offer multiplexer) and the offer stage's
 counters are. To keep the FIFO space test off the frame drop counter, the
 offer stage registers each cycle's drops and adds them in the next cycle, and

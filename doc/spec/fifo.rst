@@ -87,7 +87,7 @@ with ``clk_fab`` at 13.333 ns in both:
 
    * - bound
      - release 1.3 (112 MHz)
-     - releases 2.0 and 2.1 (125 MHz)
+     - releases 2.0 to 2.2 (125 MHz)
    * - write to ``rec_valid``, empty port (1 ``clk_pix`` + 6 ``clk_fab``)
      - 88.9 ns
      - 88.0 ns
@@ -119,7 +119,7 @@ measured at most 74.6 ns from a write to ``rec_valid``, 45.3 ns from a read
 to ``free`` and 92.0 ns from the later release to ``ready``, and the 516
 words went in on 516 consecutive ``clk_pix`` cycles and out on 516
 consecutive ``clk_fab`` cycles. The bench runs ``stall`` and ``bist`` at
-``+period_ns=8.0`` (release 2.1's sign-off, run 26) fill the FIFO behind a
+``+period_ns=8.0`` (release 2.2's sign-off, run 28) fill the FIFO behind a
 stalled fabric and drain it.
 Each of the three stalls of ``stall`` cuts its first row after 515 words,
 and ``bist`` drains with random ``rec_ready`` through all 512 addresses.

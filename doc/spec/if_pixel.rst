@@ -186,8 +186,9 @@ Registers
 
 The reset values let the whole image and every candidate through. A packet writes the pending
 copy of a register. Every frame-start word copies all pending registers into
-the shadow registers, and the frame is processed with the shadow values. A
-reset of ``clk_pix`` sets the pending and shadow registers to their reset
+the shadow registers, and the frame is processed with the shadow values,
+also when a packet cuts it and the next frame-start word follows the packet
+at once. A reset of ``clk_pix`` sets the pending and shadow registers to their reset
 values. The GRID memory is not reset, and its content is undefined after
 BIST until the next grid packet.
 
@@ -245,4 +246,4 @@ sensor that restarts a frame within its first six rows and runs of one-word
 frames leave no trace in the records, and the frames with slots that follow
 them come out as they would without them. Releases 1.0 to 2.0 presented markers
 of some frames without slots, and a run of such frames could overrun the
-contour writer's event queue there; release 2.1 has the rule above.
+contour writer's event queue there; releases 2.1 and 2.2 have the rule above.

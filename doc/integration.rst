@@ -5,8 +5,9 @@ These notes are for the chip's integration of the ``zel`` block. The ports
 and their behaviour are in :doc:`interface`, and the physical plan is in
 :doc:`floorplan`. There are two parts: release 2.2, the 125 MHz speed grade,
 and release 1.3, the 112 MHz part. Release 2.2 replaces release 2.1, which
-replaced release 2.0, the first 125 MHz release. Figures come from release
-2.2's sign-off run 28 in the run records (layout of commit 446d91d) unless
+replaced release 2.0, the first 125 MHz release. Release 2.2 is commit
+67638ca, rebuilt from a clean clone with the release bars in run 29.
+Figures come from release 2.2's sign-off run 28 in the run records (layout of commit 446d91d) unless
 a row names another source. Release 2.1's figures are in its sign-off run
 26 (layout of commit d30093f, release commit fb6449e), release 2.0's in its
 sign-off run 24 (layout of commit 03e5c98), and release 1.3's in its
@@ -81,8 +82,8 @@ is a new layout in release 2.0's outline. For a chip team:
   2.0, 141 inputs inside the block read output pin nets behind their
   buffers (112 scan inputs, 5 register data inputs and 24 gate inputs), so
   the chip's load and coupling on those wires reached inside the block.
-- Timing models: ``make compare-models-2.0`` compares release 2.1's
-  Liberty with release 2.0's, which it builds from commit cb10021. Pins and
+- Timing models: ``make compare-models-2.0`` at commit fb6449e compares
+  release 2.1's Liberty with release 2.0's (commit cb10021). Pins and
   arcs are the same; the values are those of a new layout. At the slow
   corner, taking each table's value at the smallest slew and load: the
   ``clk_pix`` tree path is 1.23 to 2.33 ns (was 1.13 to 2.03 ns) and
@@ -598,19 +599,19 @@ These points were not checked, or hold the least margin:
 
 - The sign-off configuration leaves out the kit's extra DRC rules
   (``extra_rules = false``, as the command does for a release of over
-  10,000 cells). They were run on release 2.0's GDS (``make drc-extra``,
-  run 25), as on releases 1.3, 1.2 and 1.0 (runs 21, 19 and 12): 862
-  rules, no marker. They were not run on the GDS of release 2.2, 2.1 or 1.1.
+  10,000 cells). They were run on release 2.2's GDS (``make drc-extra``,
+  run 29), as on releases 2.0, 1.3, 1.2 and 1.0 (runs 25, 21, 19 and 12):
+  862 rules, no marker. They were not run on the GDS of release 2.1 or 1.1.
 - The block carries no metal fill, and its timing was signed off without
-  fill. The kit's density rules on release 2.0's GDS (``make
-  drc-density``, run 25) fail on the global minimum of every metal:
-  Metal1 32.4%, Metal2 17.9%, Metal3 23.4%, Metal4 21.7%, Metal5 15.2%
+  fill. The kit's density rules on release 2.2's GDS (``make
+  drc-density``, run 29) fail on the global minimum of every metal:
+  Metal1 32.5%, Metal2 18.1%, Metal3 23.1%, Metal4 21.8%, Metal5 14.5%
   against 35%, TopMetal1 8.4% and TopMetal2 0% against 25%; and on the
   minimum of 25% in 800 x 800 um windows on Metal2 (27 windows), Metal3
-  (18), Metal4 (19) and Metal5 (27). Activ (35.7%) and GatPoly (20.1%)
-  pass, and no maximum is broken. Release 1.3's figures are within half a
-  point (run 21). They were not run on releases 2.1 and 2.2, whose cell
-  areas are within 1% and wire lengths within 2% of release 2.0's. The chip's fill must bring the
+  (21), Metal4 (20) and Metal5 (28). Activ (35.7%) and GatPoly (20.0%)
+  pass, and no maximum is broken. Release 2.0's figures are within a point
+  (run 25), release 1.3's within half a point of those (run 21); the rules
+  were not run on release 2.1. The chip's fill must bring the
   block's area to these densities. Fill next to the block's wires adds
   coupling capacitance that its timing has not seen; the margins that it
   has (setup +0.187 ns, hold +0.079 ns) were not measured with fill.

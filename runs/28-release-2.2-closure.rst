@@ -284,8 +284,7 @@ notes give the rest.
 What was not run here
 ---------------------
 
-- The kit's extra DRC rules and its density rules on release 2.2's GDS, at the time of this
-  record.
-- A clean rebuild with the release bars.
+- The kit's extra DRC rules and its density rules on release 2.2's GDS; run 29 gives them.
+- A clean rebuild with the release bars; run 29 gives it.
 - No noise analysis; the place-and-route tool's coupling estimate flags no net in this layout.
 - The one-lane build is simulated in the block tests only, as before; it has no layout.

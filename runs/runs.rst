@@ -309,3 +309,14 @@ standard-cell area as the run reports it, macros excluded unless stated.
      - 2,472,174 um2 of cells, 135,008 cells, 76% routed; 90.49 mW; IR 0.152%; port skew 0.13 /
        0.12 ns; SIGNOFF PASS (zel_125); the first layout (28c32cf) failed the clock report's port
        skew (0.876 ns)
+   * - :doc:`29-release-2.2-rebuild`
+     - 67638ca
+     - release 2.2: CI on a clean clone, then make digests and make signoff
+       SIGNOFF_ARGS=--release in it; the kit's extra rules and density rules on its GDS
+     - as run 28
+     - 0
+     - as run 28
+     - none
+     - 0 (router), 0 (kit deck), 0 of 862 extra rules; density fails without fill
+     - as run 28; DEF, netlist and GDS equal byte for byte; SIGNOFF PASS with the release bars
+       and the record check; CI 19.6 minutes

@@ -34,11 +34,16 @@ south edge.
 
 ## Status
 
-Release 2.2 is the 125 MHz speed grade. On the layout of commit 446d91d,
-`signoff run signoff/zel_125.toml --record` gave SIGNOFF PASS with the
-locked `zel_125` limits and the goals of release 2.0 (release 1.1's die,
-2,502,000 um2 of cells), and all of the project's own checks (`make
-checks`) passed (run 28). Release 1.3 (commit 683b3e1, signed off in run
+Release 2.2, the 125 MHz speed grade, is released as commit 67638ca. On
+the layout of commit 446d91d, `signoff run signoff/zel_125.toml --record`
+gave SIGNOFF PASS with the locked `zel_125` limits and the goals of release
+2.0 (release 1.1's die, 2,502,000 um2 of cells), and all of the project's
+own checks (`make checks`) passed (run 28). A clean clone of commit
+67638ca, whose layout inputs are those of 446d91d, passed CI, built the
+routed DEF, netlist and GDS equal to `runs/layout-2.2.sha256`, and gave
+SIGNOFF PASS with `make signoff SIGNOFF_ARGS=--release` and the record
+check against run 28 (run 29). Later commits change documents and run
+records alone. Release 1.3 (commit 683b3e1, signed off in run
 21, rebuilt in run 22) stays the 112 MHz part. Release 2.1 (commit fb6449e,
 runs 26 and 27) and release 2.0 (commit cb10021, runs 24 and 25) are
 replaced.
@@ -116,8 +121,8 @@ its gate-level runs carry no delays.
 | DRC, LVS | clean | 0 DRC markers, LVS clean | sign-off run 28 |
 | coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 | 98.8%, 97.1%; 28 of 30, 17 of 20 | sign-off run 28 |
 | hand-off views | GDS, LEF, Liberty at both corners, netlist with SPEF, SDC | all written and checked, 0 failures; models compared with release 2.1's arc by arc | `make checks`, `make compare-models-2.1`, run 28 |
-| kit's extra DRC rules, metal density | | not run on releases 2.1 and 2.2; on release 2.0, 0 markers of 862 extra rules, and density fails without fill on every metal's minimum, as on releases 1.0 to 1.3 | run 25 (release 2.0) |
-| release rebuild | a clean checkout with empty build folder and HOME passes with the release bars | not yet run on release 2.2; release 2.1's clean rebuild passed with the release bars | run 27, fb6449e |
+| kit's extra DRC rules, metal density | | 0 markers of 862 extra rules; density fails without fill on every metal's minimum, as on releases 1.0 to 2.0 | run 29 |
+| release rebuild | a clean checkout with empty build folder and HOME passes with the release bars | CI passed; DEF, netlist and GDS equal to the committed digests; `make signoff SIGNOFF_ARGS=--release`: SIGNOFF PASS, 31 passed, nothing left out, the record check against run 28 passed | run 29, 67638ca |
 
 What is closed: the specification with the register map and the row
 marker by release, the bounds that depend on the clock ratio at 112 and
@@ -140,8 +145,8 @@ spare clock and output pin load checks; the hand-off views and their check,
 and the comparison of release 2.2's timing models with release 2.1's.
 
 What is open: the block has no metal fill, so the kit's density rules fail
-on it (run 12 and later on releases 1.0 to 1.3, release 2.0 in run 25; not
-run on releases 2.1 and 2.2, nor were the kit's extra rules), and its timing was
+on it (run 12 and later on releases 1.0 to 1.3, release 2.0 in run 25,
+release 2.2 in run 29; not run on release 2.1), and its timing was
 signed off without fill; the chip's fill must bring the block's area to the
 kit's densities. The command's RTL match rests some compare points on
 random simulation (1,962 of 65,411 in run 28); the project's own
@@ -177,6 +182,7 @@ the checkout's parent folder:
 
 | release | commit | command | record |
 |---|---|---|---|
+| 2.2, 125 MHz | 67638ca | `make signoff SIGNOFF_ARGS=--release`, then `make digests` (against `runs/layout-2.2.sha256`) | run 29 |
 | 2.1, 125 MHz | fb6449e | `make signoff SIGNOFF_ARGS=--release`, then `make digests` (against `runs/layout-2.1.sha256`) | run 27 |
 | 2.0, 125 MHz | cb10021 | `make signoff SIGNOFF_ARGS=--release`, then `make digests` (against `runs/layout-2.0.sha256`) | run 25 |
 | 1.3, 112 MHz | 683b3e1 | `make signoff SIGNOFF_ARGS=--release` (releases 1.1, 1.2 and 1.3), then `make digests-1.3` | run 22 |
@@ -284,7 +290,8 @@ grid, routing and antenna checks on it, and proves the routed netlist equal
 to the RTL (eight threads on cores 4 to 11). These parts run side by side as
 their inputs are ready, four at a time (`CI_JOBS`), and each part's output
 is printed when it ends. `.ci/run` on a clean clone with an empty HOME and a
-bare PATH passed in 22.4 minutes alone on commit fb6449e (run 27).
+bare PATH passed in 19.6 minutes on commit 67638ca, beside two DRC runs
+(run 29).
 
 `make gds` builds release 2.2's layout, `make digests` compares its routed
 DEF, netlist and GDS with `runs/layout-2.2.sha256`, and `make views` writes

@@ -120,6 +120,12 @@ checks the words of the issue's pair in each direction.
      - passes
      - passes
 
+The same eight tests pass on release 2.0's RTL (commit cb10021, run in a scratch copy with the
+one-lane file added), whose slot sequencer presents a frame's start in the first free cycle after
+its frame-start word, so that the writer took the floor long before the next frame-start word
+could come. Release
+1.3 has that sequencer too; its RTL was not run.
+
 The front's unit bench now logs the shadow inside the input unit, since the front's port carries
 the frame copy. The 129-cycle test stays a strict expected failure.
 

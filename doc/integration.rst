@@ -477,9 +477,9 @@ counts from the mean ``clk_pix`` arrival at the block's registers, so the
 insertion delay cancels and the block keeps about 8.000 - 3.600 - 0.240 =
 4.16 ns from its stage-2 registers' clock to the pins, plus the 0.1 ns lead
 that the stage-2 registers are asked for; the flat block gives those paths
-+1.175 ns at the slow corner (views check, run 26), +1.608 ns in release
-2.0 (sign-off run 24). In the scan shift mode both clocks
-run at 40 ns and every budget is 40% of it. The two clocks are
++0.958 ns of setup slack at the slow corner (sign-off run 28, least at
+``pass_out_data[115]``). In the scan shift mode both clocks run at 40 ns
+and every budget is 40% of it. The two clocks are
 asynchronous, and only the record FIFO and the reset hand-shake cross
 between them, inside the block.
 
@@ -624,11 +624,10 @@ These points were not checked, or hold the least margin:
 - The least margins of release 2.2 are the hold of the ``pass_in_*``
   inputs at the fast corner (+0.079 ns) and the line-store reads at the
   slow corner (+0.187 ns, LS0).
-- ``pass_out_valid`` leaves 0.8 to 0.9 ns later than in release 2.0 at the
-  slow corner (3.93 to 4.22 ns, against 3.12 to 3.28 ns; release 2.1 had
-  4.34 to 4.71 ns), since the buffer that drives it stands far from its
-  pin; the pass-through outputs keep 0.958 ns of setup slack at the slow
-  corner in sign-off (``pass_out_data[115]``).
+- ``pass_out_valid`` leaves 3.93 to 4.22 ns after ``clk_pix`` in the
+  slow-corner timing model, since the buffer that drives it stands far
+  from its pin; the pass-through outputs keep the setup slack given under
+  Timing at the boundary.
 - No noise analysis was run. The place-and-route tool's coupling estimate
   flags no net ahead of reset pins in releases 2.1 and 2.2. In releases 1.1 to 2.0
   it flagged the ``clk_fab`` reset synchronizer's output at up to 0.63 to

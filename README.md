@@ -162,10 +162,11 @@ specification states 131, and the test of 129 stays a strict expected
 failure). No noise analysis was run; the place-and-route tool's coupling
 estimate, which flagged the `clk_fab` reset synchronizer's output on
 `scan_out[15]`'s wire in releases 1.1 to 2.0, flags no net in releases 2.1
-and 2.2. `pass_out_valid` leaves 0.8 to 0.9 ns later than in release 2.0 at
-the slow corner (0.4 to 0.5 ns earlier than in release 2.1), since the
-buffer that drives it stands far from its pin; the pass-through outputs
-keep 0.958 ns of setup slack at the slow corner (sign-off run 28). The
+and 2.2. `pass_out_valid` leaves 3.93 to 4.22 ns after `clk_pix` in the
+slow-corner timing model, since the buffer that drives it stands far from
+its pin; the pass-through outputs keep 0.958 ns of setup slack at the slow
+corner (sign-off run 28, as the integration notes give under Timing at the
+boundary). The
 `pass_in_*` inputs need about 0.5 ns more hold at the pins than in release
 2.1 (1.07 to 1.50 ns at the slow corner in the timing models), inside their
 budget, and hold the block's least hold slack, +0.079 ns at the fast
